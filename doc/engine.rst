@@ -1,0 +1,268 @@
+Transform engine
+================
+
+The engine computes every fast convolution of the slice in place in the patch banks. A range pulse is a
+256-point forward transform, a multiply by the range reference spectrum and a 256-point inverse transform. Each
+column pair of the patch (range bins 2w and 2w+1, which share word w of every pulse) is then convolved the same way
+with 32-point transforms and the azimuth reference of its range bins. The forward transforms are decimation in
+frequency with natural-order input and digit-reversed output. The inverse transforms are also decimation in
+frequency, but they take digit-reversed input and return natural order, so no reorder pass exists. In both
+directions the twiddle factors are applied after the butterfly, and the last pass of each transform needs no
+twiddle. The forward transform's last pass multiplies by the reference instead, so the reference is stored in
+digit-reversed order.
+
+This document defines the arithmetic bit-exactly. The reference model (``model/sarp_model.py``) implements it and
+is the judge of the expected image in every test case.
+
+Butterflies
+-----------
+
+A radix-4 butterfly takes four complex points a0 to a3 (offsets 0, L, 2L and 3L, where L is the span) and returns
+four outputs y0 to y3 to the same positions. In the forward transform
+
+.. code-block:: text
+
+   y0 = a0 + a1 + a2 + a3
+   y1 = a0 - j*a1 - a2 + j*a3
+   y2 = a0 - a1 + a2 - a3
+   y3 = a0 + j*a1 - a2 - j*a3
+
+and in the inverse transform the signs of j are swapped (y1 = a0 + j*a1 - a2 - j*a3, y3 = a0 - j*a1 - a2 + j*a3).
+Multiplying by j or -j only exchanges and negates the I and Q parts (j*(x + jy) = -y + jx). A radix-2 butterfly
+returns y0 = a0 + a1 and y1 = a0 - a1 in both directions. The butterfly adds exactly, without rounding.
+
+Output ym is then multiplied by the twiddle factor W^t, where W = exp(-2*pi*j/256) and t is the twiddle index of
+the tables below. The inverse transform uses the conjugate factor. The indices never exceed 189, so one table of
+192 entries serves every pass, and the 32-point transforms index it at stride 8.
+
+Range transform
+---------------
+
+A range row holds points n = 0 to 255 (range bin n is in word n/2, the even bin in the low half of the word). The
+forward transform is four radix-4 passes and the inverse is four more. In the table, b is the base of a block of
+4L points, j runs over 0 to L-1, and m is the butterfly output (0 to 3). The points of one butterfly are
+b + j + m*L in the forward passes. In the inverse passes they are j + m*L + 4L*h, where h runs over the blocks and
+rev(h, d) reverses the order of the d base-4 digits of h.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Span L (points)
+     - Word stride
+     - Butterfly points
+     - Twiddle index t of output m
+   * - F1
+     - 64
+     - 32
+     - b + j + 64m, b = 0
+     - m*j
+   * - F2
+     - 16
+     - 8
+     - b + j + 16m, b = 0, 64, 128, 192
+     - 4*m*j
+   * - F3
+     - 4
+     - 2
+     - b + j + 4m, b = 0, 16, ..., 240
+     - 16*m*j
+   * - F4 (reference)
+     - 1
+     - 1
+     - b + m, b = 0, 4, ..., 252
+     - none, ym is multiplied by the reference coefficient of position b + m
+   * - I1
+     - 1
+     - 1
+     - m + 4h, h = 0 to 63
+     - m*rev(h, 3), conjugated
+   * - I2
+     - 4
+     - 2
+     - j + 4m + 16h, h = 0 to 15
+     - 4*m*rev(h, 2), conjugated
+   * - I3
+     - 16
+     - 8
+     - j + 16m + 64h, h = 0 to 3
+     - 16*m*h, conjugated
+   * - I4
+     - 64
+     - 32
+     - j + 64m
+     - none
+
+After F4, position p holds spectral line k = rev(p, 4). After I4, position n holds output n in natural order.
+
+Azimuth transform
+-----------------
+
+A column holds the 32 points of one range bin, point p being pulse p. The forward transform is radix-4, radix-4,
+radix-2 and the inverse is radix-2, radix-4, radix-4. The radix-2 pass is the last forward pass and the first inverse
+pass, because the forward transform leaves spectral line k = k0 + 4*k1 + 16*k2 (k0 and k1 from 0 to 3, k2 from 0 to
+1) at position 8*k0 + 2*k1 + k2, so adjacent positions hold lines k and k + 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Radix
+     - Span L (pulses)
+     - Butterfly points
+     - Twiddle index t of output m
+   * - AF1
+     - 4
+     - 8
+     - j + 8m, j = 0 to 7
+     - 8*m*j
+   * - AF2
+     - 4
+     - 2
+     - b + j + 2m, b = 0, 8, 16, 24, j = 0 to 1
+     - 32*m*j
+   * - AF3 (reference)
+     - 2
+     - 1
+     - b + m, b = 0, 2, ..., 30
+     - none, ym is multiplied by the reference coefficient of position b + m
+   * - AI1
+     - 2
+     - 1
+     - m + 2h, h = 0 to 15
+     - 8*m*rev(h, 2), conjugated
+   * - AI2
+     - 4
+     - 2
+     - j + 2m + 8h, h = 0 to 3, j = 0 to 1
+     - 16*m*h, conjugated
+   * - AI3
+     - 4
+     - 8
+     - j + 8m, j = 0 to 7
+     - none
+
+After AI3, pulse position p holds azimuth bin p.
+
+Number formats
+--------------
+
+Every value is two's complement, and a complex value has its I part in the lower bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Scale
+   * - sample, stored point, image pixel
+     - 16-bit I, 16-bit Q
+     - integer, with the block exponent of its row or column pair
+   * - twiddle factor
+     - 12-bit I, 12-bit Q
+     - 1024 is +1.0
+   * - reference coefficient
+     - 12-bit I, 12-bit Q
+     - 1024 is +1.0 (range -2.0 to +1.999)
+   * - block exponent
+     - 6 bits, unsigned
+     - a point's value is its integer times 2^exponent
+
+The twiddle table holds c(t) = round(1024*cos(2*pi*t/256)) for t = 0 to 64, rounded to the nearest integer (no
+value is a tie). The factor W^t of the forward transform is c(t) - j*c(64 - t) for t up to 64. Larger indices follow
+from quarter-wave symmetry, with W^(t+64) = -j*W^t, and the inverse transform negates the Q part. Because 1024 is
+exactly +1.0, multiplying by W^0 or by W^64 = -j is exact, and a point that bypasses the multiplier (output 0 of a
+twiddle pass, every output of I4 and AI3) gets the same value it would get through it.
+
+The reference coefficients should not exceed unit magnitude (I^2 + Q^2 <= 2^20). Larger coefficients are accepted
+and can saturate the reference pass.
+
+Complex multiply
+----------------
+
+The multiply takes a 16-bit complex point (a + jb) and a 12-bit complex factor (c + jd) and forms the exact
+products
+
+.. code-block:: text
+
+   P_I = a*c - b*d
+   P_Q = a*d + b*c
+
+Each 29-bit sum is rounded half up to a 16-bit result by adding 512 and shifting right arithmetically by 10 bits
+(bits [25:10] of P + 512). A result above 32767 is replaced by 32767 and one below -32768 by -32768. In twiddle
+passes the block pre-shift keeps every result within 23,200 in magnitude, so saturation can only act in the
+reference passes F4 and AF3.
+
+Block floating point
+--------------------
+
+The block is one range row during range compression and one column pair during the azimuth passes. Each pass
+shifts the points of its block right before the butterfly, by a pre-shift decided from the magnitudes that the
+previous pass wrote to that block, and the block exponent is the sum of the pre-shifts.
+
+While a pass writes a block back, the write register ORs together the magnitude bits of every I and Q part that it
+writes, where the magnitude bits of a 16-bit part x are x[14:0] XOR {15{x[15]}}. Call the result V. The bit length
+B of the block is the position of the most significant set bit of V plus one, or 0 if V is zero, so every part lies
+in -2^B to 2^B - 1. The pre-shift of the next pass on that block is
+
+.. code-block:: text
+
+   s = max(0, B - 12)
+
+so s is 0 to 3. The pre-shift is an arithmetic right shift that truncates (rounds toward minus infinity). The
+shifted parts lie in -4096 to 4095, the butterfly outputs in -16384 to 16384, and the twiddle products within
+23,200, so nothing overflows and the butterfly output fits 16 bits.
+
+For F1 the magnitude bits are taken from the sample words as the writer stores them, and the row exponent starts
+at 0. The row exponent E(p) of pulse p is the sum of the eight range pre-shifts. The bit length B(p) written by I4
+is kept with it.
+
+The azimuth pass aligns the rows when AF1 reads them. With Emax the largest row exponent of the patch and
+D the largest E(p) + B(p) of the patch, AF1 shifts every point of row p right by
+
+.. code-block:: text
+
+   Emax - E(p) + sa,    where sa = max(0, D - Emax - 12)
+
+and every column pair starts with the exponent Emax + sa. Shifts of 15 or more leave only the sign. From then on
+each column pair keeps its own bit length and exponent through AF2 to AI3. The exponent of a column pair after AI3
+is sent with its beats as ``img_exponent``. The largest exponent that can arise is 42 (eight range and six azimuth
+pre-shifts of 3), so the 6-bit field never overflows.
+
+Image scale
+-----------
+
+The transforms are unnormalized in both directions (the inverse has no 1/N factor). With reference coefficients
+read as their integer over 1024, the pixel of azimuth bin p and range bin n is
+
+.. code-block:: text
+
+   img_data * 2^img_exponent = 8192 * IFFTa(Ha * FFTa(IFFTr(Hr * FFTr(x))))
+
+where FFT and IFFT are the usual normalized transforms (the inverse divides by N), x is the patch of samples as
+integers, Hr is the range reference spectrum and Ha the azimuth reference of the pixel's range bin, both in natural
+order. The factor 8192 is 256 times 32.
+
+Reference store
+---------------
+
+The reference SRAM holds two coefficients a word. The coefficient of position 2a is in bits [23:0] and that of
+position 2a + 1 in bits [47:24] ([11:0] I0, [23:12] Q0, [35:24] I1, [47:36] Q1). Bits [63:48] are unused and
+written as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Position p holds
+   * - 0 to 127
+     - range reference, positions 2a and 2a + 1 at address a
+     - Hr(k) with p = rev(k, 4)
+   * - 128 + 16r + a (r = 0 to 15, a = 0 to 15)
+     - azimuth reference r, applied to range bins 16r to 16r + 15 (words 8r to 8r + 7)
+     - Ha(k) with p = 8*k0 + 2*k1 + k2 for k = k0 + 4*k1 + 16*k2
+
+Range word w of F4 is multiplied by the two coefficients at address w, and pulse word p of a column pair in words
+8r to 8r + 7 is multiplied in AF3 by the coefficient of position p at address 128 + 16r + p/2. The addresses 384 to
+511 are unused.
