@@ -266,3 +266,155 @@ written as zero.
 Range word w of F4 is multiplied by the two coefficients at address w, and pulse word p of a column pair in words
 8r to 8r + 7 is multiplied in AF3 by the coefficient of position p at address 128 + 16r + p/2. The addresses 384 to
 511 are unused.
+
+Bank function
+-------------
+
+Word w of pulse p (range bins 2w and 2w + 1) is stored in bank {w[2] ^ p[0], skew} at address {p, w[6:3]}, where
+
+.. code-block:: text
+
+   skew = (w[6:5] + w[4:3] + w[2:1] + 2*w[0] + p[4:3] + p[2:1] + 2*p[0]) mod 4
+
+The four words of every radix-4 group differ in one base-4 digit of w or p (row strides 32, 8 and 2 words, four
+adjacent words, column strides 8 and 2 pulses, four adjacent pulses), so they have four different skews and lie in
+four different banks. The eight words that share an address differ only in w[2:0] and fill the eight banks.
+
+Pass schedule
+-------------
+
+Every pass reads its block as groups of words, all words of a group in one cycle, and writes them back to the same
+addresses exactly one lag later, all in one cycle. The lag is 8 cycles with three twiddle multipliers and 10 cycles
+with two, in every pass type. Pass types that finish sooner are delayed to the common lag, so a write-back never
+needs a decision. A new group can be issued no sooner than the interval of the group before it.
+
+.. list-table:: Range groups of row r, in issue order
+   :header-rows: 1
+
+   * - Pass
+     - Words of a group
+     - Order
+     - Interval, 3 multipliers
+     - Interval, 2 multipliers
+   * - F1, I4
+     - q, q + 32, q + 64, q + 96
+     - q = 0 to 31
+     - 2 (I4 2)
+     - 4 (I4 2)
+   * - F2, I3
+     - 32g + q + 8m, m = 0 to 3
+     - g = 0 to 3, then q = 0 to 7 inside
+     - 2
+     - 4
+   * - F3, I2
+     - 8g + u + 2m, m = 0 to 3
+     - g = 0 to 15, then u = 0 to 1 inside
+     - 2
+     - 4
+   * - F4
+     - 2i, 2i + 1
+     - i = 0 to 63
+     - 2
+     - 2
+   * - I1
+     - 4c to 4c + 3
+     - c = 0 to 31
+     - 2
+     - 4
+
+.. list-table:: Azimuth groups of column pair w (pulses of word w), in issue order
+   :header-rows: 1
+
+   * - Pass
+     - Pulses of a group
+     - Order
+     - Interval, 3 multipliers
+     - Interval, 2 multipliers
+   * - AF1, AI3
+     - j, j + 8, j + 16, j + 24
+     - j = 0 to 7
+     - 2 (AI3 2)
+     - 4 (AI3 2)
+   * - AF2, AI2
+     - 8g + j + 2m, m = 0 to 3
+     - g = 0 to 3, then j = 0 to 1 inside
+     - 2
+     - 4
+   * - AF3
+     - 2i, 2i + 1
+     - i = 0 to 15
+     - 2
+     - 2
+   * - AI1
+     - 4c to 4c + 3
+     - c = 0 to 7
+     - 2
+     - 2
+
+A reference group (F4, AF3) holds one radix-4 butterfly or two radix-2 butterflies, whose four products take two
+cycles at two products a cycle. Every other group holds two butterflies. An azimuth pass runs its groups column pair
+by column pair, w = 0 to 127, and the next azimuth pass follows at once.
+
+A group is issued in the first cycle that meets all of these conditions:
+
+* the interval of the previous group has passed,
+* in a range pass, the previous pass's last write-back has landed in an earlier cycle (this also makes the block
+  exponent known in time for the pre-shift), and for F1 the writer has stored the last word of the row,
+* in an azimuth pass, the previous pass's last write-back of the same column pair has landed in an earlier cycle,
+  and for AF1 the last write-back of I4 of row 31 has landed,
+* none of its banks has a write-back or a writer grant in that cycle.
+
+Otherwise the read stalls and the group waits at the head of the order. Groups are never taken out of order.
+
+Each bank grants one access a cycle in this order: engine write-back, sample writer, engine read, image reader. The
+reader ranks below the engine read because its one-bank reads would otherwise block a four-bank group about every
+other cycle while an image is read out over the next patch's first pulses. With the reader ahead of the engine read,
+the bank-schedule check measured range pulses of 1,160 cycles (three multipliers) and 1,595 cycles (two).
+
+The sample writer needs a buffer of two words. It waits only for a write-back, at most one cycle in the check.
+
+Schedule figures
+----------------
+
+The bank-schedule check (``model/bank_schedule.py``) runs every pass of both transforms at both multiplier counts
+through the bank function and the lag. It fails on two accesses to one bank in a cycle, a read of a word whose
+write-back has not landed, a read-to-write-back time over 11 cycles, an overflowing writer buffer, a writer
+reaching a row that the reader has not left, or a missed bound. A range pulse is run with the next pulse
+arriving at one word every two cycles throughout and with the reader never held by ``img_ready``, at every
+combination of rows 0 to 3, 30 and 31, three reader rows and both writer phases, and the worst case is reported. The
+azimuth pass is followed by the readout, with the next patch arriving 128 cycles after the readout starts at
+1,300-cycle pulse spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3 multipliers
+     - 2 multipliers
+   * - range pulse, worst case (bound 800 or 1,200)
+     - 688
+     - 1,052
+   * - read stalls in that pulse (write-back, writer)
+     - 23, 33
+     - 14, 18
+   * - F1, F2, F3, F4, I1, I2, I3, I4 cycles with their boundaries
+     - 72, 72, 90, 142, 86, 84, 71, 71
+     - 136, 136, 136, 158, 136, 136, 136, 78
+   * - azimuth pass
+     - 15,404
+     - 20,807
+   * - read stalls in the azimuth pass
+     - 1,061
+     - 318
+   * - azimuth pass and readout (bound 24,000 or 36,000)
+     - 20,590
+     - 25,896
+   * - range pulse during readout
+     - 648
+     - 1,031
+   * - writer buffer peak
+     - 1 word
+     - 1 word
+
+Run with the plain interleave (bank = w[2:0], option ``--bank-function interleaved``), the check fails at once
+because the four words of an F1 group share bank 0.

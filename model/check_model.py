@@ -3,6 +3,7 @@ import unittest
 
 import numpy as np
 
+import bank_schedule
 import sarp_model as model
 
 MINIMUM_SNR_DB = 45.0
@@ -61,6 +62,16 @@ class BrokenModel(unittest.TestCase):
             model.TWIDDLE_Q[:] = saved
         print(f"conjugated twiddles: snr {snr:.1f} dB")
         self.assertLess(snr, MINIMUM_SNR_DB)
+
+
+class BankSchedule(unittest.TestCase):
+
+    def test_skewed_banks_meet_the_bounds(self):
+        self.assertEqual(bank_schedule.check("skewed", [3, 2], verbose=False), [])
+
+    def test_interleaved_banks_are_rejected(self):
+        with self.assertRaises(bank_schedule.ScheduleError):
+            bank_schedule.check("interleaved", [3, 2], verbose=False)
 
 
 if __name__ == "__main__":
