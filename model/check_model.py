@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import unittest
+from pathlib import Path
 
 import numpy as np
 
 import bank_schedule
+import make_cases
 import sarp_model as model
 
 MINIMUM_SNR_DB = 45.0
@@ -72,6 +74,17 @@ class BankSchedule(unittest.TestCase):
     def test_interleaved_banks_are_rejected(self):
         with self.assertRaises(bank_schedule.ScheduleError):
             bank_schedule.check("interleaved", [3, 2], verbose=False)
+
+
+class Cases(unittest.TestCase):
+
+    def test_committed_cases_match_the_generator(self):
+        folder = Path(__file__).resolve().parent.parent / "tests" / "cases"
+        for name, (samples_i, samples_q, references) in make_cases.cases().items():
+            files, _ = make_cases.case_files(samples_i, samples_q, references)
+            for file_name, text in files.items():
+                with self.subTest(case=name, file=file_name):
+                    self.assertEqual((folder / name / file_name).read_text(), text)
 
 
 if __name__ == "__main__":

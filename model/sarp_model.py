@@ -126,14 +126,20 @@ def butterfly(a_i, a_q, inverse):
     return np.stack(y_i, axis=-1), np.stack(y_q, axis=-1)
 
 
-def saturate(value):
-    return np.clip(value, -32768, 32767)
+# saturated parts per pass name, for the case generator
+saturations = {}
 
 
-def multiply(a_i, a_q, c_i, c_q):
+def saturate(value, name):
+    clipped = np.clip(value, -32768, 32767)
+    saturations[name] = saturations.get(name, 0) + int(np.count_nonzero(clipped != value))
+    return clipped
+
+
+def multiply(a_i, a_q, c_i, c_q, name):
     product_i = a_i * c_i - a_q * c_q
     product_q = a_i * c_q + a_q * c_i
-    return saturate((product_i + 512) >> 10), saturate((product_q + 512) >> 10)
+    return saturate((product_i + 512) >> 10, name), saturate((product_q + 512) >> 10, name)
 
 
 def bit_length(data_i, data_q):
@@ -166,14 +172,14 @@ def twiddle_pass(data_i, data_q, stage, shift):
     y_i, y_q = butterfly(*gather(data_i, data_q, stage, shift), stage.inverse)
     c_i = TWIDDLE_I[stage.twiddles]
     c_q = -TWIDDLE_Q[stage.twiddles] if stage.inverse else TWIDDLE_Q[stage.twiddles]
-    return scatter(data_i, data_q, stage, *multiply(y_i, y_q, c_i, c_q))
+    return scatter(data_i, data_q, stage, *multiply(y_i, y_q, c_i, c_q, stage.name))
 
 
 def reference_pass(data_i, data_q, stage, shift, coeff_i, coeff_q):
     y_i, y_q = butterfly(*gather(data_i, data_q, stage, shift), stage.inverse)
     c_i = coeff_i[..., stage.points]
     c_q = coeff_q[..., stage.points]
-    return scatter(data_i, data_q, stage, *multiply(y_i, y_q, c_i, c_q))
+    return scatter(data_i, data_q, stage, *multiply(y_i, y_q, c_i, c_q, stage.name))
 
 
 def plain_pass(data_i, data_q, stage, shift):
