@@ -299,8 +299,8 @@ needs a decision. A new group can be issued no sooner than the interval of the g
    * - F1, I4
      - q, q + 32, q + 64, q + 96
      - q = 0 to 31
-     - 2 (I4 2)
-     - 4 (I4 2)
+     - 2
+     - 4 in F1, 2 in I4
    * - F2, I3
      - 32g + q + 8m, m = 0 to 3
      - g = 0 to 3, then q = 0 to 7 inside
@@ -333,8 +333,8 @@ needs a decision. A new group can be issued no sooner than the interval of the g
    * - AF1, AI3
      - j, j + 8, j + 16, j + 24
      - j = 0 to 7
-     - 2 (AI3 2)
-     - 4 (AI3 2)
+     - 2
+     - 4 in AF1, 2 in AI3
    * - AF2, AI2
      - 8g + j + 2m, m = 0 to 3
      - g = 0 to 3, then j = 0 to 1 inside
