@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each finding below was shown with a
+concrete failing case. The table gives the fix now in the specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A pulse with ``smp_valid`` high one cycle in three ends 765 cycles after its start, so its passes run to
+       about cycle 1,446, while the next pulse starts legally at 1,300. If the writer may take a bank that is due
+       for a write-back, the write-back is lost, because the pipeline cannot stall. With two multipliers the
+       overlap happens with unbroken valid (256 + 1,200 > 1,300).
+     - serious
+     - Every bank grants in the order engine write-back, writer, image reader, engine read. Only the engine's
+       read issue stalls. The writer buffers at least two words.
+     - Bank-schedule check (both multiplier counts). Testbench run with sparse valid followed by the next pulse
+       at 1,300 cycles.
+   * - R2
+     - With patch framing by pulse count alone, a core reset during pulse 10 makes pulse 11 row 0, and every later
+       patch straddles two front-end patches.
+     - serious
+     - After a core reset or a framing error the writer discards samples until a ``smp_start`` that follows at
+       least 4,096 idle cycles, which can only be the first pulse of a patch.
+     - Testbench reset runs: core reset at several pulse indices and in the first cycle of a pulse, then a full
+       patch checked bit-exactly.
+   * - R3
+     - Pulses 2,000 cycles apart and patches 80,000 apart leave 17,745 cycles after the last sample, against
+       about 19,100 needed for the azimuth pass and a readout before the next patch, so the next patch overwrites
+       rows still in use.
+     - serious
+     - The image is read out in azimuth-row order after the azimuth pass and may overlap the next patch. The writer
+       checks row ownership before each row. The smallest gap before a patch is an operating limit of the
+       specification. A patch that arrives too early or would overwrite an unread row is dropped whole and sets
+       ``evt_error``.
+     - Testbench runs at the operating limit and inside it, and with ``img_ready`` held low across the next patch.
+   * - R4
+     - A reference pass reads the reference store for up to about 4,096 cycles in a row. Ring frames have no
+       back-pressure, so reference writes that arrive meanwhile are lost, and giving them the port corrupts a
+       coefficient that the engine is reading.
+     - serious
+     - Reference writes enter a core-side queue of four words, drained in cycles when the engine does not read
+       the store. A pending flag, readable over the ring, stays set until the word is in the SRAM, and the ring
+       master waits for it. A write that finds the queue full is dropped and sets ``evt_error``.
+     - Testbench run with a back-to-back reference download across a reference pass, with and without waiting
+       for the pending flag.
+   * - R5
+     - At about 12 cycles per pass boundary, an azimuth schedule that finishes each column pair before the next
+       takes 128 x (112 + 60) + 4,096 = 26,100 cycles, over the 24,000-cycle bound.
+     - serious at three multipliers
+     - The azimuth pass runs pass by pass across all 128 column pairs with a block exponent for each pair, so a
+       patch has six pass boundaries. Estimates include the boundaries.
+     - Sustained workload run (figures ``range_cycles`` and ``azimuth_cycles`` against the bounds).
+   * - R6
+     - In range forward pass 1, butterflies (0, 64, 128, 192) and (1, 65, 129, 193) share four words and pass through
+       the butterfly a cycle apart. With an 11-stage single-point pipeline, word 0 is written 13 cycles after its
+       read (14 with two multipliers), over the 11-cycle limit.
+     - serious
+     - The single-point path is at most 8 cycles (one butterfly stage, two multiplier stages, rounding in the write
+       register) with one write-back lag in every pass type. Bank function, group order and lag are chosen
+       together. A read that meets a write-back on one bank stalls.
+     - Bank-schedule check (latency of every point, stalls per pass, both multiplier counts). Assertion in the
+       engine RTL on the read-to-write-back latency, exercised by every testbench run.
+   * - R7
+     - A register beside the reference SRAM reaches ``A_DIN`` 0.8 ns after the SRAM clock (0.5 ns advance plus
+       clock to output), against a 1.05 ns hold requirement at the slow corner. The advance shrinks at the fast
+       corner.
+     - minor
+     - The SRAM clock advance is not relied on for hold. Hold repair runs on the SRAM inputs at both corners.
+     - Sign-off hold at the slow and fast corners.
+   * - R8
+     - Three macros across need about 2,450 um of core width. A cell area below about 0.49 mm\ :sup:`2` at RTL
+       freeze gives a narrower core at 46% utilization.
+     - minor
+     - The reference SRAM then moves into a channel.
+     - Floorplan check at RTL freeze (utilization and macro placement).
+   * - R9
+     - The forward 4-4-2 transform leaves X[k] at position 8a + 2b + c for k = a + 4b + 16c, so adjacent positions
+       hold X[k] and X[k+16], which the inverse must combine first. A radix-2 pass placed last in the inverse gives
+       a wrong result.
+     - minor
+     - The radix-2 pass is the last forward pass and the first inverse pass.
+     - Reference model against a floating-point fast convolution, and the testbench's image checks.
+   * - R10
+     - Found by the bank-schedule check after the plan was fixed. With the grant order engine write-back, writer,
+       image reader, engine read, a range pulse that runs while the reader streams the previous image at full rate
+       takes 1,160 cycles with three multipliers (1,595 with two), over the 800-cycle bound, because the reader's
+       single-bank reads block a four-bank group about every other cycle.
+     - serious
+     - The grant order is engine write-back, writer, engine read, image reader. The reader only waits for its
+       grant, and the engine's read issue is at most one group every other cycle, so the reader is never starved.
+       Measured by the check: 688 cycles (three multipliers) and 1,052 (two).
+     - Bank-schedule check with the reader at full rate, and the testbench run with ``img_ready`` always high
+       across the next patch's first pulses.

@@ -1,0 +1,158 @@
+Specification of the SAR compression slice
+==========================================
+
+``sarp_slice`` compresses one receive channel of an airborne SAR processor. The processor has four identical
+slices. A slice lands a patch of 32 pulses of 256 complex samples in eight single-port SRAM banks,
+range-compresses each pulse in place as it arrives, azimuth-compresses each range bin's 32-pulse column in place
+once the patch is complete, and streams the image out on a 64-bit valid/ready link. One in-place transform engine
+does all of this work. The block is a single flat level in IHP SG13G2. The base revision is signed off at 115 MHz,
+and the ECO revision raises it to 119 MHz by timing ECO rounds on the routed base database.
+
+The ports, ring registers, framing rules and resets are specified in the Interface specification
+(``interface.rst``). The transform, its number formats and the bank schedule are in the Transform engine
+specification (``engine.rst``). Floorplan, power grid and clock tree are in the Physical design document
+(``physical.rst``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Shift mode
+     - Contents
+   * - core
+     - ``clk_core``
+     - 115 MHz (8.695 ns), 119 MHz (8.403 ns) in the ECO revision
+     - 50 MHz
+     - everything except the two domains below
+   * - fabric
+     - ``clk_fabric``
+     - 150 MHz (6.666 ns)
+     - 50 MHz
+     - the two pass-through register stages
+   * - ring
+     - ``clk_ring``
+     - 25 MHz (40 ns)
+     - 50 MHz
+     - the ring node and the ring side of the bridge
+
+The three clocks are asynchronous in both modes. The modes are ``func`` and ``shift``. Each domain has its own
+active-low reset, asserted asynchronously and released through a two-flop synchronizer in its domain.
+``scan_mode`` bypasses the release synchronizers so that the tester controls the resets. The only logic crossing
+is between the ring and core domains, in ``sarp_ring_bridge`` (request and acknowledge with a held data register,
+two-flop synchronizers in both directions).
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty of 3% of the period and
+hold uncertainty of 50 ps. Hold is also signed off at the fast corner. Port budgets are given in the Interface
+specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``sarp_sample_writer``
+     - input registers, pulse and patch framing, pairs two samples into one word, bank write requests
+   * - ``sarp_sequencer``
+     - pulse and patch state, pass schedule, row and column exponent tables
+   * - ``sarp_address_gen``
+     - bank and word addresses of every pass, twiddle indices
+   * - ``sarp_bank_xbar``
+     - grant among writer, engine and reader for each bank, write and read multiplexers
+   * - ``sarp_bank_port`` (8)
+     - SRAM wrapper, read capture register, clock gate
+   * - ``sarp_butterfly``
+     - radix-4 butterfly, or two radix-2 butterflies in the 32-point radix-2 pass
+   * - ``sarp_twiddle_mult``
+     - 16x12 complex multiplier, two stages, carry-save reduction and carry-lookahead final adders
+   * - ``sarp_twiddle_rom``
+     - twiddle table in logic with quarter-wave symmetry
+   * - ``sarp_bfp``
+     - block exponent tracking, pre-shift, rounding and saturation
+   * - ``sarp_ref_store``
+     - reference SRAM, engine reads, queued ring writes
+   * - ``sarp_image_reader``
+     - readout addresses, output register, valid/ready
+   * - ``sarp_ring_node``, ``sarp_ring_bridge``
+     - ring frames, control and status registers, ring to core crossing
+   * - ``sarp_passthrough``
+     - two fabric-clock register stages on the 144-bit bus
+   * - wrappers
+     - ``sarp_sram_512x64``, ``sarp_clock_gate``, ``sarp_reset_sync``, ``sarp_sync``
+
+The number of twiddle multipliers, ``TWIDDLE_MULTIPLIERS`` in ``sarp_pkg``, is 2 or 3. It sets the throughput
+and moves the cell count most. The planned size is 31,000 cells with three multipliers.
+
+Data flow
+---------
+
+Samples arrive one per cycle with ``smp_valid``, and ``smp_start`` marks the first sample of a pulse. The writer
+pairs samples 2k and 2k+1 into word k of the pulse's row and writes it to its bank. When a row is complete, the
+engine range-compresses it in place: a 256-point forward transform, the range reference multiply, and a
+256-point inverse transform. When all 32 rows are range-compressed, the engine runs the azimuth pass over the
+128 column pairs (word w of every row holds range bins 2w and 2w+1), pass by pass across all column pairs, with
+one of sixteen 32-point azimuth references per 16 range bins. The image reader then streams the patch out in
+azimuth-row order, two pixels per beat.
+
+The banks hold exactly one patch (32 rows of 128 words in eight banks of 512 words). The bank of a word is a
+skewed function of its pulse and word indices, so that the four words of every radix-4 group, along a row or along
+a column, lie in four different banks. Writing a pulse along a row and transforming it along a column through the
+same skew is the corner turn.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - bank grant and SRAM read (the grant reaches the SRAM enables in the same cycle)
+   * - 1
+     - read data captured in the bank port, next to the SRAM pins
+   * - 2
+     - read crossbar to the engine input register, block pre-shift
+   * - 3
+     - radix-4 butterfly
+   * - 4, 5
+     - twiddle or reference multiply
+   * - 6
+     - rounding, saturation, exponent tracking, write register
+   * - 7 and later
+     - bank grant and SRAM write
+
+A word holds outputs of two butterflies that pass through the butterfly one or two cycles apart, so a point goes
+from SRAM read to write-back in at most 11 cycles, with the same lag in every pass type. The exact lag, the group
+order and the stall rule are given in the Transform engine specification. A write-back never waits. Where it meets
+a read on one bank, the engine's read issue stalls.
+
+The SRAM read binds the clock. Clock to ``A_DOUT`` is about 6.9 ns at the slow corner with OCV, which leaves
+about 1.1 ns at 119 MHz to the capture register, so the capture register takes ``A_DOUT`` directly and is placed
+next to the pins.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound, 3 multipliers
+     - Bound, 2 multipliers
+   * - last sample of a pulse to its ``evt_pulse_done``
+     - 800 cycles
+     - 1,200 cycles
+   * - last ``evt_pulse_done`` of a patch to its last image beat
+     - 24,000 cycles
+     - 36,000 cycles
+
+The measured figures come from the testbench's sustained workload (two patches, pulses 1,300 cycles apart,
+patches 80,000 cycles apart, the image sink always ready). They are recorded in the runs table.
