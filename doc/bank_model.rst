@@ -173,8 +173,10 @@ named. The counterexamples were found at the sizes above.
      - A patch start in the cycle after ``image_start`` sees ``busy`` low and the reader still idle, and row 0 of
        the unread image is overwritten.
    * - D2
-     - ``busy`` means range work (a row written and not yet range-compressed, or its passes in flight) or the
-       azimuth pass, pending or running. A partly written patch does not make the engine busy.
+     - A patch start after the idle gap inside an incomplete patch is never dropped as too early. The model meets
+       this by counting as ``busy`` only range work (a row written and not yet range-compressed, or its passes in
+       flight) and the azimuth pass, pending or running. A writer that ignores a ``busy`` left by a patch it
+       dropped itself meets it too.
      - ``busy_with_partial_patch``
      - A patch start after the idle gap inside an incomplete patch must begin the new patch, but it is dropped as
        too early.
@@ -186,11 +188,11 @@ named. The counterexamples were found at the sizes above.
      - With ``img_ready`` held low on the last beats, the next patch lands, its azimuth pass ends, and its
        ``image_start`` finds the reader busy and is lost.
    * - D4
-     - Pending is computed on the ring side from counts. The ring side counts ``REF_DATA`` writes, the core side
-       counts words written into the store or dropped, and that count crosses to the ring side Gray-coded. Pending
-       is set while the two counts differ or the bridge handshake of a ``REF_DATA`` write is open. The core count
-       must advance only for words that are in the store, so if it is derived from ``ref_idle``, that signal must be
-       low from the cycle the push is accepted.
+     - Pending stays set while the bridge still holds a ``REF_DATA`` write, and clears only on core status taken
+       after that write was pushed into the queue. The model checks one scheme that meets this. The ring side
+       counts ``REF_DATA`` writes, the core side counts words written into the store or dropped, that count crosses
+       Gray-coded, and pending is set while the counts differ or the handshake is open. A core count derived from
+       ``ref_idle`` is correct only if ``ref_idle`` is low from the cycle the push is accepted.
      - ``pending_from_idle``, ``pending_without_acknowledge``
      - A ring-side flag cleared by the synchronized ``ref_idle`` is cleared by an idle value from before the push,
        and ``STATUS`` reads pending clear before the word is in the store. With counts alone the count can arrive
