@@ -209,8 +209,8 @@ Row ownership
 ~~~~~~~~~~~~~
 
 The banks hold one patch, and the image of the previous patch is read out while the next patch arrives. Two checks
-keep the image being read intact. They are made within two cycles of each start sample, and a failed check drops
-the new patch whole:
+keep the image being read intact. They are made one cycle after each start sample, and a failed check drops the
+new patch whole:
 
 - At a patch start, the engine must have finished the previous patch (its range compression and azimuth pass).
   Otherwise the patch arrived too early.
@@ -266,8 +266,7 @@ resynchronizes the writer. A patch start is accepted or dropped by the two check
 doing before. Dropped rows are never written again, and the image being read is never overwritten.
 
 The writer has a buffer of two words ahead of the banks. Its writes wait only for the engine's write-backs (see
-Bank access order). If the buffer overflows, which the bank schedule rules out, the patch is dropped with the cause
-patch dropped.
+Bank access order). If the buffer overflows, the patch is dropped with the cause patch dropped.
 
 Image link
 ----------
@@ -296,8 +295,8 @@ Events
 ------
 
 ``evt_pulse_done`` is high for exactly one ``clk_core`` cycle each time the engine has written back the last word
-of a pulse's range compression, one cycle after the engine's own strobe. It comes for each row of an accepted
-patch, including rows of a patch that is later dropped. The throughput figures are measured from it.
+of a pulse's range compression, one cycle after the engine's own strobe. A pulse that is discarded, or that is cut
+short by a framing error, gives none. The throughput figures are measured from it.
 
 ``evt_error`` is high while at least one error cause is set. The causes are sticky and are held in the core
 domain:
@@ -316,8 +315,9 @@ domain:
    * - ring frame error
      - a ring frame of a length other than ten bytes passed the node
 
-``evt_error`` rises at most 6 ``clk_core`` cycles after the edge that samples the offending start sample (or
-after the 4,096th idle edge). Causes are cleared only by an ERROR_CLEAR write over the ring or by the core reset.
+A cause from the sample input is seen on ``evt_error`` three ``clk_core`` edges after the edge that samples the
+offending start sample (or the 4,096th idle edge): for a start sampled at edge t, ``evt_error`` is sampled high at
+edge t+3. Causes are cleared only by an ERROR_CLEAR write over the ring or by the core reset.
 ``evt_error`` falls when no cause is left. A cause that is set in the same cycle as its clear stays set.
 
 Bank access order
@@ -325,8 +325,9 @@ Bank access order
 
 Each of the eight patch banks grants one access a cycle, in this order: engine write-back, sample writer, image
 reader, engine read. The engine's write-back slot is fixed by its pipeline and never waits. The writer waits when
-its bank is taken by a write-back, and its two-word buffer covers every such wait that the bank schedule allows, so
-samples are never lost. The reader waits for write-backs and writer writes, which shows only as gaps in
+its bank is taken by a write-back. At the full sample rate its two-word buffer absorbs up to three refused cycles
+in a row, provided that at least every second cycle is granted on average, and the bank schedule keeps within this,
+so samples are never lost. The reader waits for write-backs and writer writes, which shows only as gaps in
 ``img_valid``. The engine's read issue waits for all three and stalls its pass. None of these waits changes any
 data seen at the ports.
 
@@ -396,8 +397,8 @@ The node forwards every byte with exactly one ``clk_ring`` cycle of delay: ``rin
 
 In a read executed by this slice, bytes 2 to 9 are replaced by the register's value as it stood at the edge that
 takes byte 2. A read has no side effect. In a write executed by this slice, bytes 2 to 9 are forwarded unchanged,
-and the write takes effect at the edge that samples ``ring_in_valid`` low after byte 9 (the frame's end edge). A
-read in a frame that starts at the next edge already sees the written value.
+and the write takes effect one edge after the frame's end edge (the edge that samples ``ring_in_valid`` low after
+byte 9). A read in a frame that starts right after the end edge already sees the written value.
 
 The length of a frame is known only at its end, so a node updates byte 0 and replaces the data bytes of a read as
 they pass. A frame shorter or longer than ten bytes is a frame error in every node that it passes: the node
@@ -494,9 +495,9 @@ bridge refreshes continuously, so every read is answered within its frame. Write
    * - From
      - Bound (core clock running)
    * - end edge of an ERROR_CLEAR frame to ``evt_error`` low (no cause left, no other message crossing)
-     - 8 ``clk_ring`` cycles
+     - 4 ``clk_ring`` cycles
    * - end edge of a bad frame to ``evt_error`` high (no other message crossing)
-     - 8 ``clk_ring`` cycles
+     - 4 ``clk_ring`` cycles
    * - any change of a core cause, count or ``evt_error`` to its STATUS copy
      - 16 ``clk_ring`` cycles
    * - a message waiting behind another one
@@ -511,21 +512,21 @@ REF_ADDR holds the address of the next reference word. A REF_DATA write takes th
 and increments REF_ADDR (511 wraps to 0), also when the word is then dropped. A download therefore writes REF_ADDR
 once and then REF_DATA for each word.
 
-Each word is acknowledged end to end. STATUS[0] (pending) is set at the end edge of the REF_DATA frame, so a
-STATUS read in the next frame sees it, and it reads clear only when every word written before it is in the
+Each word is acknowledged end to end. STATUS[0] (pending) is set one edge after the end edge of the REF_DATA frame, so
+a STATUS read in a frame that starts right after sees it, and it reads clear only when every word written before it is in the
 reference SRAM or was dropped. The ring master waits for pending to clear before the next REF_DATA write, and
 then no word is ever dropped.
 
 In the core, words enter a queue of four, which is written to the SRAM in cycles in which the engine does not read
-the store. With the engine idle, pending clears at most 40 ``clk_ring`` cycles after the end edge of the REF_DATA
+the store. With the engine idle, pending clears at most 32 ``clk_ring`` cycles after the end edge of the REF_DATA
 frame. The engine reads the store for up to about 4,096 cycles in a row during an azimuth reference pass, so the
 worst-case wait is that pass plus the crossing: pending clears at most 1,000 ``clk_ring`` cycles (40 us) after the
 frame at 115 MHz. A master that sees pending set for longer should treat it as a fault.
 
-A word is used by every reference pass that starts after pending reads clear, and never by a pass that ended before
-its REF_DATA frame. A pass that runs while the word waits in the queue uses the old value, because the queue is not
-written while the engine reads the store. To change the references without affecting a patch, download them
-between patches.
+The queue writes the store only between reference passes, so one pass never sees two values of a word. A word is
+used by every reference pass that starts after it lands, so by every pass that starts after pending reads clear,
+and a pass that runs while the word waits in the queue uses the old value. To change the references without
+affecting a patch, download them between patches.
 
 A master that does not wait for pending can lose words. A word is dropped, and the cause reference queue overflow
 set, when the REF_DATA write finds the previous word still waiting in the ring side of the bridge, or when the word
@@ -561,15 +562,16 @@ bypassed and the registers follow the reset input directly.
        ``smp_valid`` low count). The ring keeps running. A message held in the bridge is delivered after the
        release, and a message that the core was taking when the reset came can be delivered a second time, which
        writes the same word to the same address again. Pending then clears, and the STATUS copy shows the cleared
-       core state within 16 ``clk_ring`` cycles of the release.
+       core state within 20 ``clk_ring`` cycles of the release.
    * - ``rst_ring_n``
      - The node and the ring side of the bridge return to their reset state: SCRATCH and REF_ADDR are 0, a word or
        clear not yet sent to the core is lost, and ``ring_out_valid`` is low at once, which cuts a frame in
        progress (the next slices see a short frame). Frames are not forwarded during the reset. After the release
        the node forwards and executes nothing until it has seen ``ring_in_valid`` low at one edge, so a frame
        already in progress is swallowed. A message already crossing may still be delivered to the core. The core
-       keeps running, with its causes and counters. STATUS reads pending as 1 after the release until two fresh
-       copies of the core status have arrived, at most 40 ``clk_ring`` cycles.
+       keeps running, with its causes and counters. After the release STATUS reads 0, except pending, which reads 1,
+       until the first fresh copy of the core status arrives, and pending stays 1 until the second. Both arrive
+       within 16 ``clk_ring`` cycles of the release.
    * - ``rst_fabric_n``
      - Both pass-through stages are cleared, so ``pt_out`` is 0 from the assertion until two ``clk_fabric``
        cycles after the release.

@@ -1,0 +1,19 @@
+module sarp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  logic enable_latch;
+
+  // Behaves as sg13g2_lgcp_1, which the synthesis flow puts in place of this latch and gate.
+  always_latch begin
+    if (!clk) begin
+      enable_latch = enable | test_en;
+    end
+  end
+
+  assign gclk = clk & enable_latch;
+
+endmodule
