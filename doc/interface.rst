@@ -323,12 +323,12 @@ edge t+3. Causes are cleared only by an ERROR_CLEAR write over the ring or by th
 Bank access order
 -----------------
 
-Each of the eight patch banks grants one access a cycle, in this order: engine write-back, sample writer, image
-reader, engine read. The engine's write-back slot is fixed by its pipeline and never waits. The writer waits when
+Each of the eight patch banks grants one access a cycle, in this order: engine write-back, sample writer, engine
+read, image reader. The engine's write-back slot is fixed by its pipeline and never waits. The writer waits when
 its bank is taken by a write-back. At the full sample rate its two-word buffer absorbs up to three refused cycles
 in a row, provided that at least every second cycle is granted on average, and the bank schedule keeps within this,
-so samples are never lost. The reader waits for write-backs and writer writes, which shows only as gaps in
-``img_valid``. The engine's read issue waits for all three and stalls its pass. None of these waits changes any
+so samples are never lost. The engine's read issue waits for write-backs and writer writes and stalls its pass.
+The reader waits for all three, which shows only as gaps in ``img_valid``. None of these waits changes any
 data seen at the ports.
 
 The reference store grants the engine's reads first. A queued ring write is written in a cycle in which the engine
