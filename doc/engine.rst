@@ -478,3 +478,143 @@ The references must be in the store before the patch's first sample. The image m
 Every pre-shift value from 0 to 3 occurs. Saturation can only be reached in F4. In AF3 the largest product is
 32,764 except for two inputs at exactly -4096 - 4096j times the coefficient -2048 - 2048j, which no case contains,
 and alignment shifts of 15 and more are not reached by any case.
+
+Pipeline and implementation
+---------------------------
+
+The engine is one pipeline from bank read to bank write-back. A group is issued in cycle 0 and every word of it is
+written back in cycle 8 with three multipliers and in cycle 10 with two, whatever the pass. The concurrent
+assertion in ``sarp_engine`` checks in every simulation that each bank read by an issued group is written at the
+same address exactly one lag later, and that the lag is at most 11 cycles.
+
+.. list-table:: Cycles after issue
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - grant and SRAM read, from bank selects and addresses registered a cycle earlier
+   * - 1
+     - read data captured in the bank port, reference store read (reference passes)
+   * - 2
+     - read crossbar, block pre-shift into the butterfly input register, second reference store read (F4)
+   * - 3
+     - butterfly A
+   * - 4
+     - butterfly B (with two multipliers: groups of two-cycle interval), first multiplier stage of A
+   * - 5
+     - butterfly B of a twiddle group with two multipliers, second multiplier stage
+   * - 6, 7 (to 9 with two multipliers)
+     - saturation, exponent tracking and the write register
+   * - 8 (10)
+     - grant and SRAM write
+
+The butterfly input register holds both butterflies of a group in butterfly order, and butterfly B moves into
+the place of A after cycle 3, so the butterfly always reads the same flops. The radix-4 inputs are held as
+(a0, a2, a1, a3) and the radix-2 inputs as two neighbour pairs, so both modes share the first adder level. The
+first level and the second are 14-bit and 16-bit carry-lookahead adders with a Sklansky prefix tree.
+
+Multiplier lanes
+~~~~~~~~~~~~~~~~
+
+Each multiplier takes one butterfly output a cycle, in two stages: radix-4 recoding of the factor, partial
+products reduced in carry-save form to two rows in the first stage, and a 29-bit carry-lookahead sum in the
+second. The 512 that rounds half up is part of the constant row of the partial products, so the second stage
+delivers bits [28:10] of P + 512. Saturation to 16 bits is done as the result enters the write register. A
+twiddle factor enters as its magnitude from the quarter-wave table with a sign for each part, and a negative sign
+negates the recoding digits, which is exact. Outputs that need no product pass the multipliers in a two-cycle
+bypass register, which gives the value a multiply by 1024 would give.
+
+.. list-table:: Butterfly outputs per multiplier cycle
+   :header-rows: 1
+
+   * - Group
+     - Three multipliers
+     - Two multipliers
+   * - twiddle (radix 4)
+     - r1, r2, r3 multiplied, r0 bypassed, one cycle per butterfly
+     - r1 and r3 multiplied and r0 bypassed, then r2, two cycles per butterfly
+   * - I4, AI3
+     - as twiddle with W^0
+     - r1 and r3 multiplied with W^0, r0 and r2 bypassed, one cycle per butterfly
+   * - AI1 (two radix-2)
+     - r1 and r3 with their twiddles, r2 with W^0, r0 bypassed
+     - r1 and r3 with their twiddles, r0 and r2 bypassed
+   * - F4
+     - r0 and r1 with the coefficients of the first store word, then r2 and r3 with the second
+     - same
+   * - AF3 (two radix-2)
+     - r0 and r1 of the low column, then of the high column, with the coefficients of one store word
+     - same
+
+With two multipliers a group of two-cycle interval is still in the write register when the next one arrives, so
+the write register is doubled and groups use its halves in turn.
+
+Bank access
+~~~~~~~~~~~
+
+``sarp_bank_xbar`` holds the next engine read as bank selects and one address for each bank, loaded a cycle
+before the group can issue, and the next write-back the same way, loaded in the cycle before it lands. In a bank
+the write-back comes first, then the writer, then the engine read and then the reader. A group issues when its
+interval has passed, its pass boundary allows it, and none of its banks has a write-back or a writer request in
+that cycle. The reader takes its bank when nobody above it does. The read data of the engine and of the reader
+leave the capture registers through one-hot multiplexers two cycles after the grant. The write-back addresses
+come from a second address generator that follows the issue order one lag behind.
+
+Each bank port has its own clock gate, enabled when the bank is accessed or when its capture register must load.
+The capture register takes the macro output with no logic in front of it and loads at every gated edge.
+
+Block exponents
+~~~~~~~~~~~~~~~
+
+The write register ORs the magnitude bits of every part it takes. A block's bit length is final in its last write
+cycle, which is at most the landing cycle of its last group, so the pre-shift is known before the next pass
+issues.
+
+.. list-table:: Exponent state in ``sarp_sequencer``
+   :header-rows: 1
+
+   * - State
+     - Size
+     - Use
+   * - writer pre-shift
+     - 32 x 2 bits
+     - pre-shift of F1 of each row, from the high magnitude bits of the writer's words
+   * - row exponent E(p)
+     - 32 x 5 bits
+     - written after I4, read by AF1 as Emax + sa - E(p), at most 15
+   * - Emax, max E(p) + B(p)
+     - 5 and 6 bits
+     - give the azimuth base Emax + sa when the last row lands
+   * - column pair chain
+     - 128 x 6 bits
+     - pre-shift of the next pass and exponent above the base of each column pair
+
+The column pairs finish in order in every azimuth pass, so their state is a chain that moves one place as each
+pair finishes, with the new entry at the tail. A pair starting while the one before it is still in flight finds
+its entry second in the chain. ``exp_value`` is the base plus the chain entry of ``exp_col``, registered.
+
+Reference store
+~~~~~~~~~~~~~~~
+
+The engine reads the store in cycles 1 and 2 of a reference group. Ring words wait in a queue of four and are
+written in a cycle without an engine read while no reference pass is loaded, from the pass's first group entering
+the issue order to its last group being issued, so every reference pass uses one set of coefficients.
+``ref_idle`` is high when the queue is empty.
+
+Patch control
+~~~~~~~~~~~~~
+
+Rows are range-compressed in order, one at a time, each as soon as the writer reports it and the previous row's
+I4 has landed. ``pulse_done`` is high for one cycle in the cycle after the last write-back of I4. The first AF1
+group issues three cycles after the last row lands, and ``image_start`` follows the last write-back of AI3 by one
+cycle.
+``busy`` is high from the first row of a patch to ``image_start``.
+
+A ``patch_abort`` of a patch with fewer than 32 rows stops issue and cancels the group waiting at the head of the
+order. Groups already issued land, since their rows are rows of the dropped patch, which the reader has already
+left. For 15 cycles after the abort nothing issues and their exponents and events are ignored, and then both
+issue orders restart at F1 of row 0. An abort while the patch is complete or in its azimuth pass is ignored.
+
+The banks are ``bank[0].u_bank_port`` to ``bank[7].u_bank_port`` inside ``u_engine``, each with its macro at
+``u_sram.u_macro``. The reference store macro is ``u_ref_store.u_sram.u_macro``.
