@@ -78,24 +78,26 @@ reads word c/2, so each azimuth reference word is read twice in one pass.
    * - 4
      - exponent of the block known, if this was the block's last group of the pass
 
-Each cycle grants in the order engine write-back, writer, reader, engine read. The engine issues a group at most
-every second cycle, and only when every bank of the group is free, otherwise the whole group waits. The first group
-of any pass (a new row's first pass and the first azimuth pass included) issues only once every write-back of the
-previous pass has landed. The writer pairs two samples into a word, keeps up to two words and writes the oldest
-when its bank has no write-back, and strobes ``row_written`` in the cycle after the row's last word is written. The
-reader returns data two cycles after its grant and keeps at most three beats in flight and waiting. The reference
-queue holds two words, pushes may come in any cycle to any address, and a push into a full queue is dropped and
-flagged.
+Each cycle grants in the order engine write-back, writer, engine read, reader. The engine issues a group at most
+every second cycle, and only when no bank of the group has a write-back or a writer grant, otherwise the whole group
+waits. The reader's request waits for its bank behind all three. The first group of any pass (a new row's first pass
+and the first azimuth pass included) issues only once every write-back of the previous pass has landed. The writer
+pairs two samples into a word, keeps up to two words and writes the oldest when its bank has no write-back, and
+strobes ``row_written`` in the cycle after the row's last word is written. The reader returns data two cycles after
+its grant and keeps at most three beats in flight and waiting. The reference queue holds two words, pushes may come
+in any cycle to any address, and a push into a full queue is dropped and flagged.
 
 Each word carries a version, the number of passes applied to it, or no value once the reader has taken it. The model
 checks that a group reads exactly the versions its pass expects (no read before the previous pass's write-back), that
 a write-back finds the word unchanged since its read (no lost or overtaken write-back), that the writer never
 overwrites an unread image word, and that the reader reads only final words of its own image with their final column
-exponent. The pre-shift must find the exponent of the previous pass, the writer's buffer must never overflow, and a
-reference pass must read one value of every reference word. Three liveness properties require that from every
-reachable state a state is reachable in which the engine is idle with no rows, the reader has finished, and the
-reference queue is empty. Covers confirm that write-backs hold off the writer, the writer or a write-back holds off
-the reader, the read issue stalls, the queue overflows, and patches are dropped for both reasons.
+exponent. Because the reader ranks last, its refusals are counted from one grant to the next, cycles without an
+output credit included, and the count must stay at three or below. The pre-shift must find the exponent of the
+previous pass, the writer's buffer must never overflow, and a reference pass must read one value of every reference
+word. Three liveness properties require that from every reachable state a state is reachable in which the engine is
+idle with no rows, the reader has finished, and the reference queue is empty. Covers confirm that write-backs hold
+off the writer, the writer or a write-back holds off the reader, the engine read holds off the reader, the read issue
+stalls, the queue overflows, and patches are dropped for both reasons.
 
 Size
 ----
@@ -104,16 +106,16 @@ Two rows is the smallest patch in which every pair of requesters meets on a bank
 reader's row 1 of the previous image, the engine's row 0 against the reader's row 1, and the engine's row 0 against
 the writer's row 1. All three at once need a third row, because the writer may start row p only after the reader has
 finished row p of the previous image, so the engine, the writer and the reader can only be on rows p, p+1 and p+2.
-The pipeline model therefore also runs with three rows (the azimuth groups then hold three words). At three rows
-rumur's liveness proof took about 1,230 s on top of 149 s of search (7,449,312 states, 1,384 s in all), so the
-three-row run checks safety and covers only, and liveness is checked at two rows. The message model runs at two
-and three rows with every property.
+The pipeline model therefore also runs with three rows (the azimuth groups then hold three words). With the earlier
+grant order (reader ahead of the engine read) rumur's liveness proof at three rows took about 1,230 s on top of 149 s
+of search, so the three-row run checks safety and covers only, and liveness is checked at two rows. It was not
+repeated with the present order. The message model runs at two and three rows with every property.
 
 Runs
 ----
 
-Measured by ``make model`` with four threads on the shared 15-core machine. Times vary with its load. Repeated runs
-took 79 to 101 s for ``pipeline`` and 149 to 184 s for ``pipeline_rows3``, with the same state counts.
+Measured by ``make model`` with four threads on the shared 15-core machine. Times vary with its load, and the
+two-row times include the liveness proof.
 
 .. list-table::
    :header-rows: 1
@@ -138,20 +140,21 @@ took 79 to 101 s for ``pipeline`` and 149 to 184 s for ``pipeline_rows3``, with 
      - no error
    * - ``pipeline``
      - pipeline, 2 rows
-     - 615,800
-     - 5,701,224
-     - 79 s
+     - 610,872
+     - 5,694,504
+     - 93 s
      - no error
    * - ``pipeline_rows3``
      - pipeline, 3 rows, without liveness
-     - 7,449,312
-     - 78,425,064
-     - 184 s
+     - 7,337,088
+     - 77,764,824
+     - 201 s
      - no error
 
-The whole target, with generation and compilation of eleven verifiers, took 6 minutes. Three variants of the two-row
-pipeline model also passed every property but are not part of ``make model``: a lag of 4 (700,516 states, 115 s),
-a group issued every cycle (580,168 states, 85 s) and a one-word writer buffer (615,800 states, 80 s).
+The whole target, with generation and compilation of twelve verifiers, took 6 min 20 s. Three variants of the two-row
+pipeline model also passed every property, the reader's bound of three included, but are not part of
+``make model``: a lag of 4 (677,220 states, 125 s), a group issued every cycle (556,200 states, 96 s) and a one-word
+writer buffer (610,872 states, 74 s).
 
 Decisions
 ---------
@@ -213,6 +216,13 @@ named. The counterexamples were found at the sizes above.
      - A word lands between two group reads of one range reference pass, which then uses the old coefficient for
        one group and the new one for the next.
 
+The reader's bound of three refusals is checked the same way. The run ``reader_wait_two`` lowers it to two at three
+rows and ends in this counterexample. The reader of image A waits at word 3 of row 2 (bank 1) while patch B is
+written and range-compressed. In three consecutive cycles bank 1 is taken by the writer (word 0 of row 1), by the
+write-back of the second group of the first range pass of row 0 (words 1 and 3), and by the read of the first group
+of the second pass (words 0 and 1). At two rows the reader is refused at most twice in a row, which a run with the
+bound at two confirmed. The reader therefore cannot be starved at either size of the model.
+
 Rules the models confirm without a counterexample:
 
 - ``row_written`` is strobed after the row's last word has been written, never on its last sample.
@@ -267,6 +277,12 @@ Each counterexample becomes a testbench case at full size. Patch starts follow 4
        image streaming with the sink always ready). The same during the azimuth reference pass.
      - Pending reads set until the pass has ended. The pulse (or patch) in whose reference pass the words arrive
        uses only the old coefficients, and the next one the new.
+   * - reader
+     - Image A is read out with the sink always ready while the first pulses of patch B arrive at full rate and
+       1,300-cycle spacing, so that writer grants, write-backs and group reads fall on the reader's bank in
+       consecutive cycles.
+     - Every beat of A comes out bit-exact and the readout ends within the azimuth and readout bound. Every pulse
+       of B meets the range bound, and B's image is bit-exact.
    * - queue
      - Five ``REF_DATA`` writes without waiting for pending, during the azimuth reference pass.
      - The fifth word is dropped with the overflow cause. Pending clears after the four queued words are written.
@@ -282,4 +298,7 @@ pulse and patch spacing by the assumption above, so no throughput bound is check
 message model, and resets are in neither. The ring master of the message model always waits for pending, and an
 impatient master appears only as arbitrary pushes in the pipeline model. ``REF_ADDR`` and error clearing are not
 modelled. Liveness in rumur means a state reachable from every state, not one reached on every path, so a schedule
-that starves the engine's read issue without end would not be found.
+that starves the engine's read issue without end would not be found. The reader is covered by its refusal bound
+instead, which is a safety check. That bound holds at the model's size only. The full-size reader waits follow
+from the bank function and group order, which the bank-schedule check runs, and it counts the reader's stalls but
+states no bound on a single wait.

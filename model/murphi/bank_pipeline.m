@@ -11,6 +11,7 @@ const
   ISSUE_GAP: 2;
   WRITER_BUFFER: 2;
   READER_CREDITS: 3;
+  READER_WAIT: 3;
   REF_WORDS: 2;
   REF_QUEUE: 2;
   RANGE_REF_PASS: 0;
@@ -67,6 +68,7 @@ type
     rows_read: 0 .. ROWS;
     flight: array [1 .. 2] of boolean;
     held: 0 .. READER_CREDITS;
+    wait: 0 .. READER_WAIT;
   end;
 
   engine_t: record
@@ -221,6 +223,7 @@ begin
   reader.flight[1] := false;
   reader.flight[2] := false;
   reader.held := 0;
+  undefine reader.wait;
 
   engine.mode := E_IDLE;
   undefine engine.row;
@@ -270,6 +273,7 @@ ruleset front: 0 .. 2; ready: boolean; push: 0 .. REF_WORDS do
     b: bank_t;
     free: boolean;
     ref_read: boolean;
+    engine_read: array [bank_t] of boolean;
     granted_read: boolean;
     next_row: row_t;
   begin
@@ -290,6 +294,7 @@ ruleset front: 0 .. 2; ready: boolean; push: 0 .. REF_WORDS do
 
     for i: bank_t do
       used[i] := false;
+      engine_read[i] := false;
     end;
     clear_slot(issued);
     ref_read := false;
@@ -359,49 +364,6 @@ ruleset front: 0 .. 2; ready: boolean; push: 0 .. REF_WORDS do
       end;
     end;
 
-    -- image reader, third
-    granted_read := false;
-    if reader.reading
-       & reader.held + (reader.flight[1] ? 1 : 0) + (reader.flight[2] ? 1 : 0) < READER_CREDITS then
-      p.row := reader.row;
-      p.word := reader.word;
-      b := bank_of(p);
-      if used[b] then
-        cover "writer or write-back holds off the reader" true;
-      else
-        used[b] := true;
-        granted_read := true;
-        assert "reader reads a word that is not its image"
-          !isundefined(data[p.row][p.word]) & data[p.row][p.word] = FINAL & owner[p.row] = reader.patch;
-        assert "reader reads a column exponent that is not its image's" col_exp[p.word] = AZIMUTH_PASSES;
-        undefine data[p.row][p.word];
-        if reader.word = WORDS - 1 then
-          reader.rows_read := reader.row + 1;
-          if reader.row = ROWS - 1 then
-            reader.reading := false;
-            undefine reader.row;
-            undefine reader.word;
-            undefine reader.patch;
-          else
-            reader.row := reader.row + 1;
-            reader.word := 0;
-          end;
-        else
-          reader.word := reader.word + 1;
-        end;
-      end;
-    end;
-
-    -- image link and read data return
-    if ready then
-      reader.held := reader.held - 1;
-    end;
-    if reader.flight[2] then
-      reader.held := reader.held + 1;
-    end;
-    reader.flight[2] := reader.flight[1];
-    reader.flight[1] := granted_read;
-
     -- engine strobes from the writer
     if row_written_seen then
       assert "row written during the azimuth pass" engine.mode != E_AZIMUTH & engine.mode != E_FINISH;
@@ -448,7 +410,7 @@ ruleset front: 0 .. 2; ready: boolean; push: 0 .. REF_WORDS do
       end;
     end;
 
-    -- read issue, last in the grant order
+    -- engine read, third
     if engine.wait > 0 then
       engine.wait := engine.wait - 1;
     elsif (engine.mode = E_RANGE | engine.mode = E_AZIMUTH) & (engine.group != 0 | pipe_empty()) then
@@ -476,6 +438,7 @@ ruleset front: 0 .. 2; ready: boolean; push: 0 .. REF_WORDS do
         for i := 0 to group_size(issued.kind) - 1 do
           p := member(issued, i);
           used[bank_of(p)] := true;
+          engine_read[bank_of(p)] := true;
           assert "read before the write-back of the previous pass"
             !isundefined(data[p.row][p.word]) & data[p.row][p.word] = version_before(issued);
         end;
@@ -525,6 +488,55 @@ ruleset front: 0 .. 2; ready: boolean; push: 0 .. REF_WORDS do
       end;
     end;
 
+    -- image reader, last in the grant order
+    granted_read := false;
+    if reader.reading
+       & reader.held + (reader.flight[1] ? 1 : 0) + (reader.flight[2] ? 1 : 0) < READER_CREDITS then
+      p.row := reader.row;
+      p.word := reader.word;
+      b := bank_of(p);
+      -- the reader ranks last, so its refusals are counted until its next grant, also across cycles without credit
+      if used[b] then
+        cover "engine read holds off the reader" engine_read[b];
+        cover "writer or write-back holds off the reader" !engine_read[b];
+        assert "reader refused its bank too often in a row" reader.wait < READER_WAIT;
+        reader.wait := reader.wait + 1;
+      else
+        used[b] := true;
+        granted_read := true;
+        reader.wait := 0;
+        assert "reader reads a word that is not its image"
+          !isundefined(data[p.row][p.word]) & data[p.row][p.word] = FINAL & owner[p.row] = reader.patch;
+        assert "reader reads a column exponent that is not its image's" col_exp[p.word] = AZIMUTH_PASSES;
+        undefine data[p.row][p.word];
+        if reader.word = WORDS - 1 then
+          reader.rows_read := reader.row + 1;
+          if reader.row = ROWS - 1 then
+            reader.reading := false;
+            undefine reader.row;
+            undefine reader.word;
+            undefine reader.patch;
+            undefine reader.wait;
+          else
+            reader.row := reader.row + 1;
+            reader.word := 0;
+          end;
+        else
+          reader.word := reader.word + 1;
+        end;
+      end;
+    end;
+
+    -- image link and read data return
+    if ready then
+      reader.held := reader.held - 1;
+    end;
+    if reader.flight[2] then
+      reader.held := reader.held + 1;
+    end;
+    reader.flight[2] := reader.flight[1];
+    reader.flight[1] := granted_read;
+
     for i := LAG to 2 by -1 do
       pipe[i] := pipe[i - 1];
     end;
@@ -542,6 +554,7 @@ ruleset front: 0 .. 2; ready: boolean; push: 0 .. REF_WORDS do
       reader.word := 0;
       reader.patch := owner[0];
       reader.rows_read := 0;
+      reader.wait := 0;
     end;
 
     -- reference write queue, drained outside reference passes

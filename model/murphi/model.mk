@@ -7,9 +7,9 @@ MODEL_OUT := build/model
 # runs that must pass
 MODEL_PASS := messages messages_rows3 pipeline pipeline_rows3
 
-# runs with one decision taken back, each must fail with its counterexample
+# runs with one decision taken back or a bound lowered, each must fail with its counterexample
 MODEL_FAIL := busy_with_image_start busy_with_partial_patch reader_idle_after_last_beat pending_from_idle \
-	pending_without_acknowledge abort_before_buffered_row drain_inside_ref_pass
+	pending_without_acknowledge abort_before_buffered_row drain_inside_ref_pass reader_wait_two
 
 MODEL_BASE_messages := bank_messages
 MODEL_BASE_messages_rows3 := bank_messages
@@ -22,6 +22,7 @@ MODEL_BASE_pending_from_idle := bank_messages
 MODEL_BASE_pending_without_acknowledge := bank_messages
 MODEL_BASE_abort_before_buffered_row := bank_pipeline
 MODEL_BASE_drain_inside_ref_pass := bank_pipeline
+MODEL_BASE_reader_wait_two := bank_pipeline
 
 # three rows put all three requesters on the banks at once, and the liveness proof then takes over 20 minutes
 MODEL_ROWS3 := -e 's/^  ROWS: 2;/  ROWS: 3;/'
@@ -40,6 +41,7 @@ MODEL_EDIT_pending_without_acknowledge := -e 's/ | ring.request != ring.acknowle
 MODEL_EDIT_abort_before_buffered_row := -e 's/^  FLUSH_ON_DROP: true;/  FLUSH_ON_DROP: false;/' \
 	$(MODEL_ROWS3) $(MODEL_NO_LIVENESS)
 MODEL_EDIT_drain_inside_ref_pass := -e 's/^  DRAIN_BETWEEN_REF_PASSES: true;/  DRAIN_BETWEEN_REF_PASSES: false;/'
+MODEL_EDIT_reader_wait_two := -e 's/^  READER_WAIT: 3;/  READER_WAIT: 2;/' $(MODEL_ROWS3) $(MODEL_NO_LIVENESS)
 
 MODEL_EXPECT_busy_with_image_start := writer overwrites a row that is not free
 MODEL_EXPECT_busy_with_partial_patch := patch dropped as too early outside the azimuth pass
@@ -48,6 +50,7 @@ MODEL_EXPECT_pending_from_idle := pending cleared before the word is in the refe
 MODEL_EXPECT_pending_without_acknowledge := REF_DATA write while the bridge holds the previous one
 MODEL_EXPECT_abort_before_buffered_row := row written out of order
 MODEL_EXPECT_drain_inside_ref_pass := one reference pass reads two values of a word
+MODEL_EXPECT_reader_wait_two := reader refused its bank too often in a row
 
 MODEL_RUNS := $(MODEL_PASS) $(MODEL_FAIL)
 
