@@ -177,8 +177,10 @@ module sarp_address_gen (
   // bank and address of each word
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      bank[m] = bank_of(pulse[m], word[m]);
-      address[m] = address_of(pulse[m], word[m][6:3]);
+      logic [6:0] this_word;
+      this_word = word[m];
+      bank[m] = bank_of(pulse[m], this_word);
+      address[m] = address_of(pulse[m], this_word[6:3]);
     end
   end
 

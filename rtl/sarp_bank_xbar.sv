@@ -48,7 +48,7 @@ module sarp_bank_xbar (
   // registered requests, one-hot by bank
   logic [7:0]           read_banks;
   logic [7:0][8:0]      read_address;
-  logic [3:0][7:0]      read_select;
+  logic [7:0][3:0]      read_select;
   logic [7:0]           write_banks;
   logic [7:0][8:0]      write_address;
   logic [7:0][3:0]      write_select;
@@ -60,59 +60,75 @@ module sarp_bank_xbar (
   logic [7:0]           read_take;
   logic [7:0]           taken;
 
-  logic [3:0][7:0]      read_select_1;
-  logic [3:0][7:0]      read_select_2;
+  logic [7:0][3:0]      read_select_1;
+  logic [7:0][3:0]      read_select_2;
   logic                 reader_valid_1;
   logic [7:0]           reader_select_1;
   logic [7:0]           reader_select_2;
 
-  // engine read request, banks and addresses sorted by bank a cycle early
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-      read_banks <= '0;
-      read_address <= '0;
-      read_select <= '0;
-    end else if (read_cancel) begin
-      read_pending <= 1'b0;
-      read_banks <= '0;
-    end else if (read_load) begin
-      read_pending <= |read_used_next;
-      for (int b = 0; b < 8; b++) begin
-        read_banks[b] <= 1'b0;
-        read_address[b] <= '0;
-        for (int k = 0; k < 4; k++) begin
-          read_select[k][b] <= read_used_next[k] && read_bank_next[k] == 3'(b);
-          if (read_used_next[k] && read_bank_next[k] == 3'(b)) begin
-            read_banks[b] <= 1'b1;
-            read_address[b] <= read_address_next[k];
-          end
+  // engine read request and write-back, banks and addresses sorted by bank a cycle early
+  for (genvar b = 0; b < 8; b++) begin : sort
+    logic [3:0] read_hit;
+    logic [3:0] write_hit;
+    logic [8:0] read_address_of_bank;
+    logic [8:0] write_address_of_bank;
+
+    always_comb begin
+      read_address_of_bank = '0;
+      write_address_of_bank = '0;
+      for (int k = 0; k < 4; k++) begin
+        read_hit[k] = read_used_next[k] && read_bank_next[k] == 3'(b);
+        write_hit[k] = write_load && write_used_next[k] && write_bank_next[k] == 3'(b);
+        if (read_hit[k]) begin
+          read_address_of_bank = read_address_next[k];
+        end
+        if (write_hit[k]) begin
+          write_address_of_bank = write_address_next[k];
         end
       end
-    end else if (read_go) begin
-      read_pending <= 1'b0;
-      read_banks <= '0;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_banks[b] <= 1'b0;
+        read_address[b] <= '0;
+        read_select[b] <= '0;
+      end else if (read_cancel) begin
+        read_banks[b] <= 1'b0;
+      end else if (read_load) begin
+        read_banks[b] <= |read_hit;
+        read_address[b] <= read_address_of_bank;
+        read_select[b] <= read_hit;
+      end else if (read_go) begin
+        read_banks[b] <= 1'b0;
+      end
+    end
+
+    // write-back, valid for the one cycle after its load
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_banks[b] <= 1'b0;
+        write_address[b] <= '0;
+        write_select[b] <= '0;
+      end else begin
+        write_banks[b] <= |write_hit;
+        write_select[b] <= write_hit;
+        if (|write_hit) begin
+          write_address[b] <= write_address_of_bank;
+        end
+      end
     end
   end
 
-  // write-back, valid for the one cycle after its load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_banks <= '0;
-      write_address <= '0;
-      write_select <= '0;
-    end else begin
-      for (int b = 0; b < 8; b++) begin
-        write_banks[b] <= 1'b0;
-        write_select[b] <= '0;
-        for (int k = 0; k < 4; k++) begin
-          if (write_load && write_used_next[k] && write_bank_next[k] == 3'(b)) begin
-            write_banks[b] <= 1'b1;
-            write_address[b] <= write_address_next[k];
-            write_select[b][k] <= 1'b1;
-          end
-        end
-      end
+      read_pending <= 1'b0;
+    end else if (read_cancel) begin
+      read_pending <= 1'b0;
+    end else if (read_load) begin
+      read_pending <= |read_used_next;
+    end else if (read_go) begin
+      read_pending <= 1'b0;
     end
   end
 
@@ -149,7 +165,9 @@ module sarp_bank_xbar (
       end
       bank_write_data[b] = wr_data;
       for (int k = 0; k < 4; k++) begin
-        if (write_select[b][k]) begin
+        logic [3:0] select;
+        select = write_select[b];
+        if (select[k]) begin
           bank_write_data[b] = write_words[k];
         end
       end
@@ -182,10 +200,12 @@ module sarp_bank_xbar (
     for (int b = 0; b < 8; b++) begin
       rd_data = rd_data | (bank_read_data[b] & {64{reader_select_2[b]}});
     end
-    for (int k = 0; k < 4; k++) begin
-      read_words[k] = '0;
-      for (int b = 0; b < 8; b++) begin
-        read_words[k] = read_words[k] | (bank_read_data[b] & {64{read_select_2[k][b]}});
+    read_words = '0;
+    for (int b = 0; b < 8; b++) begin
+      logic [3:0] select;
+      select = read_select_2[b];
+      for (int k = 0; k < 4; k++) begin
+        read_words[k] = read_words[k] | (bank_read_data[b] & {64{select[k]}});
       end
     end
   end

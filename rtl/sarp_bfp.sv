@@ -96,10 +96,12 @@ module sarp_bfp (
   // pre-shift of each word
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      low_i[k] = pre_shift(read_words[k][15:0], shift[k]);
-      low_q[k] = pre_shift(read_words[k][31:16], shift[k]);
-      high_i[k] = pre_shift(read_words[k][47:32], shift[k]);
-      high_q[k] = pre_shift(read_words[k][63:48], shift[k]);
+      logic [63:0] word;
+      word = read_words[k];
+      low_i[k] = pre_shift(word[15:0], shift[k]);
+      low_q[k] = pre_shift(word[31:16], shift[k]);
+      high_i[k] = pre_shift(word[47:32], shift[k]);
+      high_q[k] = pre_shift(word[63:48], shift[k]);
     end
   end
 
@@ -211,9 +213,11 @@ module sarp_bfp (
   always_comb begin
     magnitude = '0;
     for (int m = 0; m < 4; m++) begin
+      logic [31:0] point;
+      point = result[m];
       if (place && result_valid[m]) begin
-        magnitude = magnitude | (result[m][14:0] ^ {15{result[m][15]}});
-        magnitude = magnitude | (result[m][30:16] ^ {15{result[m][31]}});
+        magnitude = magnitude | (point[14:0] ^ {15{point[15]}});
+        magnitude = magnitude | (point[30:16] ^ {15{point[31]}});
       end
     end
   end
@@ -227,19 +231,33 @@ module sarp_bfp (
 
   // Write register. A strided result m goes to word m, low point for butterfly A and high for B. An adjacent
   // result m goes to word m/2 of its half, low point for even m.
-  always_ff @(posedge write_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer <= '0;
-    end else begin
-      for (int m = 0; m < 4; m++) begin
-        if (result_valid[m]) begin
+  for (genvar n = 0; n < BUFFERS; n++) begin : half
+    for (genvar k = 0; k < 4; k++) begin : word
+      for (genvar h = 0; h < 2; h++) begin : point
+        logic        take;
+        logic [31:0] value;
+        logic [31:0] held;
+
+        always_comb begin
           if (place_adjacent) begin
-            buffer[BUFFERS == 2 ? int'(place_buffer) : 0][2 * int'(place_high) + m / 2][32 * (m % 2) +: 32]
-              <= result[m];
+            take = result_valid[2 * (k % 2) + h] && (place_high == (k >= 2));
+            value = result[2 * (k % 2) + h];
           end else begin
-            buffer[BUFFERS == 2 ? int'(place_buffer) : 0][m][32 * int'(place_high) +: 32] <= result[m];
+            take = result_valid[k] && (place_high == (h == 1));
+            value = result[k];
+          end
+          take = take && place && (BUFFERS == 1 || place_buffer == (n == 1));
+        end
+
+        always_ff @(posedge write_gclk or negedge rst_n) begin
+          if (!rst_n) begin
+            held <= '0;
+          end else if (take) begin
+            held <= value;
           end
         end
+
+        assign buffer[n][k][32 * h +: 32] = held;
       end
     end
   end
@@ -268,7 +286,7 @@ module sarp_bfp (
   end
 
   // write-back words
-  assign output_buffer = (BUFFERS == 2) ? write_buffer : 1'b0;
+  assign output_buffer = (BUFFERS == 2) && write_buffer;
   assign write_words = buffer[BUFFERS == 2 ? int'(output_buffer) : 0];
 
 endmodule

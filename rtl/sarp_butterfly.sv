@@ -14,10 +14,10 @@ module sarp_butterfly (
   import sarp_pkg::*;
 
   logic        gclk;
-  logic [13:0] first_i [4];
-  logic [13:0] first_q [4];
-  logic [15:0] sum_i [4];
-  logic [15:0] sum_q [4];
+  logic [3:0][13:0] first_i;
+  logic [3:0][13:0] first_q;
+  logic [3:0][15:0] sum_i;
+  logic [3:0][15:0] sum_q;
   logic [15:0] rotate_minus_i;
   logic [15:0] rotate_minus_q;
   logic [15:0] rotate_plus_i;

@@ -160,8 +160,8 @@ module sarp_engine (
   token_t            candidate;
   logic [8:0]        candidate_coefficient;
   token_t [7:1]      token;
-  logic [8:0]        token_coefficient [2:1];
-  logic [3:0][3:0]   token_shift [2:1];
+  logic [2:1][8:0]   token_coefficient;
+  logic [2:1][3:0][3:0] token_shift;
   logic              reference_hold;
 
   // reference store

@@ -61,7 +61,6 @@ module sarp_sequencer (
   logic [4:0]        candidate_row;
   logic              candidate_first;
   logic [3:0][3:0]   candidate_row_shift;
-  logic [3:0][5:0]   row_difference;
   logic [3:0][3:0]   row_shift_next;
   logic              position_valid;
   logic [1:0]        interval_wait;
@@ -99,10 +98,11 @@ module sarp_sequencer (
   logic [1:0]        block_shift;
 
   // column pair exponents, a chain that turns once per finished column pair
-  logic [COLUMN_PAIRS-1:0][5:0] column;
+  logic [COLUMN_PAIRS-1:0][3:0] column_offset;
+  logic [COLUMN_PAIRS-1:0][1:0] column_shift;
   logic              chain_gclk;
   logic              rotate;
-  logic [5:0]        column_next;
+  logic [3:0]        offset_next;
   logic [1:0]        pending_pairs;
   logic [1:0]        pair_shift;
   logic [1:0]        pair_entry;
@@ -196,8 +196,9 @@ module sarp_sequencer (
   // row alignment of the first azimuth pass: Emax - E(p) + sa, at most 15
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      row_difference[m] = azimuth_base - {1'b0, row_exponent[read_pulse[m]]};
-      row_shift_next[m] = (row_difference[m] > 6'd15) ? 4'd15 : row_difference[m][3:0];
+      logic [5:0] difference;
+      difference = azimuth_base - {1'b0, row_exponent[read_pulse[m]]};
+      row_shift_next[m] = (difference > 6'd15) ? 4'd15 : difference[3:0];
     end
   end
 
@@ -255,7 +256,7 @@ module sarp_sequencer (
     end
   end
 
-  assign pair_entry = (pending_pairs == 2'd0) ? column[0][1:0] : column[1][1:0];
+  assign pair_entry = (pending_pairs == 2'd0) ? column_shift[0] : column_shift[1];
 
   // write buffer of the group, alternating where two are kept
   always_ff @(posedge clk or negedge rst_n) begin
@@ -415,8 +416,7 @@ module sarp_sequencer (
 
   // column pair exponent chain
   assign rotate = events & block_done & block_azimuth;
-  assign column_next = (block_pass == 3'd0) ? {4'd0, block_shift}
-                                            : {column[0][5:2] + {2'b00, column[0][1:0]}, block_shift};
+  assign offset_next = (block_pass == 3'd0) ? 4'd0 : column_offset[0] + {2'b00, column_shift[0]};
 
   sarp_clock_gate u_chain_clock_gate (
     .clk     (clk),
@@ -427,9 +427,11 @@ module sarp_sequencer (
 
   always_ff @(posedge chain_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      column <= '0;
+      column_offset <= '0;
+      column_shift <= '0;
     end else begin
-      column <= {column_next, column[COLUMN_PAIRS-1:1]};
+      column_offset <= {offset_next, column_offset[COLUMN_PAIRS-1:1]};
+      column_shift <= {block_shift, column_shift[COLUMN_PAIRS-1:1]};
     end
   end
 
@@ -454,7 +456,7 @@ module sarp_sequencer (
     if (!rst_n) begin
       exp_value <= '0;
     end else begin
-      exp_value <= azimuth_base + {2'b00, column[exp_col][5:2]};
+      exp_value <= azimuth_base + {2'b00, column_offset[exp_col]};
     end
   end
 

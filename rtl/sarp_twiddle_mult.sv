@@ -27,8 +27,8 @@ module sarp_twiddle_mult (
   logic [5:0]  coeff_q_one;
   logic [5:0]  coeff_q_two;
 
-  logic [28:0] rows_i [13];
-  logic [28:0] rows_q [13];
+  logic [12:0][28:0] rows_i;
+  logic [12:0][28:0] rows_q;
   logic [28:0] sum_i;
   logic [28:0] carry_i;
   logic [28:0] sum_q;
@@ -67,6 +67,36 @@ module sarp_twiddle_mult (
     return {~magnitude[16], magnitude[15:0]};
   endfunction
 
+  // one full adder per bit: {carry, sum}
+  function automatic logic [57:0] compress(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // rows 13, 9, 6, 4, 3, then 2
+  function automatic logic [57:0] reduce(input logic [12:0][28:0] rows);
+    logic [8:0][28:0] level_1;
+    logic [5:0][28:0] level_2;
+    logic [3:0][28:0] level_3;
+    logic [2:0][28:0] level_4;
+    for (int t = 0; t < 4; t++) begin
+      {level_1[2 * t + 1], level_1[2 * t]} = compress(rows[3 * t], rows[3 * t + 1], rows[3 * t + 2]);
+    end
+    level_1[8] = rows[12];
+    for (int t = 0; t < 3; t++) begin
+      {level_2[2 * t + 1], level_2[2 * t]} = compress(level_1[3 * t], level_1[3 * t + 1], level_1[3 * t + 2]);
+    end
+    for (int t = 0; t < 2; t++) begin
+      {level_3[2 * t + 1], level_3[2 * t]} = compress(level_2[3 * t], level_2[3 * t + 1], level_2[3 * t + 2]);
+    end
+    {level_4[1], level_4[0]} = compress(level_3[0], level_3[1], level_3[2]);
+    level_4[2] = level_3[3];
+    return compress(level_4[0], level_4[1], level_4[2]);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -103,23 +133,18 @@ module sarp_twiddle_mult (
       negate_minus_d[k] = ~negate_d[k];
     end
 
-    for (int r = 0; r < 13; r++) begin
-      rows_i[r] = '0;
-      rows_q[r] = '0;
-    end
-
     for (int k = 0; k < 6; k++) begin
-      rows_i[k][2 * k +: 17] = partial_row(data_i, coeff_i_one[k], coeff_i_two[k], negate_c[k]);
-      rows_i[k + 6][2 * k +: 17] = partial_row(data_q, coeff_q_one[k], coeff_q_two[k], negate_minus_d[k]);
-      rows_q[k][2 * k +: 17] = partial_row(data_i, coeff_q_one[k], coeff_q_two[k], negate_d[k]);
-      rows_q[k + 6][2 * k +: 17] = partial_row(data_q, coeff_i_one[k], coeff_i_two[k], negate_c[k]);
+      rows_i[k] = 29'(partial_row(data_i, coeff_i_one[k], coeff_i_two[k], negate_c[k])) << (2 * k);
+      rows_i[k + 6] = 29'(partial_row(data_q, coeff_q_one[k], coeff_q_two[k], negate_minus_d[k])) << (2 * k);
+      rows_q[k] = 29'(partial_row(data_i, coeff_q_one[k], coeff_q_two[k], negate_d[k])) << (2 * k);
+      rows_q[k + 6] = 29'(partial_row(data_q, coeff_i_one[k], coeff_i_two[k], negate_c[k])) << (2 * k);
     end
 
     for (int k = 0; k < 5; k++) begin
-      rows_i[k + 1][2 * k] = negate_c[k];
-      rows_i[k + 7][2 * k] = negate_minus_d[k];
-      rows_q[k + 1][2 * k] = negate_d[k];
-      rows_q[k + 7][2 * k] = negate_c[k];
+      rows_i[k + 1] = rows_i[k + 1] | (29'(negate_c[k]) << (2 * k));
+      rows_i[k + 7] = rows_i[k + 7] | (29'(negate_minus_d[k]) << (2 * k));
+      rows_q[k + 1] = rows_q[k + 1] | (29'(negate_d[k]) << (2 * k));
+      rows_q[k + 7] = rows_q[k + 7] | (29'(negate_c[k]) << (2 * k));
     end
 
     rows_i[12] = ROW_CONSTANT;
@@ -129,43 +154,8 @@ module sarp_twiddle_mult (
   end
 
   // carry-save reduction, 13 rows to 2 in five levels of full adders
-  always_comb begin
-    logic [28:0] current_i [13];
-    logic [28:0] current_q [13];
-    logic [28:0] reduced_i [13];
-    logic [28:0] reduced_q [13];
-    int          count;
-    int          next;
-    current_i = rows_i;
-    current_q = rows_q;
-    reduced_i = rows_i;
-    reduced_q = rows_q;
-    count = 13;
-    for (int level = 0; level < 5; level++) begin
-      next = 0;
-      for (int r = 0; r + 2 < count; r += 3) begin
-        reduced_i[next] = current_i[r] ^ current_i[r + 1] ^ current_i[r + 2];
-        reduced_i[next + 1] = ((current_i[r] & current_i[r + 1]) | (current_i[r] & current_i[r + 2])
-                               | (current_i[r + 1] & current_i[r + 2])) << 1;
-        reduced_q[next] = current_q[r] ^ current_q[r + 1] ^ current_q[r + 2];
-        reduced_q[next + 1] = ((current_q[r] & current_q[r + 1]) | (current_q[r] & current_q[r + 2])
-                               | (current_q[r + 1] & current_q[r + 2])) << 1;
-        next += 2;
-      end
-      for (int r = count - count % 3; r < count; r++) begin
-        reduced_i[next] = current_i[r];
-        reduced_q[next] = current_q[r];
-        next += 1;
-      end
-      count = next;
-      current_i = reduced_i;
-      current_q = reduced_q;
-    end
-    sum_i = current_i[0];
-    carry_i = current_i[1];
-    sum_q = current_q[0];
-    carry_q = current_q[1];
-  end
+  assign {carry_i, sum_i} = reduce(rows_i);
+  assign {carry_q, sum_q} = reduce(rows_q);
 
   // stage 1: carry-save form
   always_ff @(posedge gclk or negedge rst_n) begin
