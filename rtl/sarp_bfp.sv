@@ -12,7 +12,7 @@ module sarp_bfp (
   output logic [3:0][12:0]     butterfly_i,
   output logic [3:0][12:0]     butterfly_q,
 
-  // cycle 6: rounding, saturation and the write register
+  // cycle 6: saturation and the write register
   input  logic                 place,
   input  logic                 place_adjacent,
   input  logic                 place_high,

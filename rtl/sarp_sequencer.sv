@@ -164,7 +164,7 @@ module sarp_sequencer (
   assign abort = patch_abort & (rows_written != 6'd32) & ~azimuth_active;
   assign events = (draining == 4'd0);
 
-  // abort: stop issue, cancel the candidate and let the groups in flight land unheard
+  // abort: stop issue, cancel the candidate, let the groups in flight land and ignore their events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining <= '0;
