@@ -1,0 +1,1057 @@
+module sarp_tb;
+
+  // clocks: first rising edges at unrelated phases
+  localparam longint CORE_PHASE_PS = 1000;
+  localparam longint FABRIC_PS = 6666;
+  localparam longint FABRIC_PHASE_PS = 2345;
+  localparam longint RING_PS = 40000;
+  localparam longint RING_PHASE_PS = 13579;
+
+  // minimum reset lengths
+  localparam longint CORE_RESET_PS = 160000;
+  localparam longint RING_RESET_PS = 80000;
+  localparam longint FABRIC_RESET_PS = 6666;
+
+  // register addresses
+  localparam logic [6:0] ID = 7'h00;
+  localparam logic [6:0] STATUS = 7'h01;
+  localparam logic [6:0] ERROR_CLEAR = 7'h02;
+  localparam logic [6:0] SCRATCH = 7'h03;
+  localparam logic [6:0] REF_ADDR = 7'h04;
+  localparam logic [6:0] REF_DATA = 7'h05;
+  localparam logic [63:0] ID_VALUE = 64'h5341_5250_0000_0001;
+
+  // STATUS causes, as bits [11:8]
+  localparam logic [3:0] PATCH_DROPPED = 4'b0001;
+  localparam logic [3:0] QUEUE_OVERFLOW = 4'b0010;
+  localparam logic [3:0] FRAMING = 4'b0100;
+  localparam logic [3:0] FRAME_ERROR = 4'b1000;
+
+  // pulse and patch timing
+  localparam int PULSE_SPACING = 1300;
+  localparam int PATCH_SPACING = 80000;
+  localparam int PATCH_IDLE = 4096;
+  localparam int IDLE_PENDING = 32;
+  localparam int BUSY_PENDING = 1000;
+
+  // ring cycles from a reset release until STATUS is fresh: a ring reset, and a core reset with a word in flight
+  localparam int RING_SETTLE = 16;
+  localparam int CORE_SETTLE = 20 + IDLE_PENDING;
+
+  real    period_ns = 8.695;
+  longint core_ps = 8695;
+  string  test = "workload";
+
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fabric_n = 1'b1;
+  logic rst_ring_n = 1'b1;
+
+  logic         smp_valid;
+  logic         smp_start;
+  logic [15:0]  smp_i;
+  logic [15:0]  smp_q;
+  logic         img_valid;
+  logic         img_ready;
+  logic [63:0]  img_data;
+  logic         img_last;
+  logic [5:0]   img_exponent;
+  logic         evt_pulse_done;
+  logic         evt_error;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic [143:0] pt_in;
+  logic [143:0] pt_out;
+  logic [7:0]   scan_out;
+
+  int     errors = 0;
+
+  sarp_slice dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_fabric     (clk_fabric),
+    .rst_fabric_n   (rst_fabric_n),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .smp_valid      (smp_valid),
+    .smp_start      (smp_start),
+    .smp_i          (smp_i),
+    .smp_q          (smp_q),
+    .img_valid      (img_valid),
+    .img_ready      (img_ready),
+    .img_data       (img_data),
+    .img_last       (img_last),
+    .img_exponent   (img_exponent),
+    .evt_pulse_done (evt_pulse_done),
+    .evt_error      (evt_error),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .pt_in          (pt_in),
+    .pt_out         (pt_out),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  sarp_tb_samples samples (
+    .clk       (clk_core),
+    .period_ps (core_ps),
+    .smp_valid (smp_valid),
+    .smp_start (smp_start),
+    .smp_i     (smp_i),
+    .smp_q     (smp_q)
+  );
+
+  sarp_tb_sink sink (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .period_ps    (core_ps),
+    .img_valid    (img_valid),
+    .img_ready    (img_ready),
+    .img_data     (img_data),
+    .img_last     (img_last),
+    .img_exponent (img_exponent)
+  );
+
+  sarp_tb_ring ring (
+    .clk       (clk_ring),
+    .rst_n     (rst_ring_n),
+    .in_valid  (ring_in_valid),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_data  (ring_out_data)
+  );
+
+  sarp_tb_passthrough passthrough (
+    .clk    (clk_fabric),
+    .rst_n  (rst_fabric_n),
+    .pt_in  (pt_in),
+    .pt_out (pt_out)
+  );
+
+  // clock generation
+  initial begin
+    longint high_ps;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.695;
+    core_ps = longint'(period_ns * 1000.0);
+    high_ps = core_ps / 2;
+    #(CORE_PHASE_PS * 1ps);
+    forever begin
+      clk_core = 1'b1;
+      #(high_ps * 1ps);
+      clk_core = 1'b0;
+      #((core_ps - high_ps) * 1ps);
+    end
+  end
+
+  initial begin
+    #(FABRIC_PHASE_PS * 1ps);
+    forever begin
+      clk_fabric = 1'b1;
+      #((FABRIC_PS / 2) * 1ps);
+      clk_fabric = 1'b0;
+      #((FABRIC_PS - FABRIC_PS / 2) * 1ps);
+    end
+  end
+
+  initial begin
+    #(RING_PHASE_PS * 1ps);
+    forever begin
+      clk_ring = 1'b1;
+      #((RING_PS / 2) * 1ps);
+      clk_ring = 1'b0;
+      #((RING_PS / 2) * 1ps);
+    end
+  end
+
+  function automatic void fail(input string message);
+    if (errors < 12)
+      $display("BENCH FAIL %s (cycle %0d)", message, core_edge());
+    errors++;
+  endfunction
+
+  function automatic void note(input string message);
+    $display("cycle %0d: %s", core_edge(), message);
+  endfunction
+
+  // event monitor
+  longint pulse_done [$];
+  longint error_rise [$];
+  bit     core_judged = 1'b0;
+  bit     error_allowed = 1'b0;
+  logic   pulse_done_q = 1'b0;
+  logic   error_q = 1'b0;
+  // edge R1 of the latest core reset release, and the ring edge after the latest release of any reset
+  longint core_released = 0;
+  longint released_ring = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_judged <= 1'b1;
+      if (core_judged && (evt_pulse_done || evt_error))
+        fail("evt_pulse_done or evt_error high while rst_core_n is low");
+    end else if (core_judged) begin
+      if (evt_pulse_done) begin
+        if (pulse_done_q)
+          fail("evt_pulse_done high for two cycles");
+        pulse_done.push_back(core_edge() - 1);
+      end
+      if (evt_error && !error_q) begin
+        error_rise.push_back(core_edge());
+        if (!error_allowed)
+          fail("evt_error rose where no error cause was expected");
+      end
+    end
+    pulse_done_q <= evt_pulse_done && rst_core_n;
+    error_q <= evt_error && rst_core_n;
+  end
+
+  // reset control, kept off every rising clock edge so that edge R1 is exact
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  // index of the latest rising clk_core edge, counted from time alone so that every process agrees on it
+  function automatic longint core_edge();
+    return (now_ps() - CORE_PHASE_PS) / core_ps;
+  endfunction
+
+  function automatic bit on_edge(input longint t);
+    return ((t - CORE_PHASE_PS) % core_ps == 0) || ((t - FABRIC_PHASE_PS) % FABRIC_PS == 0)
+        || ((t - RING_PHASE_PS) % RING_PS == 0);
+  endfunction
+
+  task automatic step_off_edges();
+    while (on_edge(now_ps()))
+      #1ps;
+  endtask
+
+  // assert the selected resets now and release each after its own length.
+  task automatic reset_pulse(input bit core, input bit ring_domain, input bit fabric, input longint core_length,
+                             input longint ring_length, input longint fabric_length);
+    step_off_edges();
+    if (core)
+      rst_core_n = 1'b0;
+    if (ring_domain)
+      rst_ring_n = 1'b0;
+    if (fabric)
+      rst_fabric_n = 1'b0;
+    fork
+      if (core) begin
+        #(core_length * 1ps);
+        step_off_edges();
+        rst_core_n = 1'b1;
+        core_released = core_edge() + 1;
+        released_ring = ring.now_edge() + 1;
+      end
+      if (ring_domain) begin
+        #(ring_length * 1ps);
+        step_off_edges();
+        rst_ring_n = 1'b1;
+        released_ring = ring.now_edge() + 1;
+      end
+      if (fabric) begin
+        #(fabric_length * 1ps);
+        step_off_edges();
+        rst_fabric_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic core_reset(input longint length);
+    reset_pulse(1'b1, 1'b0, 1'b0, length, 0, 0);
+  endtask
+
+  task automatic ring_reset(input longint length);
+    reset_pulse(1'b0, 1'b1, 1'b0, 0, length, 0);
+  endtask
+
+  task automatic fabric_reset(input longint length);
+    reset_pulse(1'b0, 1'b0, 1'b1, 0, 0, length);
+  endtask
+
+  task automatic core_cycles(input longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic ring_cycles(input longint count);
+    repeat (count) @(posedge clk_ring);
+  endtask
+
+  // status over the ring
+  task automatic read_status(output logic [63:0] value);
+    ring.read_register(STATUS, value);
+  endtask
+
+  // check the causes and the error bit, and the counters where given (-1 skips them).
+  task automatic check_status(input string when, input logic [3:0] causes, input int pulses, input int patches);
+    logic [63:0] value;
+
+    ring_cycles(21);
+    read_status(value);
+    if (value[11:8] != causes || value[1] != (causes != 0))
+      fail($sformatf("%s: STATUS causes %b error %b, expected %b", when, value[11:8], value[1], causes));
+    if (value[1] != evt_error)
+      fail($sformatf("%s: STATUS error %b but evt_error %b", when, value[1], evt_error));
+    if (pulses >= 0 && value[31:16] != 16'(pulses))
+      fail($sformatf("%s: STATUS pulses done %0d, expected %0d", when, value[31:16], pulses));
+    if (patches >= 0 && value[47:32] != 16'(patches))
+      fail($sformatf("%s: STATUS patches done %0d, expected %0d", when, value[47:32], patches));
+    if (value[63:48] != 0 || value[15:12] != 0 || value[7:2] != 0)
+      fail($sformatf("%s: STATUS unused bits set in %h", when, value));
+  endtask
+
+  // A cause from the sample input shows on evt_error three edges after the edge that shows it.
+  task automatic expect_error_rise(input string when, input longint mark);
+    int seen;
+
+    while (core_edge() < mark + 4)
+      @(posedge clk_core);
+    seen = 0;
+    foreach (error_rise[i])
+      if (error_rise[i] == mark + 3)
+        seen++;
+    if (seen != 1)
+      fail($sformatf("%s: evt_error not sampled high first at edge %0d (rises at %p)", when, mark + 3, error_rise));
+  endtask
+
+  task automatic clear_errors(input string when, input logic [3:0] causes);
+    longint written;
+
+    ring.write_register(ERROR_CLEAR, {52'd0, causes, 8'd0});
+    written = ring.end_edge;
+    while (ring.now_edge() < written + 4)
+      @(posedge clk_ring);
+    if (evt_error)
+      fail($sformatf("%s: evt_error still high 4 ring cycles after ERROR_CLEAR", when));
+  endtask
+
+  task automatic wait_images(input int count, input longint limit);
+    longint start;
+
+    start = core_edge();
+    while (sink.images_done < count && core_edge() - start < limit)
+      @(posedge clk_core);
+    if (sink.images_done < count)
+      fail($sformatf("%0d of %0d images after %0d cycles", sink.images_done, count, limit));
+  endtask
+
+  task automatic wait_beats(input int count);
+    while (sink.beat < count)
+      @(posedge clk_core);
+  endtask
+
+  // resets are asserted before the first clock edge, so that no logic runs from its power-up state.
+  task automatic power_up();
+    #1ps;
+    reset_pulse(1'b1, 1'b1, 1'b1, 4 * CORE_RESET_PS, 4 * RING_RESET_PS + 7777, 4 * FABRIC_RESET_PS + 555);
+    ring_cycles(4);
+  endtask
+
+  task automatic check_id();
+    logic [63:0] value;
+
+    ring.read_register(ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %h", value));
+  endtask
+
+  task automatic download(input sarp_tb_case source);
+    int longest;
+
+    ring.download(source, 0, 384, IDLE_PENDING, longest);
+    $display("reference %s downloaded, longest pending %0d ring cycles", source.name, longest);
+  endtask
+
+  // earliest patch start: 4,096 idle edges after the last sample and after edge R2 of the last core reset.
+  function automatic longint patch_at();
+    longint at;
+
+    at = samples.latest + PATCH_IDLE + 1;
+    if (core_released + PATCH_IDLE + 2 > at)
+      at = core_released + PATCH_IDLE + 2;
+    if (core_edge() + 16 > at)
+      at = core_edge() + 16;
+    return at;
+  endfunction
+
+  // runs
+  localparam int RANGE_BOUND = 2400 / sarp_pkg::TWIDDLE_MULTIPLIERS;
+  localparam int AZIMUTH_BOUND = 72000 / sarp_pkg::TWIDDLE_MULTIPLIERS;
+
+  // pair every counted pulse with its evt_pulse_done and return the worst latency.
+  function automatic longint check_range();
+    longint worst;
+    longint latency;
+
+    worst = 0;
+    if (pulse_done.size() != samples.counted.size())
+      fail($sformatf("%0d evt_pulse_done for %0d pulses", pulse_done.size(), samples.counted.size()));
+    for (int i = 0; i < pulse_done.size() && i < samples.counted.size(); i++) begin
+      latency = pulse_done[i] - samples.counted[i];
+      if (latency <= 0 || latency > RANGE_BOUND)
+        fail($sformatf("pulse %0d done %0d cycles after its last sample", i, latency));
+      if (latency > worst)
+        worst = latency;
+    end
+    return worst;
+  endfunction
+
+  function automatic void same_reference(input sarp_tb_case first, input sarp_tb_case second);
+    foreach (first.reference[i])
+      if (first.reference[i] != second.reference[i]) begin
+        fail($sformatf("cases %s and %s differ in reference word %0d", first.name, second.name, i));
+        return;
+      end
+  endfunction
+
+  task automatic run(input string name);
+    if (name != "reset_min")
+      power_up();
+    case (name)
+      "workload": run_workload();
+      "framing": run_framing();
+      "limit": run_limit();
+      "stalls": run_stalls();
+      "references": run_references();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      "ring": run_ring();
+      default: fail($sformatf("no run named %s", name));
+    endcase
+  endtask
+
+  // sustained workload: two patches 80,000 cycles apart, pulses 1,300 cycles apart, sink always ready
+  task automatic run_workload();
+    sarp_tb_case first;
+    sarp_tb_case second;
+    longint      start;
+    longint      range_worst;
+    longint      azimuth_worst;
+    longint      latency;
+
+    first = new("random");
+    second = new("random");
+    same_reference(first, second);
+    check_id();
+    download(first);
+    check_status("before the workload", 4'b0000, 0, 0);
+
+    sink.expect_image(first);
+    sink.expect_image(second);
+    start = patch_at();
+    samples.patch(first, start, PULSE_SPACING, 1);
+    samples.patch(second, start + PATCH_SPACING, PULSE_SPACING, 1);
+    wait_images(2, AZIMUTH_BOUND + 1000);
+
+    range_worst = check_range();
+    azimuth_worst = 0;
+    for (int k = 0; k < 2 && pulse_done.size() == 64 && sink.last_beat.size() == 2; k++) begin
+      latency = sink.last_beat[k] - pulse_done[32 * k + 31];
+      if (latency > azimuth_worst)
+        azimuth_worst = latency;
+    end
+    if (azimuth_worst > AZIMUTH_BOUND)
+      fail($sformatf("azimuth pass and readout take %0d cycles", azimuth_worst));
+    check_status("after the workload", 4'b0000, 64, 2);
+
+    $display("FIGURE range_cycles %0d", range_worst);
+    $display("FIGURE azimuth_cycles %0d", azimuth_worst);
+    $display("FIGURE multipliers %0d", sarp_pkg::TWIDDLE_MULTIPLIERS);
+  endtask
+
+  // sparse and long pulses at the 1,300-cycle spacing, an incomplete patch, a short pulse,
+  // a start after 4,095 idle edges and a 33rd start
+  task automatic run_framing();
+    sarp_tb_case first;
+    sarp_tb_case second;
+    longint      at;
+    longint      last;
+
+    first = new("random");
+    second = new("point_targets");
+    download(first);
+
+    // an incomplete patch is dropped at its 4,096th idle edge, and a start right after it begins a patch
+    error_allowed = 1'b1;
+    samples.rows(second, patch_at(), PULSE_SPACING, 1, 0, 4, 5);
+    last = samples.latest;
+    at = last + PATCH_IDLE + 1;
+    sink.expect_image(first);
+    sink.ready_percent = 70;
+    fork
+      begin
+        for (int row = 0; row < 32; row++) begin
+          case (row % 4)
+            0: samples.pulse(first, row, 256, 3, at + row * PULSE_SPACING, 1'b1);
+            1: samples.pulse(first, row, 256, 5, at + row * PULSE_SPACING, 1'b1);
+            2: samples.pulse(first, row, 256, 0, at + row * PULSE_SPACING, 1'b1);
+            default: samples.pulse(first, row, 256 + 300, 1, at + row * PULSE_SPACING, 1'b1);
+          endcase
+        end
+      end
+      begin
+        expect_error_rise("incomplete patch", last + PATCH_IDLE);
+        check_status("incomplete patch", FRAMING, 5, 0);
+        clear_errors("incomplete patch", FRAMING);
+        error_allowed = 1'b0;
+      end
+    join
+    wait_images(1, AZIMUTH_BOUND + 20000);
+    sink.ready_percent = 100;
+
+    // short pulse: row 7 has 200 samples, so the start of row 8 is a framing error
+    error_allowed = 1'b1;
+    at = patch_at();
+    fork
+      begin
+        samples.rows(second, at, PULSE_SPACING, 1, 0, 6, 7);
+        samples.pulse(second, 7, 200, 1, at + 7 * PULSE_SPACING, 1'b0);
+        samples.rows(second, at + 8 * PULSE_SPACING, PULSE_SPACING, 1, 8, 10, 0);
+      end
+      expect_error_rise("short pulse", at + 8 * PULSE_SPACING);
+    join
+    check_status("short pulse", FRAMING, 44, 1);
+    clear_errors("short pulse", FRAMING);
+    error_allowed = 1'b0;
+
+    // 4,095 idle edges do not make a patch start; 4,096 do
+    samples.pulse(second, 0, 256, 1, samples.latest + PATCH_IDLE, 1'b0);
+    at = samples.latest + PATCH_IDLE + 1;
+    sink.expect_image(first);
+    fork
+      begin
+        samples.patch(first, at, PULSE_SPACING, 1);
+        error_allowed = 1'b1;
+        samples.pulse(second, 0, 256, 1, at + 32 * PULSE_SPACING, 1'b0);
+      end
+      expect_error_rise("33rd start", at + 32 * PULSE_SPACING);
+    join
+    wait_images(2, AZIMUTH_BOUND + 1000);
+    check_status("33rd start", FRAMING, 76, 2);
+    clear_errors("33rd start", FRAMING);
+    void'(check_range());
+  endtask
+
+  // a patch at the operating limit, one inside it, and an unread row held by img_ready
+  task automatic run_limit();
+    sarp_tb_case first;
+    sarp_tb_case second;
+    longint      at;
+    longint      last;
+
+    first = new("random");
+    second = new("random");
+    same_reference(first, second);
+    download(first);
+
+    sink.expect_image(first);
+    samples.patch(first, patch_at(), PULSE_SPACING, 1);
+    last = samples.latest;
+
+    // at the limit: row 0 of the image has just been read
+    while (sink.images_done == 0 && sink.beat < 128)
+      @(posedge clk_core);
+    at = core_edge() + 2;
+    $display("next patch starts %0d cycles after the last sample", at - last);
+    sink.expect_image(second);
+    samples.patch(second, at, PULSE_SPACING, 1);
+
+    // inside the limit: fewer than 123 beats of the image are out
+    while (sink.images_done < 1 || sink.beat < 64)
+      @(posedge clk_core);
+    error_allowed = 1'b1;
+    at = core_edge() + 2;
+    fork
+      samples.rows(first, at, PULSE_SPACING, 1, 0, 2, 0);
+      begin
+        expect_error_rise("patch inside the limit", at);
+        check_status("patch inside the limit", PATCH_DROPPED, 64, 2);
+        clear_errors("patch inside the limit", PATCH_DROPPED);
+      end
+      begin
+        wait_beats(3 * 128 + 10);
+        sink.hold = 1'b1;
+      end
+    join
+
+    // rows 0 to 2 of the image are read and row 3 is not, so the next patch is dropped at its row 3
+    at = samples.latest + PATCH_IDLE + 1;
+    fork
+      samples.rows(second, at, PULSE_SPACING, 1, 0, 5, 3);
+      expect_error_rise("unread row", at + 3 * PULSE_SPACING);
+    join
+    check_status("unread row", PATCH_DROPPED, 67, 2);
+    sink.hold = 1'b0;
+    wait_images(2, 20000);
+    clear_errors("unread row", PATCH_DROPPED);
+    error_allowed = 1'b0;
+
+    sink.expect_image(first);
+    samples.patch(first, samples.latest + PATCH_IDLE + 1, PULSE_SPACING, 1);
+    wait_images(3, AZIMUTH_BOUND + 1000);
+    check_status("after the limit run", 4'b0000, 99, 3);
+    void'(check_range());
+  endtask
+
+  // random and bursty back-pressure on full-scale and all-zero patches
+  task automatic run_stalls();
+    sarp_tb_case full;
+    sarp_tb_case zero;
+
+    // an all-zero patch gives the zero image whatever the references hold
+    full = new("full_scale");
+    zero = new("zero");
+    download(full);
+
+    sink.ready_percent = 50;
+    sink.expect_image(full);
+    samples.patch(full, patch_at(), PULSE_SPACING, 1);
+    while (sink.images_done == 0 && sink.beat < 200)
+      @(posedge clk_core);
+
+    // the next patch arrives while the stalled image is read
+    sink.expect_image(zero);
+    fork
+      samples.patch(zero, core_edge() + 2, PULSE_SPACING, 1);
+      begin
+        wait_images(1, 40000);
+        sink.ready_percent = 100;
+        while (sink.images_done < 2) begin
+          sink.hold = 1'b1;
+          core_cycles($urandom_range(1, 300));
+          sink.hold = 1'b0;
+          core_cycles($urandom_range(1, 100));
+        end
+      end
+    join
+    check_status("after the stalls", 4'b0000, 64, 2);
+    void'(check_range());
+  endtask
+
+  // reference downloads that wait on pending across reference passes, and one that overflows the queue
+  task automatic run_references();
+    sarp_tb_case units;
+    sarp_tb_case scales;
+    sarp_tb_case fresh;
+    int          longest;
+    longint      loaded;
+    int          address;
+
+    // tones and row_scales share their range reference and differ in the azimuth references
+    units = new("tones");
+    scales = new("row_scales");
+    fresh = new("random");
+    for (int i = 0; i < 128; i++)
+      if (units.reference[i] != scales.reference[i])
+        fail($sformatf("cases %s and %s differ in range reference word %0d", units.name, scales.name, i));
+    download(units);
+
+    // the azimuth references of the patch are written while it lands and its range reference passes run
+    sink.expect_image(scales);
+    fork
+      samples.patch(scales, patch_at() + 10000, PULSE_SPACING, 1);
+      begin
+        ring.download(scales, 128, 256, BUSY_PENDING, longest);
+        loaded = core_edge();
+        note($sformatf("azimuth references loaded, longest pending %0d ring cycles", longest));
+      end
+    join
+    while (pulse_done.size() < 32)
+      @(posedge clk_core);
+    if (loaded >= pulse_done[31])
+      fail("the azimuth references were still loading when the azimuth pass began");
+
+    // a new range reference across the azimuth reference pass, the new azimuth references after it
+    ring.download(fresh, 0, 128, BUSY_PENDING, longest);
+    note($sformatf("range reference loaded, longest pending %0d ring cycles", longest));
+    wait_images(1, AZIMUTH_BOUND + 1000);
+    ring.download(fresh, 128, 256, IDLE_PENDING, longest);
+
+    // the next patch sees the new set; during its azimuth pass REF_DATA frames ignore pending
+    sink.expect_image(fresh);
+    fork
+      samples.patch(fresh, patch_at(), PULSE_SPACING, 1);
+      begin
+        while (pulse_done.size() < 64)
+          @(posedge clk_core);
+        error_allowed = 1'b1;
+        ring.write_register(REF_ADDR, 64'd0);
+        address = 0;
+        while (sink.images_done < 2 && sink.beat == 0) begin
+          ring.write_register(REF_DATA, 64'(fresh.reference[address]));
+          address++;
+          if (address == 384) begin
+            ring.write_register(REF_ADDR, 64'd0);
+            address = 0;
+          end
+        end
+        ring.wait_clear(ring.now_edge(), BUSY_PENDING);
+        check_status("queue overflow", QUEUE_OVERFLOW, 64, -1);
+        clear_errors("queue overflow", QUEUE_OVERFLOW);
+        error_allowed = 1'b0;
+      end
+    join
+    wait_images(2, AZIMUTH_BOUND + 1000);
+    check_status("after the references", 4'b0000, 64, 2);
+    void'(check_range());
+  endtask
+
+  // hold the ring in reset and release it just before the edge that takes byte 0 of a write.
+  task automatic ring_reset_then_write(input logic [6:0] address, input logic [63:0] data);
+    step_off_edges();
+    rst_ring_n = 1'b0;
+    ring_cycles(3);
+    ring.eager = 1'b1;
+    fork
+      ring.write_register(address, data);
+      begin
+        @(posedge clk_ring);
+        #5ns;
+        step_off_edges();
+        rst_ring_n = 1'b1;
+        released_ring = ring.now_edge() + 1;
+      end
+    join
+    ring.eager = 1'b0;
+  endtask
+
+  task automatic expect_register(input string when, input logic [6:0] address, input logic [63:0] expected);
+    logic [63:0] value;
+
+    ring.read_register(address, value);
+    if (value != expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", when, address, value, expected));
+  endtask
+
+  // assert rst_core_n just after edge mark, for length.
+  task automatic core_reset_after(input longint mark, input longint length);
+    while (core_edge() < mark)
+      @(posedge clk_core);
+    #2ns;
+    core_reset(length);
+  endtask
+
+  // each reset alone in mid-traffic, with an access in the first cycle after it ends
+  task automatic run_resets();
+    sarp_tb_case first;
+    sarp_tb_case second;
+    longint      at;
+    int          longest;
+
+    first = new("random");
+    second = new("random");
+    same_reference(first, second);
+
+    note("ring reset during a download");
+    // a ring reset cuts a REF_DATA frame halfway through the download
+    ring.download(first, 0, 200, IDLE_PENDING, longest);
+    fork
+      ring.write_register(REF_DATA, 64'(first.reference[200]));
+      begin
+        ring_cycles(5);
+        ring_reset(2 * RING_RESET_PS);
+      end
+    join
+    ring_reset_then_write(SCRATCH, 64'h0123_4567_89ab_cdef);
+    expect_register("frame in the first cycle after a ring reset", SCRATCH, 64'd0);
+    expect_register("after a ring reset", REF_ADDR, 64'd0);
+    ring.wait_clear(released_ring, RING_SETTLE);
+    ring.download(first, 200, 184, IDLE_PENDING, longest);
+    check_status("after the download", 4'b0000, 0, 0);
+
+    note("core reset in pulse 10");
+    // core reset inside pulse 10, released just before the edge that takes the start of pulse 11;
+    // a ring reset and fabric resets follow while the core runs
+    at = patch_at();
+    fork
+      samples.rows(first, at, PULSE_SPACING, 1, 0, 14, 10);
+      begin
+        while (core_edge() < at + 10 * PULSE_SPACING + 100)
+          @(posedge clk_core);
+        #2ns;
+        step_off_edges();
+        rst_core_n = 1'b0;
+        while (core_edge() < at + 11 * PULSE_SPACING - 1)
+          @(posedge clk_core);
+        #2ns;
+        step_off_edges();
+        rst_core_n = 1'b1;
+        core_released = core_edge() + 1;
+        released_ring = ring.now_edge() + 1;
+        check_status("after a core reset", 4'b0000, 0, 0);
+        ring_reset_then_write(SCRATCH, 64'hfedc_ba98_7654_3210);
+        expect_register("frame in the first cycle after a ring reset", SCRATCH, 64'd0);
+        ring.wait_clear(released_ring, RING_SETTLE);
+      end
+      begin
+        repeat (20) begin
+          core_cycles($urandom_range(50, 500));
+          fabric_reset(FABRIC_RESET_PS * $urandom_range(1, 5));
+        end
+      end
+    join
+
+    note("core reset in the first cycle of pulse 20");
+    // core reset in the first cycle of pulse 20
+    at = patch_at();
+    fork
+      samples.rows(second, at, PULSE_SPACING, 1, 0, 23, 20);
+      core_reset_after(at + 20 * PULSE_SPACING - 1, 2 * CORE_RESET_PS);
+    join
+
+    note("core reset in the azimuth pass");
+    // core reset during the azimuth pass
+    at = patch_at();
+    fork
+      samples.patch(first, at, PULSE_SPACING, 1);
+      begin
+        while (pulse_done.size() < 62)
+          @(posedge clk_core);
+        core_reset_after(core_edge() + 3000, CORE_RESET_PS);
+      end
+    join
+
+    note("core reset in the readout");
+    // core reset during the readout, after row 5
+    sink.expect_image(second);
+    at = patch_at();
+    fork
+      samples.patch(second, at, PULSE_SPACING, 1);
+      begin
+        wait_beats(5 * 128 + 60);
+        step_off_edges();
+        rst_core_n = 1'b0;
+        sink.flush();
+        #(CORE_RESET_PS * 1ps);
+        step_off_edges();
+        rst_core_n = 1'b1;
+        core_released = core_edge() + 1;
+        released_ring = ring.now_edge() + 1;
+      end
+    join
+
+    note("full patch after the resets");
+    // the next full patch is correct
+    sink.expect_image(first);
+    samples.patch(first, patch_at(), PULSE_SPACING, 1);
+    wait_images(1, AZIMUTH_BOUND + 1000);
+    check_status("after the resets", 4'b0000, 32, 1);
+    void'(check_range());
+  endtask
+
+  // write one reference word and reset in the given core cycle after the end edge of the frame:
+  // kind 0 the core, 1 the ring, 2 both, each at its minimum length.
+  task automatic transfer_reset(input sarp_tb_case source, input int kind, input int offset, input int address);
+    logic [63:0] value;
+
+    ring.write_register(REF_ADDR, 64'(address));
+    ring.write_register(REF_DATA, 64'(source.reference[address]));
+    while (ring.now_edge() < ring.end_edge)
+      @(posedge clk_ring);
+    core_cycles(offset);
+    #1ns;
+    reset_pulse(kind != 1, kind != 0, 1'b0, CORE_RESET_PS, RING_RESET_PS, 0);
+    ring.wait_clear(released_ring, (kind == 1) ? RING_SETTLE : CORE_SETTLE);
+    ring.read_register(REF_ADDR, value);
+    if (value != ((kind == 0) ? 64'(address + 1) : 64'd0))
+      fail($sformatf("reset kind %0d at offset %0d: REF_ADDR reads %h", kind, offset, value));
+    ring.read_register(STATUS, value);
+    if (value != 64'd0)
+      fail($sformatf("reset kind %0d at offset %0d: STATUS reads %h", kind, offset, value));
+  endtask
+
+  // minimum-length resets from a random start state, alone and together, and across a ring-to-core transfer
+  task automatic run_reset_min();
+    sarp_tb_case first;
+    int          longest;
+
+    first = new("random");
+    #1ps;
+    reset_pulse(1'b1, 1'b1, 1'b1, CORE_RESET_PS, RING_RESET_PS, FABRIC_RESET_PS);
+    ring.wait_clear(released_ring, CORE_SETTLE);
+    check_id();
+    check_status("after the first reset", 4'b0000, 0, 0);
+    ring.write_register(SCRATCH, 64'h0f0f_f0f0_3c3c_c3c3);
+    expect_register("scratch", SCRATCH, 64'h0f0f_f0f0_3c3c_c3c3);
+
+    core_reset(CORE_RESET_PS);
+    fabric_reset(FABRIC_RESET_PS);
+    ring_reset(RING_RESET_PS);
+    ring.wait_clear(released_ring, RING_SETTLE);
+    expect_register("after a ring reset", SCRATCH, 64'd0);
+    check_status("after each reset alone", 4'b0000, 0, 0);
+
+    ring.download(first, 0, 384, IDLE_PENDING, longest);
+    $display("reference %s downloaded, longest pending %0d ring cycles", first.name, longest);
+
+    // every core cycle of one reference word's transfer, which ends within the longest wait
+    for (int offset = 0; offset < (longest + 4) * RING_PS / core_ps; offset++) begin
+      for (int kind = 0; kind < 3; kind++)
+        transfer_reset(first, kind, offset, (offset * 37 + kind * 128) % 384);
+    end
+
+    // a full patch shows that no reference word was lost or misplaced
+    sink.expect_image(first);
+    samples.patch(first, patch_at(), PULSE_SPACING, 1);
+    wait_images(1, AZIMUTH_BOUND + 1000);
+    check_status("after the sweep", 4'b0000, 32, 1);
+    void'(check_range());
+  endtask
+
+  // send a frame of another length than ten and expect a ring frame error, reported at the end edge
+  // or at the eleventh byte, with no write executed.
+  task automatic bad_frame(input int length, input logic [7:0] head, input logic [7:0] command);
+    logic [7:0] bytes [16];
+    logic [7:0] back [16];
+    int         back_length;
+    longint     reported;
+
+    for (int i = 0; i < 16; i++)
+      bytes[i] = 8'($urandom);
+    bytes[0] = head;
+    bytes[1] = command;
+    error_allowed = 1'b1;
+    fork
+      ring.frame(bytes, length, 1'b1, back, back_length);
+      begin
+        @(posedge clk_ring);
+        reported = ring.now_edge() + 1 + ((length > 10) ? 10 : length);
+        while (ring.now_edge() < reported + 4)
+          @(posedge clk_ring);
+        if (!evt_error)
+          fail($sformatf("no evt_error 4 ring cycles after a frame of %0d bytes", length));
+      end
+    join
+    if (back_length != length)
+      fail($sformatf("a frame of %0d bytes came back with %0d", length, back_length));
+    check_status("frame error", FRAME_ERROR, 0, 0);
+    clear_errors("frame error", FRAME_ERROR);
+    error_allowed = 1'b0;
+  endtask
+
+  // ring registers, frames for other slices and bad frames; fabric resets in pass-through traffic
+  task automatic run_ring();
+    logic [63:0] value;
+    logic [63:0] pattern;
+    int          waited;
+
+    ring.wait_clear(released_ring, CORE_SETTLE);
+    check_id();
+    check_status("after reset", 4'b0000, 0, 0);
+    expect_register("reset value", SCRATCH, 64'd0);
+    expect_register("reset value", REF_ADDR, 64'd0);
+
+    // a read in the frame right after a write sees the new value
+    for (int i = 0; i < 6; i++) begin
+      case (i)
+        0: pattern = '1;
+        1: pattern = 64'h5555_5555_5555_5555;
+        2: pattern = 64'haaaa_aaaa_aaaa_aaaa;
+        default: pattern = {$urandom, $urandom};
+      endcase
+      ring.write_register(SCRATCH, pattern);
+      expect_register("scratch", SCRATCH, pattern);
+    end
+
+    // REF_ADDR keeps nine bits and wraps after 511
+    ring.write_register(REF_ADDR, '1);
+    expect_register("nine bits", REF_ADDR, 64'h1ff);
+    ring.write_register(REF_DATA, {$urandom, $urandom});
+    ring.wait_pending(IDLE_PENDING, waited);
+    expect_register("wrap", REF_ADDR, 64'd0);
+
+    // write-only and unused addresses read 0, and writes to ID, STATUS and unused addresses do nothing
+    expect_register("write-only", ERROR_CLEAR, 64'd0);
+    expect_register("write-only", REF_DATA, 64'd0);
+    expect_register("unused", 7'h06, 64'd0);
+    expect_register("unused", 7'h2a, 64'd0);
+    expect_register("unused", 7'h7f, 64'd0);
+    ring.write_register(ID, '1);
+    ring.write_register(STATUS, '1);
+    ring.write_register(7'h06, '1);
+    ring.write_register(7'h7f, '1);
+    check_id();
+    check_status("after ignored writes", 4'b0000, 0, 0);
+    expect_register("after ignored writes", SCRATCH, pattern);
+
+    // frames for later slices lose one hop, done frames pass unchanged, and neither is executed
+    ring.access(7'd1, 1'b0, 1'b1, SCRATCH, 64'd1, 1'b1, value);
+    ring.access(7'd5, 1'b0, 1'b0, ID, 64'h1122_3344_5566_7788, 1'b1, value);
+    if (value != 64'h1122_3344_5566_7788)
+      fail("a read for a later slice came back changed");
+    ring.access(7'd127, 1'b0, 1'b1, SCRATCH, 64'd2, 1'b1, value);
+    ring.access(7'd0, 1'b1, 1'b1, SCRATCH, 64'd3, 1'b1, value);
+    ring.access(7'd3, 1'b1, 1'b0, SCRATCH, 64'h99, 1'b1, value);
+    if (value != 64'h99)
+      fail("a done read came back changed");
+    expect_register("frames not for this slice", SCRATCH, pattern);
+    check_status("frames not for this slice", 4'b0000, 0, 0);
+
+    // short, long and endless frames
+    bad_frame(5, 8'h00, {1'b1, SCRATCH});
+    bad_frame(9, 8'h00, {1'b1, SCRATCH});
+    bad_frame(1, 8'h00, 8'h00);
+    bad_frame(6, 8'h00, {1'b0, STATUS});
+    bad_frame(4, 8'h02, {1'b1, SCRATCH});
+    bad_frame(12, 8'h00, {1'b1, SCRATCH});
+    bad_frame(11, 8'h80, {1'b1, SCRATCH});
+    bad_frame(16, 8'h00, {1'b0, SCRATCH});
+    expect_register("after bad frames", SCRATCH, pattern);
+
+    // fabric resets alone, at random lengths from the minimum
+    repeat (40) begin
+      core_cycles($urandom_range(5, 60));
+      fabric_reset(FABRIC_RESET_PS + longint'($urandom_range(0, 3 * FABRIC_PS)));
+    end
+    core_cycles(20);
+    if (passthrough.checked < 1000)
+      fail("pass-through traffic was hardly checked");
+    check_status("end of the ring run", 4'b0000, 0, 0);
+  endtask
+
+  function automatic void verdict();
+    errors += samples.errors + sink.errors + ring.errors + passthrough.errors;
+    if (sink.outstanding() != 0) begin
+      $display("BENCH FAIL %0d expected images never completed", sink.outstanding());
+      errors++;
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    run(test);
+    verdict();
+  end
+
+  // watchdog
+  initial begin
+    longint limit_us;
+
+    void'($value$plusargs("test=%s", test));
+    case (test)
+      "ring": limit_us = 200;
+      "workload", "resets": limit_us = 4000;
+      default: limit_us = 3000;
+    endcase
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: run %s still busy after %0d us, %0d evt_pulse_done, %0d images, beat %0d",
+                   test, limit_us, pulse_done.size(), sink.images_done, sink.beat));
+    verdict();
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+class sarp_tb_case;
+
+  string name;
+  logic [31:0] samples [32 * 256];
+  logic [47:0] reference [384];
+  logic [63:0] image [4096];
+  logic [5:0]  exponent [4096];
+
+  function new(string name);
+    string folder;
+    this.name = name;
+    folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "samples.hex"}, samples);
+    $readmemh({folder, "references.hex"}, reference);
+    $readmemh({folder, "image_data.hex"}, image);
+    $readmemh({folder, "image_exponent.hex"}, exponent);
+  endfunction
+
+  function logic [31:0] sample(int pulse, int index);
+    return samples[pulse * 256 + index];
+  endfunction
+
+endclass
