@@ -1,0 +1,123 @@
+Verification
+============
+
+Top-level testbench
+-------------------
+
+The testbench ``sarp_tb`` drives ``sarp_slice`` at its ports only. It was written from the Interface specification
+and the Transform engine specification, and every expected image comes from the reference model through the test
+cases. Each run is self-checking, prints ``BENCH PASS`` as its last line only when every check has passed, and
+prints ``BENCH FAIL`` with the first differences otherwise. A watchdog fails a run that has not finished within a fixed simulated time.
+
+The three clocks run at their functional periods (``clk_core`` at the period given by ``+period_ns``, 8.695 ns by
+default, ``clk_fabric`` at 6.666 ns and ``clk_ring`` at 40 ns) with unrelated phases. Resets are asserted before
+the first clock edge of every run, and reset edges are kept off the clock edges so that the release edges of the
+Interface specification are exact. The sample driver and the ring master change their outputs 1 ns after a clock
+edge, and the slice takes them at the next edge.
+
+The testbench consists of these parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module or class
+     - Function
+   * - ``sarp_tb``
+     - clocks, resets, the runs, the event monitor (``evt_pulse_done``, ``evt_error``) and the throughput figures
+   * - ``sarp_tb_samples``
+     - sample driver: pulses at a given start edge, unbroken, one sample in three or five, random gaps, short and
+       long pulses, random ``smp_start`` where ``smp_valid`` is low
+   * - ``sarp_tb_sink``
+     - image sink and scoreboard: random or held ``img_ready``, bit-exact comparison of ``img_data``,
+       ``img_exponent`` and ``img_last``, and the valid/ready rules
+   * - ``sarp_tb_ring``
+     - ring master (ten-byte frames, register access, reference download waiting on pending) and a model of the
+       node that checks every ``ring_out`` byte one edge after its input byte
+   * - ``sarp_tb_passthrough``
+     - random words on ``pt_in`` every ``clk_fabric`` cycle, ``pt_out`` checked two cycles later and at 0 in reset
+   * - ``sarp_tb_case``
+     - one test case: samples, references, image and exponents
+
+These checks are made in every run: the image link protocol, ``evt_pulse_done`` for exactly one cycle per completed
+pulse and within the range bound of the specification, no ``evt_error`` where no cause is expected, the node
+forwarding rules, the pass-through delay, and the outputs of each domain while its reset is asserted. The engine's
+read-to-write latency assertion is active in every run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Plusargs
+     - What is checked
+     - Review findings
+   * - ``+test=workload``
+     - references downloaded waiting on pending, then two patches 80,000 cycles apart with pulses 1,300 cycles
+       apart and unbroken ``smp_valid``, sink always ready; both images, the throughput figures and the STATUS
+       counters
+     - R5, R9
+   * - ``+test=framing``
+     - one sample in three and in five, random gaps and long pulses at 1,300-cycle spacing (image checked under
+       random back-pressure); an incomplete patch dropped at its 4,096th idle edge with a patch start right after
+       it; a short pulse; a start after 4,095 idle edges that is discarded; a 33rd start after a kept patch;
+       ``evt_error`` three edges after each offending sample, STATUS causes and ERROR_CLEAR
+     - R1
+   * - ``+test=limit``
+     - a patch that starts as soon as row 0 of the previous image has been read (accepted, image checked), a patch
+       while fewer than 123 beats are out (dropped), ``img_ready`` held low after row 3 while the next patch
+       arrives (dropped at its row 3, the image being read stays intact), then a full patch
+     - R3
+   * - ``+test=stalls``
+     - the ``full_scale`` case under random ``img_ready`` (50%), and the ``zero`` case, which arrives while that
+       image is read, under bursts of ``img_ready`` low of up to 300 cycles
+     -
+   * - ``+test=references``
+     - azimuth references written over the ring while the patch lands and its range reference passes run, a new
+       range reference across the azimuth reference pass (waits up to 1,000 ring cycles), and REF_DATA frames
+       that ignore pending during the next azimuth pass (queue overflow cause, ERROR_CLEAR); both images checked
+     - R4
+   * - ``+test=resets``
+     - a ring reset that cuts a REF_DATA frame in a download; core resets inside pulse 10, in the first cycle of
+       pulse 20, in the azimuth pass and in the readout; ring and fabric resets while the core runs; a sample
+       start and a ring frame in the first cycle after a release; the next full patch is checked
+     - R2
+   * - ``+test=reset_min +verilator+rand+reset+2 +verilator+seed+7``
+     - from a random power-up state, all three resets together and each alone at its minimum length, and the core
+       reset, the ring reset and both swept over every ``clk_core`` cycle of one reference word's transfer; a full
+       patch then shows that no reference word was lost or misplaced
+     - R2
+   * - ``+test=ring``
+     - ID, SCRATCH, REF_ADDR (nine bits, wrap), write-only and unused addresses, ignored writes, frames for later
+       slices and done frames, frames of 1, 4, 5, 6, 9, 11, 12 and 16 bytes (frame error, no write); fabric resets
+       at random lengths
+     -
+
+The range and azimuth reference passes that the ``references`` run crosses are found from the pending waits: the
+longest wait across the azimuth reference pass was 874 ``clk_ring`` cycles.
+
+Results
+-------
+
+The figures come from the ``workload`` run with three twiddle multipliers at 115 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Bound
+   * - last sample of a pulse to its ``evt_pulse_done``
+     - 653 cycles
+     - 800 cycles
+   * - last ``evt_pulse_done`` of a patch to its last image beat
+     - 19,506 cycles
+     - 24,000 cycles
+
+Seven of the eight runs pass. The ``limit`` run fails because the sample writer sets the framing cause at the
+later starts of a dropped patch, which the Interface specification requires to be discarded without a cause. The
+eight runs take about 24 s of Verilator run time together, without the build.
+
+Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review's
+two-multiplier case of R1 is covered by the bank-schedule check alone.
