@@ -118,7 +118,7 @@ module sarp_sample_writer (
       state        <= HUNT;
       row          <= '0;
       sample_count <= '0;
-    end else if (abort) begin
+    end else if (abort || drop_early) begin
       state        <= HUNT;
     end else if (accept_patch) begin
       state        <= PULSE;
