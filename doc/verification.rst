@@ -75,8 +75,10 @@ Runs
      -
    * - ``+test=references``
      - azimuth references written over the ring while the patch lands and its range reference passes run, a new
-       range reference across the azimuth reference pass (waits up to 1,000 ring cycles), and REF_DATA frames
-       that ignore pending during the next azimuth pass (queue overflow cause, ERROR_CLEAR); both images checked
+       range reference across the azimuth reference pass (waits up to 1,000 ring cycles), three azimuth words of
+       another set written without waiting during that pass (the pass must keep the old values), and REF_DATA
+       frames that ignore pending during the next azimuth pass (queue overflow cause, ERROR_CLEAR); both images
+       checked
      - R4
    * - ``+test=resets``
      - a ring reset that cuts a REF_DATA frame in a download; core resets inside pulse 10, in the first cycle of
@@ -90,8 +92,9 @@ Runs
      - R2
    * - ``+test=ring``
      - ID, SCRATCH, REF_ADDR (nine bits, wrap), write-only and unused addresses, ignored writes, frames for later
-       slices and done frames, frames of 1, 4, 5, 6, 9, 11, 12 and 16 bytes (frame error, no write); fabric resets
-       at random lengths
+       slices and done frames, frames of 1, 4, 5, 6, 9, 11, 12 and 16 bytes (frame error, no write); a word, a
+       bad frame and a clear sent back to back; words and a clear sent while the core is in reset (the second
+       word is dropped with the overflow cause, which a later clear removes); fabric resets at random lengths
      -
 
 The range and azimuth reference passes that the ``references`` run crosses are found from the pending waits: the
@@ -115,9 +118,20 @@ The figures come from the ``workload`` run with three twiddle multipliers at 115
      - 19,506 cycles
      - 24,000 cycles
 
-Seven of the eight runs pass. The ``limit`` run fails because the sample writer sets the framing cause at the
-later starts of a dropped patch, which the Interface specification requires to be discarded without a cause. The
-eight runs take about 24 s of Verilator run time together, without the build.
+Six of the eight runs pass. Two fail on the RTL and are listed as open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failure
+   * - ``limit``
+     - the sample writer sets the framing cause at the later starts of a dropped patch, which the Interface
+       specification requires to be discarded without a cause, so ``evt_error`` stays high after ERROR_CLEAR
+   * - ``ring``
+     - two REF_DATA writes while the core is in reset leave no reference queue overflow cause after the release
+
+The eight runs take about 25 s of Verilator run time together, without the build.
 
 Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review's
 two-multiplier case of R1 is covered by the bank-schedule check alone.

@@ -645,7 +645,9 @@ module sarp_tb;
     sarp_tb_case fresh;
     int          longest;
     longint      loaded;
+    longint      written;
     int          address;
+    bit          held;
 
     // tones and row_scales share their range reference and differ in the azimuth references
     units = new("tones");
@@ -671,8 +673,35 @@ module sarp_tb;
     if (loaded >= pulse_done[31])
       fail("the azimuth references were still loading when the azimuth pass began");
 
-    // a new range reference across the azimuth reference pass, the new azimuth references after it
-    ring.download(fresh, 0, 128, BUSY_PENDING, longest);
+    // A new range reference across the azimuth reference pass. Once a word waits on that pass, three
+    // azimuth words of another set are written without waiting; they must not land before the pass ends.
+    for (int i = 381; i < 384; i++)
+      if (units.reference[i] == scales.reference[i])
+        fail($sformatf("cases %s and %s share azimuth reference word %0d", units.name, scales.name, i));
+    held = 1'b0;
+    longest = 0;
+    ring.write_register(REF_ADDR, 64'd0);
+    for (int i = 0; i < 128; i++) begin
+      ring.write_register(REF_DATA, 64'(fresh.reference[i]));
+      written = ring.end_edge;
+      ring.status = 64'd1;
+      while (ring.status[0] && ring.now_edge() - written < BUSY_PENDING + 40) begin
+        ring.read_register(STATUS, ring.status);
+        if (ring.status[0] && !held && ring.now_edge() - written > 2 * IDLE_PENDING) begin
+          ring.write_register(REF_ADDR, 64'd381);
+          for (int k = 381; k < 384; k++)
+            ring.write_register(REF_DATA, 64'(units.reference[k]));
+          ring.write_register(REF_ADDR, 64'(i + 1));
+          held = 1'b1;
+        end
+      end
+      if (ring.status[0])
+        fail($sformatf("pending still set %0d ring cycles after range word %0d", ring.now_edge() - written, i));
+      if (ring.now_edge() - written > longest)
+        longest = int'(ring.now_edge() - written);
+    end
+    if (!held)
+      fail("no range reference word waited on the azimuth reference pass");
     note($sformatf("range reference loaded, longest pending %0d ring cycles", longest));
     wait_images(1, AZIMUTH_BOUND + 1000);
     ring.download(fresh, 128, 256, IDLE_PENDING, longest);
@@ -939,11 +968,23 @@ module sarp_tb;
     error_allowed = 1'b0;
   endtask
 
+  task automatic bad_frame_only(input int length);
+    logic [7:0] bytes [16];
+    logic [7:0] back [16];
+    int         back_length;
+
+    for (int i = 0; i < 16; i++)
+      bytes[i] = 8'($urandom);
+    bytes[0] = 8'h00;
+    ring.frame(bytes, length, 1'b0, back, back_length);
+  endtask
+
   // ring registers, frames for other slices and bad frames; fabric resets in pass-through traffic
   task automatic run_ring();
     logic [63:0] value;
     logic [63:0] pattern;
     int          waited;
+    longint      written;
 
     ring.wait_clear(released_ring, CORE_SETTLE);
     check_id();
@@ -1007,6 +1048,42 @@ module sarp_tb;
     bad_frame(11, 8'h80, {1'b1, SCRATCH});
     bad_frame(16, 8'h00, {1'b0, SCRATCH});
     expect_register("after bad frames", SCRATCH, pattern);
+
+    // messages to the core cross one at a time and in order: a word, a frame error and a clear
+    error_allowed = 1'b1;
+    ring.write_register(REF_DATA, {$urandom, $urandom});
+    bad_frame_only(5);
+    ring.write_register(ERROR_CLEAR, {52'd0, FRAME_ERROR, 8'd0});
+    written = ring.end_edge;
+    while (ring.now_edge() < written + 4 + 2 * 12)
+      @(posedge clk_ring);
+    if (evt_error)
+      fail("evt_error high after a word, a bad frame and a clear sent back to back");
+    ring.wait_clear(written, IDLE_PENDING + 2 * 12);
+    check_status("messages in order", 4'b0000, 0, 0);
+
+    // messages wait in the bridge while the core is in reset: a second word is dropped, and a clear
+    // sent after it removes the overflow it causes
+    for (int clear = 0; clear < 2; clear++) begin
+      step_off_edges();
+      rst_core_n = 1'b0;
+      ring.write_register(REF_ADDR, 64'd400);
+      ring.write_register(REF_DATA, {$urandom, $urandom});
+      ring.write_register(REF_DATA, {$urandom, $urandom});
+      if (clear == 1)
+        ring.write_register(ERROR_CLEAR, {52'd0, QUEUE_OVERFLOW, 8'd0});
+      ring_cycles(20);
+      step_off_edges();
+      rst_core_n = 1'b1;
+      core_released = core_edge() + 1;
+      released_ring = ring.now_edge() + 1;
+      ring.wait_clear(released_ring, CORE_SETTLE + 2 * 12);
+      check_status("messages held in a core reset", (clear == 1) ? 4'b0000 : QUEUE_OVERFLOW, 0, 0);
+      if (clear == 0)
+        clear_errors("messages held in a core reset", QUEUE_OVERFLOW);
+    end
+    expect_register("messages held in a core reset", REF_ADDR, 64'd402);
+    error_allowed = 1'b0;
 
     // fabric resets alone, at random lengths from the minimum
     repeat (40) begin
