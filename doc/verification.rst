@@ -98,7 +98,7 @@ Runs
      -
 
 The range and azimuth reference passes that the ``references`` run crosses are found from the pending waits: the
-longest wait across the azimuth reference pass was 874 ``clk_ring`` cycles.
+longest wait across the azimuth reference pass was about 880 ``clk_ring`` cycles.
 
 Results
 -------
@@ -131,7 +131,7 @@ Six of the eight runs pass. Two fail on the RTL and are listed as open:
    * - ``ring``
      - two REF_DATA writes while the core is in reset leave no reference queue overflow cause after the release
 
-The eight runs take about 25 s of Verilator run time together, without the build.
+The eight runs take about 23 s of Verilator run time together in the sign-off bench check, without the build.
 
 Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review's
 two-multiplier case of R1 is covered by the bank-schedule check alone.
