@@ -116,7 +116,7 @@ module sarp_ring_bridge (
   assign write_ref_data = reg_write & (reg_addr == ADDR_REF_DATA);
   assign clear_bits     = write_clear ? reg_wdata[11:8] : 4'd0;
   assign launch         = ~message_req & ~message_ack_ring & (wait_word | (|wait_clear) | wait_ring_error | wait_overflow);
-  assign word_dropped   = write_ref_data & wait_word & ~launch;
+  assign word_dropped   = write_ref_data & ((wait_word & ~launch) | carries_word);
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
