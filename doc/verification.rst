@@ -97,8 +97,8 @@ Runs
        word is dropped with the overflow cause, which a later clear removes); fabric resets at random lengths
      -
 
-The range and azimuth reference passes that the ``references`` run crosses are found from the pending waits: the
-longest wait across the azimuth reference pass was about 880 ``clk_ring`` cycles.
+The pending waits show that the ``references`` run crosses the reference passes: the longest, across the azimuth
+reference pass, was about 880 ``clk_ring`` cycles.
 
 Results
 -------
