@@ -61,6 +61,7 @@
   "bench": {
     "top": "sarp_tb",
     "files": [
+      "rtl/sarp_pkg.sv",
       "tb/sarp_tb_case.sv",
       "tb/sarp_tb_samples.sv",
       "tb/sarp_tb_sink.sv",

@@ -296,7 +296,8 @@ Events
 
 ``evt_pulse_done`` is high for exactly one ``clk_core`` cycle each time the engine has written back the last word
 of a pulse's range compression, one cycle after the engine's own strobe. A pulse that is discarded, or that is cut
-short by a framing error, gives none. The throughput figures are measured from it.
+short by a framing error, gives none. The rows of a dropped patch whose range compression finished before the drop
+have given theirs. The throughput figures are measured from it.
 
 ``evt_error`` is high while at least one error cause is set. The causes are sticky and are held in the core
 domain:

@@ -156,3 +156,31 @@ Throughput
 
 The measured figures come from the testbench's sustained workload (two patches, pulses 1,300 cycles apart,
 patches 80,000 cycles apart, the image sink always ready). They are recorded in the runs table.
+
+Operating limits
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - pulse length
+     - 256 valid samples from the ``smp_start`` sample, gaps in ``smp_valid`` allowed
+   * - pulse spacing
+     - at least 1,300 cycles from start to start
+   * - patch spacing
+     - at least 80,000 cycles from first sample to first sample
+   * - idle time before a patch
+     - at least 4,096 cycles with ``smp_valid`` low
+   * - gap from a patch's last sample to the next patch's first sample
+     - at least 16,200 cycles (three multipliers, image sink ready)
+   * - reference word wait (pending set)
+     - at most 1,000 ``clk_ring`` cycles, 32 with the engine idle
+
+The gap before a patch is the range compression of the last pulse, the azimuth pass, and the readout of row 0 of
+the image, which the next patch's row 0 overwrites. The testbench's ``test=limit`` run measured 16,194 cycles
+from the last sample to the first cycle at which the next patch is accepted. At a patch spacing of 80,000 cycles
+this allows pulse spacings up to (80,000 - 16,200 - 256) / 31 = 2,049 cycles. A patch inside the limit is dropped
+whole and sets ``evt_error``, and the image being read is never overwritten. The sink must read the image at the
+rate of the next patch's rows, or the next patch is dropped as well.
