@@ -1,0 +1,328 @@
+Physical design
+===============
+
+``sarp_slice`` is one flat block in IHP SG13G2. Its nine
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs stand in two columns of four patch
+banks at the west and east edges, with the reference SRAM at the centre of the
+north edge and the logic in the centre column between them. The flow is
+OpenROAD-flow-scripts with the block's own hook scripts in ``flow/``, and it
+finds every macro, port and flop by query.
+
+Outline
+-------
+
+The die is a 1.5:1 rectangle, long side west to east, sized so that the cells
+of the scan netlist and the nine SRAMs fill 46% of the core. The scan netlist
+is the synthesized netlist after the ABC buffers are removed and every flop is
+replaced by its scan twin, before placement adds repair buffers.
+
+.. list-table:: Outline derivation (three twiddle multipliers)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - SRAM, each
+     - 784.48 x 191.34 um (150,102 um\ :sup:`2`)
+   * - nine SRAMs
+     - 1,350,922 um\ :sup:`2`
+   * - scan netlist cells
+     - 40,301 cells, 640,360 um\ :sup:`2`
+   * - core area at 46%
+     - 4,329,000 um\ :sup:`2`
+   * - core
+     - 2,554.08 x 1,693.44 um (5,321 sites, 448 rows), 4,325,181 um\ :sup:`2`
+   * - core margin
+     - 10.08 um west and east (21 sites), 11.34 um north and south (3 rows)
+   * - die
+     - 2,574.24 x 1,716.12 um, 1.5000:1
+   * - utilization of the scan netlist
+     - 46.0%
+
+The margins are whole numbers of sites and rows and multiples of the 0.42 um
+and 0.48 um track pitches, so that the cells' pins fall on the routing tracks.
+The core height is a whole number of rows. The outline is recomputed from the
+scan netlist whenever the RTL changes its area by more than one point of
+utilization, which the placement check reports.
+
+Floorplan
+---------
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west column, flush with the west core edge
+     - banks 0 to 3, from north to south
+   * - east column, flush with the east core edge
+     - banks 4 to 7, mirrored
+   * - centre column, north edge
+     - reference SRAM, sample and test pins beside it
+   * - north channels
+     - bank ports of banks 0, 1, 4 and 5, pass-through stages
+   * - south channels
+     - bank ports of banks 2, 3, 6 and 7
+   * - centre column
+     - sample writer, crossbar, butterfly, multipliers, twiddle ROMs,
+       exponent logic, image reader, ring node and bridge
+
+Every SRAM has its signal pins on Metal2 along one long edge, which is the
+south edge in orientation N. Bank 0 (N) is flush with the north edge and
+faces bank 1 (FS) across the north channel. Banks 1 and 2 (N) stand back to
+back about the middle of the core, and bank 2 faces bank 3 (FS) across the
+south channel, with bank 3 flush with the south edge. The east column repeats
+this mirrored about the vertical axis (FN, S, FN, S). The two channels share
+the rest of the height equally.
+
+.. list-table:: SRAM positions (lower-left corner, um)
+   :header-rows: 1
+
+   * - SRAM
+     - orientation
+     - x
+     - y
+   * - bank 0
+     - N
+     - 10.08
+     - 1,512.00
+   * - bank 1
+     - FS
+     - 10.08
+     - 869.40
+   * - bank 2
+     - N
+     - 10.08
+     - 653.94
+   * - bank 3
+     - FS
+     - 10.08
+     - 11.34
+   * - banks 4 to 7
+     - FN, S, FN, S
+     - 1,779.36
+     - as banks 0 to 3
+   * - reference
+     - N
+     - 894.72
+     - 1,512.00
+
+Positions are snapped to the site and row grid, so banks 0 and 4 end 1.44 um
+below the core's north edge. Each channel is 451.26 um high and the gap
+between banks 1 and 2 is 24.12 um.
+
+Every SRAM has a keep-out of 20 um on all sides, in which the rows are cut.
+It keeps the Metal2 pins free for access and leaves the gap between banks 1
+and 2 empty. The flop that captures each ``A_DOUT`` bit is placed in the
+channel just outside the keep-out under its pin, because the SRAM read
+leaves little more than a nanosecond to it. The pass-through flops are placed
+beside their pins at the height of their bit, stage 1 at the west edge and
+stage 2 at the east edge, so that the bus crosses the die between the stages.
+
+The reference SRAM needs the centre column to hold its width, a keep-out on
+each side of it and of the bank columns, and 40 um for the north pins on each
+side. That is a core width of 2,513.44 um, which 46% utilization reaches with
+at least 586,000 um\ :sup:`2` of scan netlist cells. A narrower core places
+the reference SRAM in the middle of the north channel instead.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - placement
+   * - north, west of the reference SRAM
+     - ``smp_*``
+     - within the 60.16 um between the keep-outs
+   * - north, east of the reference SRAM
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - within the 60.16 um between the keep-outs
+   * - south
+     - ``img_*``, ``evt_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``
+     - across the centre column
+   * - west
+     - ``pt_in[143:0]``, ``clk_fabric``, ``rst_fabric_n``
+     - in the north channel
+   * - east
+     - ``pt_out[143:0]``
+     - in the north channel
+
+North and south pins are on Metal2, west and east pins on Metal3, at least two
+tracks apart. Bit i of ``pt_out`` leaves the east edge at exactly the height
+at which bit i of ``pt_in`` enters the west edge, three Metal3 tracks
+(1.26 um) above bit i-1, centred on the north channel, so that neighbouring
+slices abut.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - Metal1
+     - rails along every row
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - straps across each SRAM, joined to its Metal4 ``VDD!``,
+       ``VDDARRAY!`` and ``VSS!`` pins
+     - 2.4 um
+     - 30 um per pair
+   * - TopMetal1
+     - straps across the die, upright, joined to the rails and to the SRAM
+       straps, and the block's supply pins
+     - 2.2 um
+     - 75.6 um per pair
+
+``VDDARRAY!`` is joined to ``VDD``. TopMetal2 is left to the chip, whose
+straps on it cross the block's TopMetal1 straps. Metal5 carries supply only
+over the SRAMs, where it is shared with the signals that cross them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - shift
+     - sinks
+   * - ``clk_core``
+     - 8.695 ns, 8.403 ns in the ECO revision
+     - 20 ns
+     - every register outside the two domains below, and the SRAMs
+   * - ``clk_fabric``
+     - 6.666 ns
+     - 20 ns
+     - the two pass-through stages
+   * - ``clk_ring``
+     - 40 ns
+     - 20 ns
+     - ring node and the ring side of the bridge
+
+The clocks are asynchronous. Every clock net has a fanout of at most 8, which
+the tree builder keeps with clusters of at most eight sinks and buffers every
+100 um. Port budgets count from each clock's mean arrival at its registers,
+so the constraints are read again once the tree is built, and timing repair
+runs after that. Each ``sarp_clock_gate`` is an ``sg13g2_slgcp_1`` with the
+enable on ``GATE`` and ``scan_en`` on ``SCE``.
+
+Constraints
+-----------
+
+``constraints/sarp_slice_func.sdc`` and ``constraints/sarp_slice_shift.sdc``
+hold the two modes. The core period is the variable ``PERIOD`` (8.695 ns by
+default), and the setup uncertainty is 3% of each period rounded up to the
+picosecond. Every input is driven by an ``sg13g2_buf_4`` and every output
+loaded with 10 fF. Cell and net delays are derated by 5% early and late.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - functional
+     - shift
+   * - ``smp_*``
+     - input 40.46% of the core period
+     - 40% of 20 ns
+   * - ``img_*``, ``evt_*``
+     - 49.98% of the core period
+     - 40% of 20 ns
+   * - ``pt_in``, ``pt_out``
+     - 3.6 ns in, 3.0 ns out
+     - 40% of 20 ns
+   * - ``ring_*``
+     - 16 ns in and out
+     - 40% of 20 ns
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - 40% of the period of chain i's clock
+     - 40% of 20 ns
+   * - resets
+     - one period of their own clock to the synchroniser, no hold
+     - 40% of 20 ns
+
+The crossing between ``clk_ring`` and ``clk_core`` through the ring bridge is
+bounded to one core period in either direction (one shift period in shift
+mode), with no hold check. In functional mode ``scan_mode`` is held low and
+sign-off holds ``scan_en`` low. The flow leaves ``scan_en`` free, times it
+from each clock with 12 ns of the 20 ns shift period left to the flops, and
+cuts its launch from the other two clocks, so that shift paths get their hold
+repair. In shift mode ``scan_mode`` and ``scan_en`` are held high.
+
+Scan
+----
+
+Every flop is replaced by its scan twin ahead of the power grid and stitched
+after global placement into eight chains, split by clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops (three multipliers)
+   * - 0 to 5
+     - ``clk_core``, six strips from west to east
+     - 755, 755, 755, 755, 755, 753
+   * - 6
+     - ``clk_fabric``
+     - 290
+   * - 7
+     - ``clk_ring``
+     - 340
+
+Each chain runs from ``scan_in[i]`` through the ``SCD`` and ``Q`` pins to
+``scan_out[i]``, taking the western half of its flops from north to south and
+the eastern half back from south to north, in 37.8 um bands, so that both
+ends lie near the north edge. A chain never ends on the first stage of a
+synchroniser, which is a flop fed straight from a port, a tie cell or a flop
+of another clock. ``scan_en`` drives every ``SCE`` pin and the clock gates'
+test enables. The flow writes the order of every chain to
+``scan_chains.txt`` in its reports.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make synth``
+     - synthesized netlist (Yosys with the slang frontend, ABC area script)
+   * - ``make floorplan``
+     - scan flops, outline, SRAMs, keep-outs and power grid
+   * - ``make place``
+     - pins, global placement, capture registers and pass-through stages at
+       their pins, scan chains, repair and legal placement
+   * - ``make cts``, ``make route``, ``make final``
+     - the later stages, each from the one before
+   * - ``make synth-mult2``
+     - synthesis and scan netlist with two twiddle multipliers, as a variant
+   * - ``make ci-place``
+     - the CI run: placement, its checks, the early sign-off and the
+       placement check
+
+A stage runs again when the checksum of its inputs differs from the one in its
+stamp under ``build/flow``, or when an earlier stage has run since. The flow
+reads copies of the SRAM Liberty views in which the ``A_DOUT`` capacitance
+limit, written in farads in a library that counts picofarads, is converted to
+0.064 pF.
+
+``make ci-place`` fails on an unconstrained endpoint, a constraint that
+matches nothing, any other timer warning, an SRAM that is not fixed, off the
+manufacturing grid, outside the core or overlapping another, an illegal
+placement, or an unconnected supply pin. ``scripts/check_placement.tcl`` then
+holds the placed design to this manual: the outline, the utilization, the
+SRAM orientations and columns, the keep-outs, the pin sides and the
+pass-through pin heights, the eight chains, and the routing layers (signals
+on Metal1 to Metal5, nothing on TopMetal2). It is run once more on a copy of
+the database with bank 1 turned to N, and must fail there.
