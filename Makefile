@@ -21,6 +21,6 @@ bank-schedule:
 
 # sources, bench, mutants and coverage
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci: check-model bank-schedule ci-signoff ci-place
