@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design. Timing is at the slow corner with 5% derates. Hold is the
+worst hold slack of the run's own report. Area is the standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um\ :sup:`2`)
+     - record
+   * - first placement, 40% scan enable budget
+     - before 5319583
+     - placement
+     - -1.56
+     - -1,258
+     - not read
+     - not run
+     - not run
+     - 640,360 (scan netlist)
+     - 2026-12-23-scan-enable-budget.rst
+   * - placement, capture registers at the pins
+     - 5319583
+     - placement
+     - +0.18
+     - 0
+     - -0.32
+     - not run
+     - not run
+     - 640,360 (scan netlist)
+     - 2026-12-23-placement.rst
