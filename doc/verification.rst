@@ -93,8 +93,9 @@ Runs
    * - ``+test=ring``
      - ID, SCRATCH, REF_ADDR (nine bits, wrap), write-only and unused addresses, ignored writes, frames for later
        slices and done frames, frames of 1, 4, 5, 6, 9, 11, 12 and 16 bytes (frame error, no write); a word, a
-       bad frame and a clear sent back to back; words and a clear sent while the core is in reset (the second
-       word is dropped with the overflow cause, which a later clear removes); fabric resets at random lengths
+       bad frame and a clear sent back to back; words and a clear sent while the core is in reset (pending must
+       stay set until the release because the first word still waits, the second word is dropped with the
+       overflow cause, which a later clear removes); fabric resets at random lengths
      -
 
 The pending waits show that the ``references`` run crosses the reference passes: the longest, across the azimuth
@@ -132,6 +133,33 @@ Six of the eight runs pass. Two fail on the RTL and are listed as open:
      - two REF_DATA writes while the core is in reset leave no reference queue overflow cause after the release
 
 The eight runs take about 23 s of Verilator run time together in the sign-off bench check, without the build.
+
+Surviving mutants
+-----------------
+
+Three mutants survived the sign-off mutation check of the eight runs. One is now caught, and the other two change
+no behaviour that the runs can reach through the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - ring bridge launch ignores a message in flight
+     - caught by the ``ring`` run. A message queued behind a word that waits on the core in reset replaces the
+       word, so pending reads clear before the release although the word was neither written nor dropped.
+   * - core status request held only one cycle
+     - not observable. The request then toggles until the acknowledge arrives, and the ring side takes the status
+       on a high sample. The STATUS copy is refreshed as often as before or more often, each value is still
+       taken whole, and pending still waits for two copies taken after a word's acknowledge, so every
+       Interface specification bound and rule holds.
+   * - reference hold without the loaded F4 group
+     - not reached. The hold is then dropped while the last F4 group of a row waits to issue with the read
+       position already in I1. A queued word could land before that group reads the store only if the group
+       stalls for a bank conflict after the previous group's two store reads, while a word queued during that
+       row's F4 waits for an address the group reads. No run places a word in that window, and a check would
+       need an image for a row that mixes two reference sets, which no test case holds.
 
 Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review's
 two-multiplier case of R1 is covered by the bank-schedule check alone.

@@ -1073,6 +1073,12 @@ module sarp_tb;
       if (clear == 1)
         ring.write_register(ERROR_CLEAR, {52'd0, QUEUE_OVERFLOW, 8'd0});
       ring_cycles(20);
+
+      // the first word still waits for the core, so pending stays set
+      read_status(value);
+      if (!value[0])
+        fail($sformatf("pending clear in a core reset with a word waiting (clear %0d)", clear));
+
       step_off_edges();
       rst_core_n = 1'b1;
       core_released = core_edge() + 1;
