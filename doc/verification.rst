@@ -119,18 +119,10 @@ The figures come from the ``workload`` run with three twiddle multipliers at 115
      - 19,506 cycles
      - 24,000 cycles
 
-Six of the eight runs pass. Two fail on the RTL and are listed as open:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Failure
-   * - ``limit``
-     - the sample writer sets the framing cause at the later starts of a dropped patch, which the Interface
-       specification requires to be discarded without a cause, so ``evt_error`` stays high after ERROR_CLEAR
-   * - ``ring``
-     - two REF_DATA writes while the core is in reset leave no reference queue overflow cause after the release
+All eight runs pass on the RTL of commit d555bea (``signoff run --only bench``). The ``limit`` and ``ring`` runs
+first failed there: the sample writer set the framing cause at the later starts of a patch dropped as too early,
+and the ring bridge accepted a second REF_DATA word while the first was still crossing into a core held in reset.
+Both were corrected in the RTL (commits f12eaea and d555bea).
 
 The eight runs take about 23 s of Verilator run time together in the sign-off bench check, without the build.
 
