@@ -120,7 +120,7 @@ The figures come from the ``workload`` run with three twiddle multipliers at 115
      - 24,000 cycles
 
 All eight runs pass on the RTL of commit d555bea (``signoff run --only bench``). The ``limit`` and ``ring`` runs
-first failed there: the sample writer set the framing cause at the later starts of a patch dropped as too early,
+failed on earlier RTL: the sample writer set the framing cause at the later starts of a patch dropped as too early,
 and the ring bridge accepted a second REF_DATA word while the first was still crossing into a core held in reset.
 Both were corrected in the RTL (commits f12eaea and d555bea).
 
