@@ -37,3 +37,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - not run
      - 640,360 (scan netlist)
      - 2026-12-23-placement.rst
+   * - first clock tree and route
+     - 5319583 flow, RTL before f12eaea
+     - detailed route
+     - 0.00 at global route
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - 2026-12-23-first-route.rst

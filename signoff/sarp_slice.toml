@@ -2,10 +2,13 @@ include = "signoff/sarp_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+work = "build/flow/work"
+
 [files]
-synth = "build/flow/work/results/ihp-sg13g2/sarp_slice/base/1_2_yosys.v"
-odb = "build/flow/work/results/ihp-sg13g2/sarp_slice/base/6_final.odb"
-gds = "build/flow/work/results/ihp-sg13g2/sarp_slice/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/sarp_slice/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/sarp_slice/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/sarp_slice/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -24,3 +27,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chain stitching are added by the flow after synthesis"
+
+# ring to core crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.message_req", "u_ring_bridge.message_ack", "u_ring_bridge.status_req", "u_ring_bridge.status_ack"]
+reason = "request and acknowledge of the two handshakes between the ring and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.message_hold", "u_ring_bridge.status_hold"]
+reason = "held message and status words, taken only once the synchronised request shows them stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the two-flop synchroniser of their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers and the tester holds the resets inactive"
