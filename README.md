@@ -16,8 +16,10 @@ the north edge, the logic in the centre column, TopMetal1 straps over the whole 
 ## Status
 
 The block is not signed off. The RTL, testbench, reference model, bank-schedule check and Murphi models are in
-place, and the flow runs through global placement. Clock tree, routing, GDS and the full `signoff` run have not
-been made yet, and the RTL is not frozen. Testbench, coverage and mutant figures come from commit d555bea, placement figures from commit 5319583.
+place, and the flow runs through global placement in CI. A first trial of the clock tree and routing stages
+reached detailed routing with no global-route overflow and no router violations (runs/2026-12-23-first-route.rst),
+on a placement two small RTL fixes old. GDS and the full `signoff` run have not been made yet, and the RTL is not
+frozen. Testbench, coverage and mutant figures come from commit d555bea, placement figures from commit 5319583.
 
 | target | specification | measured | source |
 |---|---|---|---|
