@@ -21,6 +21,14 @@ sdc = ["constraints/sarp_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/sarp_slice_shift.sdc"]
 
+# scan ports in functional mode: the chains' end flops are real paths there, held to 40% of the fastest
+# functional period (the fabric clock's) on every chain
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.666]
+output_ns = [0.0, 2.666]
+
 # scan is inserted by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
