@@ -48,3 +48,16 @@ repair after global route recovered them (-0.39 ns to -0.19 ns in the first iter
 
 Not yet done on this database when this record was written: the finishing stage (fill, final report, GDS), the
 full ``signoff`` run, hold at the fast corner, power and IR drop, DRC and LVS.
+
+The finishing stage then ran (fill at 21:10, final report). Its own static IR analysis of ``VDD`` at the slow
+corner, with the flow's default activity and feed, gave this, against the specification's 3% per rail:
+
+.. code-block:: text
+
+   Total power      : 2.99e-01 W
+   Worstcase IR drop: 1.58e-01 V
+   Average IR drop  : 7.21e-04 V
+   Percentage drop  : 13.14 %
+
+The average drop is under 0.1%, so the worst case is a local point of the grid, not the grid as a whole. Where it
+lies (an SRAM's macro grid or a row end) has not been read yet. This is an open item for the power grid.
