@@ -26,9 +26,9 @@ replaced by its scan twin, before placement adds repair buffers.
    * - nine SRAMs
      - 1,350,922 um\ :sup:`2`
    * - scan netlist cells
-     - 40,301 cells, 640,360 um\ :sup:`2`
+     - 40,081 cells, 640,050 um\ :sup:`2`
    * - core area at 46%
-     - 4,329,000 um\ :sup:`2`
+     - 4,328,000 um\ :sup:`2`
    * - core
      - 2,554.08 x 1,693.44 um (5,321 sites, 448 rows), 4,325,181 um\ :sup:`2`
    * - core margin

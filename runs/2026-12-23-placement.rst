@@ -25,8 +25,12 @@ SRAM read path was the worst of the design:
 The plan puts the capture registers within 100 um of the pins. After global
 placement the flow now moves every flop fed by an ``A_DOUT`` pin into two
 rows just outside the SRAM's keep-out, under its pin, and legalization
-places them from there. The pass-through flops are moved the same way to
-their pins, stage 1 at the west edge and stage 2 at the east edge.
+places them from there. In a later run it moved only 558 of the 560 flops,
+because timing-driven global placement had given two of bank 1's bits a
+buffer, and their flops stayed in the centre (+0.26 ns on ``read_data[0]``).
+The script now follows such buffers and moves them with the flop. The pass-through flops, with their port buffers, are moved the
+same way to their pins, stage 1 at the west edge and stage 2 at the east
+edge.
 
 .. list-table:: Slow corner, ideal clocks
    :header-rows: 1
@@ -46,18 +50,30 @@ their pins, stage 1 at the west edge and stage 2 at the east edge.
      - 0
      - +1.33 ns
      - ``u_writer.head_entry[67]`` to bank 5 ``A_ADDR[4]``
+   * - the same through buffers, pass-through stages at their pins
+     - +0.52 ns
+     - 0
+     - +1.20 ns
+     - ``u_fabric_reset.stage2_q`` to ``pt_out[71]`` reset (recovery)
 
-The worst path is now the writer's request through the crossbar's grant and
-address multiplexer to bank 5 in the east column: 22 cells of logic to
-5.4 ns, then an ``sg13g2_a22oi_1`` driving 0.16 pF across the centre column
-(1.57 ns). The image link's ``img_ready`` input, which arrives 4.35 ns into
-the cycle, follows at +0.45 ns through the reader's queue enables. Both are
-for repair after the tree. The SRAM clock advance that the plan gives the
-read path is taken from the address and grant paths, so it cannot exceed
-their slack after repair.
+In the second run the worst path was the writer's request through the
+crossbar's grant and address multiplexer to bank 5 in the east column: 22
+cells of logic to 5.4 ns, then an ``sg13g2_a22oi_1`` driving 0.16 pF across
+the centre column (1.57 ns). In the third run global placement came out
+differently and that path had +1.38 ns. Its worst path is now the release of
+the fabric reset, whose synchroniser sits at the west edge beside
+``rst_fabric_n``, to the stage 2 flops at the east edge through a 2.5 mm
+chain of buffers (5.42 ns). The image link's ``img_ready`` input, which
+arrives 4.35 ns into the cycle, follows at +0.61 ns through the reader's
+queue enables. The SRAM clock advance that the plan gives the read path is
+taken from the address and grant paths, so it cannot exceed their slack
+after repair.
 
 Hold is -0.32 ns at the worst, on the reference SRAM's ``A_DIN`` pins, whose
 hold requirement is 0.9 ns at the slow corner. Hold repair follows the tree.
+
+The picture and the figures below are of the third run, which shared the
+machine with another flow run:
 
 Run times of the stages, on 8 threads:
 
@@ -67,20 +83,25 @@ Run times of the stages, on 8 threads:
    * - stage
      - time
    * - synthesis
-     - 1 min 10 s
+     - 1 min 13 s
    * - floorplan, scan replacement, SRAMs, grid
-     - 45 s
-   * - global placement without pins, pins
      - 44 s
+   * - global placement without pins, pins
+     - 56 s
    * - global placement, capture registers, scan stitching
-     - 8 min 9 s
+     - 10 min 48 s
    * - repair
-     - 2 min 43 s
+     - 7 min 31 s
    * - legalization and detailed placement
-     - 2 min 45 s
+     - 2 min 13 s
+   * - the whole of ``make place``
+     - 23 min 46 s
 
-The placement check passed all seven of its checks, and failed on a copy of
-the database with bank 1 turned to N (``FAIL macro orientation: bank 1 R0,
-not MX``). Both modes' constraints read without a warning, with no
-unconstrained endpoint. The early sign-off run failed its ``sdc`` check
-because the configuration gives the scan ports no budget in functional mode.
+The placement check passed all seven of its checks on the third run's
+database (scan netlist 46.0%, placed 47.7%, chains of 755, 755, 755, 755,
+755, 753, 290 and 340 flops), and failed on a copy of it with bank 1 turned
+to N (``FAIL macro orientation: bank 1 R0, not MX``). Both modes'
+constraints read without a warning, with no unconstrained endpoint. The
+early sign-off run on it gave ``SIGNOFF PARTIAL`` (lock, exceptions,
+constrained and sdc passed) once the configuration gave the scan ports a
+functional budget. Before that its ``sdc`` check failed on them.

@@ -49,5 +49,9 @@ with a 2,554.08 x 1,693.44 um core (46.0%), against the first estimate of
 2,570 x 1,715 um. The core is 2,554 um wide, 41 um above the 2,513 um that
 the reference SRAM needs at the centre of the north edge, so it stays there.
 
+The placement run of the evening, after further RTL changes, had 48,674
+synthesized cells and 40,081 scan netlist cells (640,050 um\ :sup:`2`, 46.0%)
+with three multipliers.
+
 Not checked here: the count after RTL freeze, and whether the two-multiplier
 netlist fits the same outline (it would fill 45.8%).
