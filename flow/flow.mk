@@ -1,3 +1,4 @@
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 FLOW_CORES ?= 8
 FLOW_RESULTS = $(FLOW_BUILD)/work/results/ihp-sg13g2/sarp_slice/base
