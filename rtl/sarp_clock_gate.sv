@@ -7,7 +7,7 @@ module sarp_clock_gate (
 
   logic enable_latch;
 
-  // Behaves as sg13g2_lgcp_1, which the synthesis flow puts in place of this latch and gate.
+  // Behaves as sg13g2_slgcp_1, which the synthesis flow puts in place of this latch and gate.
   always_latch begin
     if (!clk) begin
       enable_latch = enable | test_en;

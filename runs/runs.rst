@@ -47,3 +47,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0 (router)
      - not read
      - 2026-12-23-first-route.rst
+   * - placement, capture registers and pass-through stages moved through buffers
+     - e98cdee
+     - placement
+     - +0.52
+     - 0
+     - -0.32
+     - not run
+     - not run
+     - 640,050 (scan netlist)
+     - 2026-12-23-placement.rst

@@ -19,15 +19,15 @@ The block is not signed off. The RTL, testbench, reference model, bank-schedule 
 place, and the flow runs through global placement in CI. A first trial of the clock tree and routing stages
 reached detailed routing with no global-route overflow and no router violations (runs/2026-12-23-first-route.rst),
 on a placement two small RTL fixes old. GDS and the full `signoff` run have not been made yet, and the RTL is not
-frozen. Testbench, coverage and mutant figures come from commit d555bea, placement figures from commit 5319583.
+frozen. Testbench, coverage and mutant figures come from commit d555bea, placement figures from commit e98cdee.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) base, 119 MHz after ECO | placed WNS +0.18 ns at 8.695 ns, slow corner, 5% derates, ideal clocks | runs/2026-12-23-scan-enable-budget.rst |
+| core clock | 115 MHz (8.695 ns) base, 119 MHz after ECO | placed WNS +0.52 ns, TNS 0 at 8.695 ns, slow corner, 5% derates, ideal clocks (commit e98cdee) | runs/2026-12-23-placement.rst |
 | range compression | 800 cycles from a pulse's last sample | 653 cycles | `test=workload` |
 | azimuth pass and readout | 24,000 cycles | 19,506 cycles | `test=workload` |
 | twiddle multipliers | 2 or 3 | 3 | runs/2026-12-23-multiplier-count.rst |
-| cells | about 31,000 planned, 62,000 ceiling | 40,301 scan netlist cells (48,969 with ABC buffers) | runs/2026-12-23-synthesis-count.rst |
+| cells | about 31,000 planned, 62,000 ceiling | 40,081 scan netlist cells (48,674 with ABC buffers, commit e98cdee) | runs/2026-12-23-synthesis-count.rst |
 | outline | 1.5:1, 46% utilization at RTL freeze | 2,574.24 x 1,716.12 um die, 46.0% of the scan netlist | doc/physical.rst |
 | testbench | every run passes | 8 of 8 runs pass on the RTL | `signoff run --only bench` |
 | coverage | 90% lines and branches | passes | `signoff run --only coverage` |
