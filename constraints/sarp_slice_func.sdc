@@ -34,6 +34,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a picofarad
+# library. The pins are held to the datasheet's 64 fF here instead.
+set_max_capacitance 0.064 [get_pins -hierarchical *u_macro/A_DOUT*]
+
+# A weak gate driving a long net to a clock gate's enable had a 1.6 ns slew,
+# so every net is held to 1 ns.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fabric]
@@ -94,12 +102,14 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # asynchronous resets
-# Each reset is released through the two-flop synchroniser of its domain, so
-# the port only needs a bound to the synchroniser of one period of its clock.
-# Hold is not checked, because the assertion is asynchronous.
+# Each reset is asserted and released through the two-flop synchroniser of its
+# domain, so the port only needs a bound of one period of the synchroniser's
+# clock. rst_ring_n also feeds a synchroniser on clk_core, which resets the
+# IDLE_LIMIT register, so its bound is the core period. Hold is not checked,
+# because the input is asynchronous to every clock.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $::PERIOD
 set_max_delay -ignore_clock_latency -from [get_ports rst_fabric_n] $fabric_period
-set_max_delay -ignore_clock_latency -from [get_ports rst_ring_n] $ring_period
+set_max_delay -ignore_clock_latency -from [get_ports rst_ring_n] $::PERIOD
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_ring_n}]
 
 # ring and core crossing

@@ -25,6 +25,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a picofarad
+# library. The pins are held to the datasheet's 64 fF here instead.
+set_max_capacitance 0.064 [get_pins -hierarchical *u_macro/A_DOUT*]
+
+# A weak gate driving a long net to a clock gate's enable had a 1.6 ns slew,
+# so every net is held to 1 ns.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fabric]

@@ -34,7 +34,7 @@ strobes and status one cycle late. The environment chooses in each cycle whether
 its row, a pulse start or a patch start inside a patch, whether the engine's current row or azimuth pass ends,
 whether the engine reads the reference store, whether the reader's current row is read, and whether the image link
 takes the waiting beats. A patch start is offered only when the engine has no range work, which stands for the
-4,096 idle cycles that precede every patch start.
+idle cycles (IDLE_LIMIT, at least the range bound) that precede every patch start.
 
 The ring side runs asynchronously to the core. A synchronizer is modelled as a copy of its source that happens after
 any delay, so it may skip values and two synchronizers may disagree. The ring master writes ``REF_DATA`` and then

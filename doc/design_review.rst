@@ -28,7 +28,7 @@ concrete failing case. The table gives the fix now in the specification and the 
        patch straddles two front-end patches.
      - serious
      - After a core reset or a framing error the writer discards samples until a ``smp_start`` that follows at
-       least 4,096 idle cycles, which can only be the first pulse of a patch.
+       least IDLE_LIMIT idle cycles, which can only be the first pulse of a patch (see R12).
      - Testbench reset runs: core reset at several pulse indices and in the first cycle of a pulse, then a full
        patch checked bit-exactly.
    * - R3
@@ -99,3 +99,32 @@ concrete failing case. The table gives the fix now in the specification and the 
        Measured by the check: 688 cycles (three multipliers) and 1,052 (two).
      - Bank-schedule check with the reader at full rate, and the testbench run with ``img_ready`` always high
        across the next patch's first pulses.
+   * - R11
+     - The references are loaded and the engine reads the reference store. ``rst_core_n`` falls 0.3 ns before a
+       ``clk_core`` edge. With an asynchronous assertion the address and control registers clear at once, so the
+       SRAM's inputs change inside its setup and hold window (hold alone is 1.05 ns) while it is enabled. Stored
+       words can be disturbed, and every later image uses the damaged reference without an error.
+     - serious
+     - Every reset asserts and releases through its domain's two-flop synchronizer, so the registers take their
+       reset state just after a clock edge, on a timed path, and every SRAM enable is off from that edge on.
+     - Monitor in the testbench on the inputs of all nine SRAMs in every run, and a core reset 0.3 ns before an
+       edge during a reference pass followed by a patch checked bit-exactly. Recovery and removal at sign-off.
+   * - R12
+     - Pulses 4,500 cycles apart and patches 160,000 apart are legal, since the requirements give only minimum
+       spacings. The idle time between pulses is then 4,244 cycles. After a core reset during pulse 10, pulse 12
+       follows more than 4,096 idle cycles and is taken as row 0, so every later patch straddles two front-end
+       patches and the writer never recovers.
+     - serious
+     - The idle count that marks a patch start is the IDLE_LIMIT ring register (4,096 after the ring reset),
+       which the system sets between the longest idle time inside a patch and the gap before a patch. The core
+       reset leaves it.
+     - Testbench run with pulses 4,500 cycles apart, patches 160,000 apart and a core reset in mid-patch.
+   * - R13
+     - A next patch at the plan's 15,300-cycle gap arrives when readout of the image has just started, finds row
+       0 unread and is dropped whole. With the estimated 660-cycle range time row 0 is read no earlier than cycle
+       15,288, so a sink that holds ``img_ready`` low for some 12 cycles loses a legal patch.
+     - serious
+     - The smallest gap is the range compression, the azimuth pass and the readout of row 0 (16,200 cycles with
+       three multipliers), plus one cycle for each cycle with ``img_ready`` low before the last beat of row 0.
+     - Testbench runs with the next patch at exactly 16,200 cycles with the sink ready, and at 16,200 plus the
+       cycles of a stall during row 0.

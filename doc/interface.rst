@@ -196,10 +196,17 @@ short pulse) is a framing error.
 Patches
 ~~~~~~~
 
-A patch is 32 pulses, rows 0 to 31. A start is a patch start when ``smp_valid`` was low at each of the 4,096 edges
-before it. With 4,095 such edges the start is not a patch start. Inside a patch the longest idle time is under
-1,900 cycles, and before a patch it is over 15,000, so this rule finds row 0 without a pulse count. A patch start
+A patch is 32 pulses, rows 0 to 31. A start is a patch start when ``smp_valid`` was low at each of the N edges
+before it, where N is the value of the IDLE_LIMIT register (4,096 after the ring reset). With N - 1 such edges the
+start is not a patch start. The rule finds row 0 without a pulse count, provided that N is greater than the
+longest idle time inside a patch and not greater than the idle time before every patch. The system sets N from
+its pulse and patch spacing. With the reset value, pulses may start up to 4,352 cycles apart (256 samples and
+4,095 idle cycles), and every patch must follow at least 4,096 idle cycles. A pulse spacing of 1,300 cycles with
+80,000-cycle patches gives at most 1,044 idle cycles inside a patch and at least 39,444 before one. A patch start
 begins row 0, and each later start begins the next row, until row 31 is complete.
+
+IDLE_LIMIT must not be changed while a patch is arriving. A value that arrives in the core while the writer is
+counting idle cycles applies to the count from the next edge on.
 
 The writer is synchronized only between a patch start that it accepts and the end of row 31. Out of
 synchronization it discards every sample until the next patch start. It is out of synchronization after the core
@@ -243,11 +250,11 @@ Framing errors and dropped patches
    * - short pulse (start before 256 samples, inside a patch)
      - patch dropped, writer out of synchronization
      - framing
-   * - 4,096 idle cycles in an incomplete patch (fewer than 32 rows, or a pulse with fewer than 256 samples)
-     - patch dropped when the 4,096th idle cycle ends, writer out of synchronization, so that a start right after
+   * - N idle cycles in an incomplete patch (fewer than 32 rows, or a pulse with fewer than 256 samples)
+     - patch dropped when the Nth idle cycle ends, writer out of synchronization, so that a start right after
        it is a new patch start
      - framing
-   * - 33rd start (a start after row 31 without 4,096 idle cycles)
+   * - 33rd start (a start after row 31 without N idle cycles)
      - the 32-row patch is kept and processed, the start and its pulse are discarded, writer out of
        synchronization
      - framing
@@ -261,7 +268,7 @@ Framing errors and dropped patches
      - discarded
      - none
 
-Each case sets its cause once, at the sample that shows it (or at the 4,096th idle edge). Only a patch start
+Each case sets its cause once, at the sample that shows it (or at the Nth idle edge). Only a patch start
 resynchronizes the writer. A patch start is accepted or dropped by the two checks above, whatever the writer was
 doing before. Dropped rows are never written again, and the image being read is never overwritten.
 
@@ -317,7 +324,7 @@ domain:
      - a ring frame of a length other than ten bytes passed the node
 
 A cause from the sample input is seen on ``evt_error`` three ``clk_core`` edges after the edge that samples the
-offending start sample (or the 4,096th idle edge): for a start sampled at edge t, ``evt_error`` is sampled high at
+offending start sample (or the Nth idle edge): for a start sampled at edge t, ``evt_error`` is sampled high at
 edge t+3. Causes are cleared only by an ERROR_CLEAR write over the ring or by the core reset.
 ``evt_error`` falls when no cause is left. A cause that is set in the same cycle as its clear stays set.
 
@@ -441,9 +448,25 @@ Registers
      - REF_DATA
      - w
      - [47:0] one reference word (two coefficients) for the address in REF_ADDR
+   * - 0x06
+     - IDLE_LIMIT
+     - rw
+     - [19:0] idle edges before a patch start (see Patches), 4,096 after the ring reset
 
 Bits not listed read 0 and are ignored on writes. Write-only registers read 0. Writes to ID and STATUS are ignored.
-Addresses 0x06 to 0x7F read 0 and ignore writes.
+Addresses 0x07 to 0x7F read 0 and ignore writes.
+
+IDLE_LIMIT is held in the core domain, where the writer uses it, and the ring reset sets it through a synchronizer
+of its own on ``clk_core``. The core reset leaves it, so a core reset in mid-patch loses only that patch. A write
+crosses as a message, and a read returns the core's value from the STATUS copy, so a write reads back once the
+message has crossed and a fresh copy has returned.
+
+A written value below the range bound of the specification (800 cycles with three twiddle multipliers, 1,200 with
+two) is raised to that bound, and the raised value is used and read back. This protects a patch that starts right
+after a dropped one. The writer accepts that start while the engine still lands the groups of the dropped rows that
+were in flight, and writes the new row 0 at once. Row 0 of the dropped patch is written back within the range bound
+of its last sample, so with at least that many idle edges before the start none of its write-backs can overwrite
+the new row 0.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +510,9 @@ Crossing to the core domain
 
 The registers are read on the ring side. STATUS is read from a ring-side copy of the core status, which the
 bridge refreshes continuously, so every read is answered within its frame. Writes that act in the core domain
-(REF_DATA words, ERROR_CLEAR bits and ring frame errors) cross as messages, one at a time, in order.
+(REF_DATA words, ERROR_CLEAR bits, IDLE_LIMIT values and ring frame errors) cross as messages, one at a time, in
+order. An IDLE_LIMIT value that is still waiting on the ring side when the next IDLE_LIMIT write arrives is
+replaced by it.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +524,9 @@ bridge refreshes continuously, so every read is answered within its frame. Write
      - 4 ``clk_ring`` cycles
    * - end edge of a bad frame to ``evt_error`` high (no other message crossing)
      - 4 ``clk_ring`` cycles
-   * - any change of a core cause, count or ``evt_error`` to its STATUS copy
+   * - end edge of an IDLE_LIMIT frame to the new value in use in the core (no other message crossing)
+     - 4 ``clk_ring`` cycles
+   * - any change of a core cause, count, IDLE_LIMIT value or ``evt_error`` to its STATUS copy
      - 16 ``clk_ring`` cycles
    * - a message waiting behind another one
      - 12 ``clk_ring`` cycles more
@@ -543,10 +570,17 @@ and east edges. No other logic of the slice reads or drives the bus, and ``rst_f
 Resets
 ------
 
-Each domain has its own active-low reset. Asserting it resets the domain's registers at once, without a clock.
-Releasing it takes effect through a two-flop synchronizer: if the reset input rises between edges R0 and R1 of
-its clock, the domain's registers leave their reset state at edge R3. With ``scan_mode`` high the synchronizer is
-bypassed and the registers follow the reset input directly.
+Each domain has its own active-low reset, which passes through a two-flop synchronizer of the domain's clock in
+both directions. If the reset input falls between edges A0 and A1 of its clock, the domain's registers take their
+reset state just after edge A2, and until then the domain runs normally. If the reset input rises between edges R0
+and R1, the registers leave their reset state at edge R3. The clock must run while the reset is low. With
+``scan_mode`` high the synchronizer is bypassed and the registers follow the reset input directly.
+
+The assertion is synchronous so that every register, and every SRAM input behind it, changes just after a clock
+edge, inside the timed path from the synchronizer. An assertion that cleared the address and control registers
+between edges could change an SRAM's inputs inside its setup and hold window while it is enabled, and corrupt the
+reference store, which outlives the core reset. A reset that asserts at edge A2 turns off every SRAM enable from
+that edge on, so the SRAMs see a last normal access at edge A2 and none after it.
 
 .. list-table::
    :header-rows: 1
@@ -555,27 +589,29 @@ bypassed and the registers follow the reset input directly.
    * - Reset
      - Effect of this reset alone
    * - ``rst_core_n``
-     - Writer, engine, reader and the core side of the bridge return to their reset state. The patch being
-       received and the image being read are lost. ``img_valid``, ``evt_pulse_done`` and ``evt_error`` go low at
-       once (a beat in progress ends without a transfer). All causes and both counters are cleared. Queued reference
-       words are lost, and the reference SRAM keeps its contents. After the release the writer discards samples
-       until a patch start, and the 4,096 idle edges are counted from edge R2 on (edges R2 and later with
-       ``smp_valid`` low count). The ring keeps running. A message held in the bridge is delivered after the
-       release, and a message that the core was taking when the reset came can be delivered a second time, which
-       writes the same word to the same address again. Pending then clears, and the STATUS copy shows the cleared
-       core state within 20 ``clk_ring`` cycles of the release.
+     - Writer, engine, reader and the core side of the bridge return to their reset state. The patch being received
+       and the image being read are lost. ``img_valid``, ``evt_pulse_done`` and ``evt_error`` are low from edge A3 on
+       (a beat can still transfer at edge A2, and one in progress after it ends without a transfer). All causes and
+       both counters are cleared. Queued reference words are lost, and the reference SRAM keeps its contents. After
+       the release the writer discards samples until a patch start, and the idle edges are counted from edge R2 on
+       (edge R2 always counts, and later edges count with ``smp_valid`` low). IDLE_LIMIT keeps its value. The ring keeps running. A
+       message held in the bridge is delivered after the release, and a message that the core was taking when the
+       reset came can be delivered a second time, which writes the same word to the same address again. Pending then
+       clears, and the STATUS copy shows the cleared core state within 20 ``clk_ring`` cycles of the release.
    * - ``rst_ring_n``
      - The node and the ring side of the bridge return to their reset state: SCRATCH and REF_ADDR are 0, a word or
-       clear not yet sent to the core is lost, and ``ring_out_valid`` is low at once, which cuts a frame in
-       progress (the next slices see a short frame). Frames are not forwarded during the reset. After the release
-       the node forwards and executes nothing until it has seen ``ring_in_valid`` low at one edge, so a frame
-       already in progress is swallowed. A message already crossing may still be delivered to the core. The core
-       keeps running, with its causes and counters. After the release STATUS reads 0, except pending, which reads 1,
-       until the first fresh copy of the core status arrives, and pending stays 1 until the second. Both arrive
-       within 16 ``clk_ring`` cycles of the release.
+       clear or IDLE_LIMIT value not yet sent to the core is lost, and ``ring_out_valid`` is low from edge A3 on,
+       which cuts a frame in progress (the next slices see a short frame). Frames are not forwarded during the reset.
+       After the release the node forwards and executes nothing until it has seen ``ring_in_valid`` low at one edge,
+       so a frame already in progress is swallowed. A message already crossing may still be delivered to the core.
+       The core keeps running, with its causes and counters, and IDLE_LIMIT returns to 4,096 at the core's edge A2 of
+       the ring reset as seen by its own synchronizer. An IDLE_LIMIT value that was already crossing can still be
+       written after that, so IDLE_LIMIT is then either 4,096 or that value. After the release STATUS and IDLE_LIMIT
+       read 0, except pending, which reads 1, until the first fresh copy of the core status arrives, and pending
+       stays 1 until the second. Both arrive within 16 ``clk_ring`` cycles of the release.
    * - ``rst_fabric_n``
-     - Both pass-through stages are cleared, so ``pt_out`` is 0 from the assertion until two ``clk_fabric``
-       cycles after the release.
+     - Both pass-through stages are cleared, so ``pt_out`` is 0 from edge A3 until two ``clk_fabric`` cycles
+       after the release.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -595,10 +631,13 @@ Minimum lengths
    * - ``rst_ring_n``
      - 80 ns
      - The core side must see the ring side's request and acknowledge fall, which takes up to four ``clk_core``
-       edges (35 ns), and the node's own registers clear at once. Two ``clk_ring`` cycles cover this.
+       edges (35 ns). Two ``clk_ring`` cycles cover this, and the synchronizer samples the low input at least
+       once.
    * - ``rst_fabric_n``
-     - 6.666 ns
-     - The two stages clear at once, and nothing crosses. One ``clk_fabric`` cycle.
+     - 13.333 ns
+     - Nothing crosses. Two ``clk_fabric`` cycles, so that the synchronizer samples the low input at least once.
 
-Resets may be asserted in any cycle of any transfer, alone or together, and the outcomes above hold. When several
+A domain stays in reset from edge A2 to edge R3, at least as long as its reset input is low, so the lengths above
+hold for the registers as well. Resets may be asserted in any cycle of any transfer, alone or together, and the
+outcomes above hold. When several
 resets are released together, their domains leave reset in their own clocks, in no fixed order.

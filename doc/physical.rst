@@ -215,6 +215,62 @@ so the constraints are read again once the tree is built, and timing repair
 runs after that. Each ``sarp_clock_gate`` is an ``sg13g2_slgcp_1`` with the
 enable on ``GATE`` and ``scan_en`` on ``SCE``.
 
+Clock tree report
+~~~~~~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` measures the trees of a database after clock
+tree synthesis at one corner. The functional constraints are read after the
+tree is marked as built, every clock is propagated, and parasitics are
+estimated from the placement unless a SPEF file is given. Each tree is
+followed from its clock port through buffers, inverters and clock gates to
+its sinks. A buffer or inverter that drives nothing is one of the tree
+builder's dummy loads. It ends the branch but still counts in the fanout.
+Every arrival is taken midway between the early and the late arrival of the
+rising edge at the clock pin, which is how the port budgets measure the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured for each clock
+   * - sinks
+     - flops, ``sg13g2_slgcp_1`` clock gates, SRAM ``A_CLK`` pins and lockup
+       latches, with the minimum, mean and maximum insertion delay of each kind
+   * - flop skew
+     - latest minus earliest flop arrival
+   * - fanout
+     - largest number of loads on any net of the tree
+   * - slew
+     - largest slew at a sink's clock pin, and that pin
+   * - SRAM advance
+     - mean flop arrival minus mean ``A_CLK`` arrival
+   * - port registers
+     - count, minimum, mean and maximum arrival, and the largest distance from
+       the mean flop arrival
+
+A port register is a flop whose ``D`` or ``SCD`` input is reached from an
+input port, or whose output reaches an output port, through combinational
+logic only. The resets, ``scan_mode`` and ``scan_en`` are left out, because
+the resets are bounded without clock latency and the test controls are held
+in functional sign-off.
+
+The report fails when a clock is missing or has no buffer between its port
+and its sinks, when a clock net has a fanout above 8, when a clock net reaches
+a pin that is neither a tree cell nor a sink, or when a flop or an SRAM is on
+no tree or on more than one. The other figures are printed without a limit.
+The corner is chosen by ``FLOW_CORNER`` (``slow`` by default, or ``fast``):
+
+.. code-block:: sh
+
+   FLOW_ODB=build/flow/work/results/ihp-sg13g2/sarp_slice/base/4_cts.odb FLOW_CORNER=fast \
+     openroad -no_init -exit scripts/clock_report.tcl
+
+``FLOW_SDC``, ``FLOW_LIBS`` and ``FLOW_SPEF`` replace the functional
+constraints, the corner's Liberty files and the estimate. The report must
+fail on the floorplan database, which has no tree, and on a copy written by
+``scripts/raise_clock_fanout.tcl``, in which one leaf net of the
+``clk_core`` register tree takes a ninth flop.
+
 Constraints
 -----------
 

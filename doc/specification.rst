@@ -41,7 +41,7 @@ Clocks and modes
      - the ring node and the ring side of the bridge
 
 The three clocks are asynchronous in both modes. The modes are ``func`` and ``shift``. Each domain has its own
-active-low reset, asserted asynchronously and released through a two-flop synchronizer in its domain.
+active-low reset, asserted and released through a two-flop synchronizer in its domain.
 ``scan_mode`` bypasses the release synchronizers so that the tester controls the resets. The only logic crossing
 is between the ring and core domains, in ``sarp_ring_bridge`` (request and acknowledge with a held data register,
 two-flop synchronizers in both directions).
@@ -172,14 +172,20 @@ Operating limits
    * - patch spacing
      - at least 80,000 cycles from first sample to first sample
    * - idle time before a patch
-     - at least 4,096 cycles with ``smp_valid`` low
+     - at least IDLE_LIMIT cycles with ``smp_valid`` low (4,096 after the ring reset), and more than the longest
+       idle time inside a patch
+   * - IDLE_LIMIT
+     - greater than the longest idle time inside a patch, at most the idle time before every patch, and at least
+       800 (three multipliers) or 1,200 (two), which the register enforces
    * - gap from a patch's last sample to the next patch's first sample
-     - at least 16,200 cycles (three multipliers, image sink ready)
+     - at least 16,200 cycles (three multipliers), plus one cycle for each cycle with ``img_valid`` high and
+       ``img_ready`` low before the last beat of row 0 of the previous image
    * - reference word wait (pending set)
      - at most 1,000 ``clk_ring`` cycles, 32 with the engine idle
 
 The gap before a patch is the range compression of the last pulse, the azimuth pass, and the readout of row 0 of
-the image, which the next patch's row 0 overwrites. The testbench's ``test=limit`` run measured 16,194 cycles
+the image, which the next patch's row 0 overwrites. Readout starts as soon as the azimuth pass ends, and row 0
+takes 128 beats, so a sink that holds ``img_ready`` low delays it by the cycles it holds it. The testbench's ``test=limit`` run measured 16,194 cycles
 from the last sample to the first cycle at which the next patch is accepted. At a patch spacing of 80,000 cycles
 this allows pulse spacings up to (80,000 - 16,200 - 256) / 31 = 2,049 cycles. A patch inside the limit is dropped
 whole and sets ``evt_error``, and the image being read is never overwritten. The sink must read the image at the

@@ -49,4 +49,17 @@ module sarp_bank_port (
     end
   end
 
+  // The reset must change only just after a rising edge, in the timed path from its synchronizer. A reset that
+  // cleared the address and control registers later in the cycle would move the macro's inputs inside its setup
+  // window.
+  logic armed = 1'b0;
+  logic reset_at_fall;
+
+  always_ff @(negedge clk) begin
+    armed <= 1'b1;
+    reset_at_fall <= rst_n;
+  end
+
+  assert property (@(posedge clk) !armed || rst_n == reset_at_fall);
+
 endmodule

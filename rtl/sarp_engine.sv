@@ -702,9 +702,22 @@ module sarp_engine (
 
   assert property (@(posedge clk) LAG <= MAX_LAG);
 
+  // The check starts once the reset has acted, because a simulation may begin in any state and the reset
+  // is taken only at the second edge of its synchronizer.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : lag_check
-    assert property (@(posedge clk) !issued_banks[LAG][b] || (bank_enable[b] && bank_write[b]
-                                                              && bank_address[b] == $past(issued_address[b], LAG - 1)));
+    assert property (@(posedge clk) disable iff (!reset_seen)
+                     !issued_banks[LAG][b] || (bank_enable[b] && bank_write[b]
+                                               && bank_address[b] == $past(issued_address[b], LAG - 1)));
   end
 
 endmodule

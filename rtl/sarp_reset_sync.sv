@@ -8,14 +8,11 @@ module sarp_reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
-    end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
-    end
+  // The stages have no asynchronous clear. Assertion passes through them like the release, so that every
+  // register of the domain, and every SRAM input behind it, changes just after a clock edge.
+  always_ff @(posedge clk) begin
+    stage1_q <= rst_in_n;
+    stage2_q <= stage1_q;
   end
 
   // scan drives the reset from the port so that it can hold it inactive

@@ -9,6 +9,7 @@ module sarp_ring_bridge (
 
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_limit_n,
   output logic        ref_push,
   output logic [8:0]  ref_addr,
   output logic [47:0] ref_data,
@@ -18,9 +19,12 @@ module sarp_ring_bridge (
   input  logic        err_framing,
   input  logic        pulse_done,
   input  logic        image_start,
+  output logic [19:0] idle_limit,
   output logic        evt_pulse_done,
   output logic        evt_error
 );
+
+  import sarp_pkg::*;
 
   localparam logic [63:0] IDENTIFICATION = 64'h5341_5250_0000_0001;
 
@@ -30,12 +34,19 @@ module sarp_ring_bridge (
   localparam logic [6:0] ADDR_SCRATCH     = 7'h03;
   localparam logic [6:0] ADDR_REF_ADDR    = 7'h04;
   localparam logic [6:0] ADDR_REF_DATA    = 7'h05;
+  localparam logic [6:0] ADDR_IDLE_LIMIT  = 7'h06;
 
-  // Messages to the core: {reference word valid, address, data, clear[3:0], ring frame error, overflow}.
-  // Status to the ring: {pending, error, causes[3:0], pulses done, patches done}.
+  // IDLE_LIMIT writes below the range bound are raised to it. The writer ignores the engine's busy flag right
+  // after a dropped patch, which is safe only if the next patch start comes after row 0 of that patch has landed.
+  localparam logic [19:0] IDLE_LIMIT_RESET   = 20'd4096;
+  localparam logic [19:0] IDLE_LIMIT_MINIMUM = (TWIDDLE_MULTIPLIERS == 2) ? 20'd1200 : 20'd800;
+
+  // Messages to the core: {reference word valid, address, data, clear[3:0], ring frame error, overflow,
+  // idle limit valid, idle limit}.
+  // Status to the ring: {idle limit, pending, error, causes[3:0], pulses done, patches done}.
   // Causes are ordered as STATUS[11:8]: patch dropped, overflow, framing, ring frame error.
-  localparam int MESSAGE_BITS = 64;
-  localparam int STATUS_BITS = 38;
+  localparam int MESSAGE_BITS = 85;
+  localparam int STATUS_BITS = 58;
 
   // ring side
   logic        message_req;
@@ -106,25 +117,35 @@ module sarp_ring_bridge (
   logic [3:0]  wait_clear;
   logic        wait_ring_error;
   logic        wait_overflow;
+  logic        wait_limit_valid;
+  logic [19:0] wait_limit;
   logic        launch;
+  logic        carries_word;
   logic        write_clear;
   logic        write_ref_data;
+  logic        write_limit;
   logic        word_dropped;
   logic [3:0]  clear_bits;
+  logic [19:0] limit_value;
 
   assign write_clear    = reg_write & (reg_addr == ADDR_ERROR_CLEAR);
   assign write_ref_data = reg_write & (reg_addr == ADDR_REF_DATA);
+  assign write_limit    = reg_write & (reg_addr == ADDR_IDLE_LIMIT);
   assign clear_bits     = write_clear ? reg_wdata[11:8] : 4'd0;
-  assign launch         = ~message_req & ~message_ack_ring & (wait_word | (|wait_clear) | wait_ring_error | wait_overflow);
+  assign limit_value    = (reg_wdata[19:0] < IDLE_LIMIT_MINIMUM) ? IDLE_LIMIT_MINIMUM : reg_wdata[19:0];
+  assign launch         = ~message_req & ~message_ack_ring
+                          & (wait_word | (|wait_clear) | wait_ring_error | wait_overflow | wait_limit_valid);
   assign word_dropped   = write_ref_data & ((wait_word & ~launch) | carries_word);
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
-      wait_word       <= 1'b0;
-      wait_ref        <= '0;
-      wait_clear      <= '0;
-      wait_ring_error <= 1'b0;
-      wait_overflow   <= 1'b0;
+      wait_word        <= 1'b0;
+      wait_ref         <= '0;
+      wait_clear       <= '0;
+      wait_ring_error  <= 1'b0;
+      wait_overflow    <= 1'b0;
+      wait_limit_valid <= 1'b0;
+      wait_limit       <= '0;
     end else begin
       if (write_ref_data && !word_dropped) begin
         wait_word <= 1'b1;
@@ -135,12 +156,16 @@ module sarp_ring_bridge (
       wait_clear      <= (launch ? 4'd0 : wait_clear) | clear_bits;
       wait_ring_error <= ring_error | (wait_ring_error & ~launch & ~clear_bits[3]);
       wait_overflow   <= word_dropped | (wait_overflow & ~launch & ~clear_bits[1]);
+      if (write_limit) begin
+        wait_limit_valid <= 1'b1;
+        wait_limit       <= limit_value;
+      end else if (launch) begin
+        wait_limit_valid <= 1'b0;
+      end
     end
   end
 
   // message handshake, ring side
-  logic carries_word;
-
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       message_req  <= 1'b0;
@@ -158,7 +183,7 @@ module sarp_ring_bridge (
   // a whole message if its synchronizer shows the request for a cycle after the reset.
   always_ff @(posedge clk_ring) begin
     if (launch) begin
-      message_hold <= {wait_word, wait_ref, wait_clear, wait_ring_error, wait_overflow};
+      message_hold <= {wait_word, wait_ref, wait_clear, wait_ring_error, wait_overflow, wait_limit_valid, wait_limit};
     end
   end
 
@@ -204,39 +229,45 @@ module sarp_ring_bridge (
 
   always_comb begin
     case (reg_addr)
-      ADDR_ID:       reg_rdata = IDENTIFICATION;
-      ADDR_STATUS:   reg_rdata = status_value;
-      ADDR_SCRATCH:  reg_rdata = scratch;
-      ADDR_REF_ADDR: reg_rdata = {55'd0, next_ref_addr};
-      default:       reg_rdata = '0;
+      ADDR_ID:         reg_rdata = IDENTIFICATION;
+      ADDR_STATUS:     reg_rdata = status_value;
+      ADDR_SCRATCH:    reg_rdata = scratch;
+      ADDR_REF_ADDR:   reg_rdata = {55'd0, next_ref_addr};
+      ADDR_IDLE_LIMIT: reg_rdata = {44'd0, status_copy[57:38]};
+      default:         reg_rdata = '0;
     endcase
   end
 
   // message handshake, core side
-  logic       message_take;
-  logic       deliver;
-  logic       message_word;
-  logic [3:0] message_clear;
-  logic       message_ring_error;
-  logic       message_overflow;
+  logic        message_take;
+  logic        deliver;
+  logic        message_word;
+  logic [3:0]  message_clear;
+  logic        message_ring_error;
+  logic        message_overflow;
+  logic        message_limit_valid;
+  logic [19:0] message_limit;
 
   assign message_take = message_req_core & ~message_ack;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      message_ack        <= 1'b0;
-      deliver            <= 1'b0;
-      message_word       <= 1'b0;
-      ref_addr           <= '0;
-      ref_data           <= '0;
-      message_clear      <= '0;
-      message_ring_error <= 1'b0;
-      message_overflow   <= 1'b0;
+      message_ack         <= 1'b0;
+      deliver             <= 1'b0;
+      message_word        <= 1'b0;
+      ref_addr            <= '0;
+      ref_data            <= '0;
+      message_clear       <= '0;
+      message_ring_error  <= 1'b0;
+      message_overflow    <= 1'b0;
+      message_limit_valid <= 1'b0;
+      message_limit       <= '0;
     end else begin
       deliver <= message_take;
       if (message_take) begin
         message_ack <= 1'b1;
-        {message_word, ref_addr, ref_data, message_clear, message_ring_error, message_overflow} <= message_hold;
+        {message_word, ref_addr, ref_data, message_clear, message_ring_error, message_overflow, message_limit_valid,
+         message_limit} <= message_hold;
       end else if (!message_req_core) begin
         message_ack <= 1'b0;
       end
@@ -259,6 +290,15 @@ module sarp_ring_bridge (
     end else begin
       pushed       <= ref_push;
       pending_core <= ref_push | (pending_core & ~(ref_idle & ~pushed));
+    end
+  end
+
+  // IDLE_LIMIT, kept through a core reset
+  always_ff @(posedge clk_core or negedge rst_limit_n) begin
+    if (!rst_limit_n) begin
+      idle_limit <= IDLE_LIMIT_RESET;
+    end else if (deliver && message_limit_valid) begin
+      idle_limit <= message_limit;
     end
   end
 
@@ -316,7 +356,8 @@ module sarp_ring_bridge (
   // held status, no reset for the same reason as the held message
   always_ff @(posedge clk_core) begin
     if (status_launch) begin
-      status_hold <= {pending_core | (deliver & message_word), evt_error, causes, pulses_done, patches_done};
+      status_hold <= {idle_limit, pending_core | (deliver & message_word), evt_error, causes, pulses_done,
+                      patches_done};
     end
   end
 

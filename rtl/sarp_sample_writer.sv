@@ -18,11 +18,10 @@ module sarp_sample_writer (
 
   input  logic        engine_busy,
   input  logic [5:0]  rows_read,
+  input  logic [19:0] idle_limit,
   output logic        err_patch_dropped,
   output logic        err_framing
 );
-
-  localparam int IDLE_CYCLES = 4096;
 
   typedef enum logic [1:0] {
     HUNT,
@@ -48,19 +47,22 @@ module sarp_sample_writer (
     end
   end
 
-  // idle count, saturating at 4,096
-  logic [12:0] idle_count;
+  // The count is kept one edge ahead, as the value that this edge gives when valid_in is low, so that both
+  // compares with IDLE_LIMIT need no adder. It saturates at 2^20, the idle count itself at 2^20 - 1.
+  logic [20:0] idle_count_ahead;
+  logic        idle_reached;
   logic        idle_expiring;
 
-  assign idle_expiring = ~valid_in & (idle_count == 13'(IDLE_CYCLES - 1));
+  assign idle_reached  = idle_count_ahead > {1'b0, idle_limit};
+  assign idle_expiring = ~valid_in & (idle_count_ahead >= {1'b0, idle_limit});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_count <= '0;
+      idle_count_ahead <= 21'd1;
     end else if (valid_in) begin
-      idle_count <= '0;
-    end else if (!idle_count[12]) begin
-      idle_count <= idle_count + 13'd1;
+      idle_count_ahead <= 21'd1;
+    end else if (!idle_count_ahead[20]) begin
+      idle_count_ahead <= idle_count_ahead + 21'd1;
     end
   end
 
@@ -70,7 +72,7 @@ module sarp_sample_writer (
   logic patch_start;
 
   assign valid_start = valid_in & start_in;
-  assign patch_start = valid_start & idle_count[12];
+  assign patch_start = valid_start & idle_reached;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,8 +98,10 @@ module sarp_sample_writer (
   logic        overflow;
   logic        abort;
 
-  // After an abort the engine's busy still shows the dropped rows for a while. It is ignored then, since a new
-  // patch start always comes at least 4,096 cycles after the last sample of the dropped patch.
+  // After an abort the engine's busy still shows the dropped rows while their groups in flight land, and it is
+  // ignored then. This is safe because a patch start comes at least IDLE_LIMIT cycles after the last sample of the
+  // dropped patch, and the bridge never lets IDLE_LIMIT fall below the range bound, so row 0 of the dropped patch
+  // has landed before the new row 0 is written.
   assign too_early = busy_q & ~abandoned;
 
   assign row_free = rows_read > {1'b0, row + 5'd1};
@@ -130,8 +134,10 @@ module sarp_sample_writer (
       sample_count <= 8'd1;
     end else if (state == PULSE && valid_in) begin
       sample_count <= sample_count + 8'd1;
-      if (sample_count == 8'd255) begin
-        state <= (row == 5'd31) ? DONE : GAP;
+      if (sample_count == 8'd255 && row == 5'd31) begin
+        state <= DONE;
+      end else if (sample_count == 8'd255) begin
+        state <= GAP;
       end
     end else if (stray_start) begin
       state        <= HUNT;

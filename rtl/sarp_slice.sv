@@ -37,8 +37,9 @@ module sarp_slice (
   logic core_rst_n;
   logic fabric_rst_n;
   logic ring_rst_n;
+  logic limit_rst_n;
 
-  // reset release per domain
+  // reset synchronizers per domain
   sarp_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
@@ -58,6 +59,14 @@ module sarp_slice (
     .rst_in_n  (rst_ring_n),
     .scan_mode (scan_mode),
     .rst_out_n (ring_rst_n)
+  );
+
+  // ring reset on the core clock, for IDLE_LIMIT
+  sarp_reset_sync u_limit_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_ring_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (limit_rst_n)
   );
 
   // writer to engine
@@ -94,6 +103,7 @@ module sarp_slice (
   logic        ref_idle;
   logic        err_patch_dropped;
   logic        err_framing;
+  logic [19:0] idle_limit;
 
   sarp_sample_writer u_writer (
     .clk               (clk_core),
@@ -112,6 +122,7 @@ module sarp_slice (
     .patch_abort       (patch_abort),
     .engine_busy       (engine_busy),
     .rows_read         (rows_read),
+    .idle_limit        (idle_limit),
     .err_patch_dropped (err_patch_dropped),
     .err_framing       (err_framing)
   );
@@ -197,6 +208,7 @@ module sarp_slice (
     .ring_error        (ring_error),
     .clk_core          (clk_core),
     .rst_core_n        (core_rst_n),
+    .rst_limit_n       (limit_rst_n),
     .ref_push          (ref_push),
     .ref_addr          (ref_addr),
     .ref_data          (ref_data),
@@ -206,6 +218,7 @@ module sarp_slice (
     .err_framing       (err_framing),
     .pulse_done        (pulse_done),
     .image_start       (image_start),
+    .idle_limit        (idle_limit),
     .evt_pulse_done    (evt_pulse_done),
     .evt_error         (evt_error)
   );
