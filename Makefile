@@ -8,6 +8,7 @@ all: ci
 
 -include model/murphi/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # reference model and bank schedule
 check-model:
@@ -24,3 +25,16 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci: check-model bank-schedule ci-signoff ci-place
+
+# full sign-off from a clean checkout, outside CI
+# Every step runs, and the target fails when any of them failed.
+SIGNOFF_OUT ?= build/signoff/sarp_slice
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory power-sources-check || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status

@@ -50,13 +50,28 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_connect.tcl
 
 # clock tree
+# CTS_ARGS replaces the flow's own arguments, so the cluster size and buffer
+# distance are repeated here. Clusters of clock gates are held to 200 um,
+# because gates clustered four to a buffer across the die had slow clock pins.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -macro_clustering_max_diameter 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export SARP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
+# repair margins
+# Setup read 0.4 ns worse after detailed routing and extraction than at global
+# route on the clock gates' enables, and slew and capacitance on the long
+# nets to the SRAMs came out over their limits, so every repair overfixes.
+export SETUP_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+include $(PROJECT_DIR)/flow/route.mk

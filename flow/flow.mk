@@ -18,8 +18,8 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/s
   flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/global_place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/place_connect.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/cts.tcl constraints/sarp_slice_func.sdc
-FLOW_ROUTE_INPUTS = flow/config.mk
-FLOW_FINAL_INPUTS = flow/config.mk
+FLOW_ROUTE_INPUTS = flow/config.mk flow/route.mk
+FLOW_FINAL_INPUTS = flow/config.mk flow/route.mk
 
 # SRAM views
 # The views' A_DOUT capacitance limit is written in farads in a library
@@ -33,7 +33,7 @@ $(FLOW_BUILD)/lib/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 	grep -q 'max_capacitance : "0.064"' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: flow-force synth floorplan place cts route final synth-mult2 ci-place
+.PHONY: flow-force synth floorplan place cts route final synth-mult2 ci-place views clock-report power-sources power-sources-check
 flow-force:
 
 $(FLOW_BUILD)/synth.stamp: $(FLOW_SRAM_LIBS) $(call flow_changed,synth,$(FLOW_SYNTH_INPUTS))
@@ -59,6 +59,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp $(call flow_changed,route,$(F
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/route.stamp $(call flow_changed,final,$(FLOW_FINAL_INPUTS))
 	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
 	echo $(call flow_sum,$(FLOW_FINAL_INPUTS)) > $@
 
 synth: $(FLOW_BUILD)/synth.stamp
@@ -97,3 +98,36 @@ ci-place: place
 	  echo "check_placement passed a rotated bank"; exit 1; \
 	fi
 	grep "FAIL macro orientation" $(FLOW_BUILD)/rotated.log
+
+# hand-off views
+# The timing models are written one corner a session, because with both
+# corners loaded the fast model takes the slow corner's clock to output.
+FLOW_VIEWS = $(FLOW_BUILD)/views
+views: final
+	$(FLOW_MAKE) CORNERS=slow do-generate_abstract
+	$(FLOW_MAKE) CORNERS=fast do-generate_abstract
+	rm -rf $(FLOW_VIEWS)
+	mkdir -p $(FLOW_VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/sarp_slice.gds
+	cp $(FLOW_RESULTS)/sarp_slice.lef $(FLOW_VIEWS)/sarp_slice.lef
+	cp $(FLOW_RESULTS)/sarp_slice_slow.lib $(FLOW_RESULTS)/sarp_slice_fast.lib $(FLOW_VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/sarp_slice.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/sarp_slice.spef
+	cp constraints/sarp_slice_func.sdc constraints/sarp_slice_shift.sdc $(FLOW_VIEWS)/
+
+# clock tree report of the routed database, one corner a session
+FLOW_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+clock-report:
+	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) FLOW_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) FLOW_CORNER=slow \
+	  $(FLOW_OPENROAD) scripts/clock_report.tcl
+	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) FLOW_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) FLOW_CORNER=fast \
+	  $(FLOW_OPENROAD) scripts/clock_report.tcl
+
+# IR feed points
+# signoff/power_sources.toml is generated from the routed database and
+# committed. The check fails when the committed file differs from a fresh one.
+power-sources:
+	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) SOURCES_TOML=$(abspath signoff/power_sources.toml) $(FLOW_OPENROAD) scripts/power_sources.tcl
+power-sources-check:
+	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) SOURCES_TOML=$(abspath $(FLOW_BUILD)/power_sources.toml) $(FLOW_OPENROAD) scripts/power_sources.tcl
+	cmp $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml

@@ -143,3 +143,34 @@ for {set chain 0} {$chain < 8} {incr chain} {
   utl::info FLW 914 "scan chain $chain: [llength $insts] flops"
 }
 close $report
+
+# port buffers
+# The flow buffered the ports before the chains existed, so each scan port
+# gets its buffer here, placed inside the core next to its pin.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+foreach {direction name} {input scan_in output scan_out} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "$name\[$chain\]"]
+    set outer [$port getNet]
+    set inner [odb::dbNet_create $block "${name}_buffered_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer_$chain"]
+    if {$direction eq "input"} {
+      foreach load [$outer getITerms] {
+        $load connect $inner
+      }
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm X] connect $inner
+    } else {
+      $port connect $inner
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm X] connect $inner
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect

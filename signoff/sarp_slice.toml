@@ -1,4 +1,4 @@
-include = "signoff/sarp_slice.limits.toml"
+include = ["signoff/sarp_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -12,6 +12,13 @@ gds = "$work/results/ihp-sg13g2/sarp_slice/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The SRAM views state A_DOUT's max_capacitance as 6.4e-14 in a library whose
+# capacitance unit is the picofarad, a limit that no load meets. The SDC holds
+# these pins to 0.064 pF, the datasheet's 64 fF.
+[[timing.macro_pin]]
+name = ["u_engine.bank*.u_bank_port.u_sram.u_macro/A_DOUT*", "u_engine.u_ref_store.u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives A_DOUT max_capacitance 6.4e-14 in picofarads; the SDC holds the pins to 64 fF"
 
 [[mode]]
 name = "func"
