@@ -82,7 +82,9 @@
       "+test=references",
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=ring"
+      "+test=ring",
+      "+test=idle_limit",
+      "+test=gap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -107,8 +107,9 @@ concrete failing case. The table gives the fix now in the specification and the 
      - serious
      - Every reset asserts and releases through its domain's two-flop synchronizer, so the registers take their
        reset state just after a clock edge, on a timed path, and every SRAM enable is off from that edge on.
-     - Monitor in the testbench on the inputs of all nine SRAMs in every run, and a core reset 0.3 ns before an
-       edge during a reference pass followed by a patch checked bit-exactly. Recovery and removal at sign-off.
+     - Assertions in the bank ports and the reference store that the reset changes only just after a rising edge,
+       in every run. A core reset 0.3 ns before an edge during a reference pass, followed by a patch checked
+       bit-exactly. Recovery and removal at sign-off.
    * - R12
      - Pulses 4,500 cycles apart and patches 160,000 apart are legal, since the requirements give only minimum
        spacings. The idle time between pulses is then 4,244 cycles. After a core reset during pulse 10, pulse 12
@@ -125,6 +126,7 @@ concrete failing case. The table gives the fix now in the specification and the 
        15,288, so a sink that holds ``img_ready`` low for some 12 cycles loses a legal patch.
      - serious
      - The smallest gap is the range compression, the azimuth pass and the readout of row 0 (16,200 cycles with
-       three multipliers), plus one cycle for each cycle with ``img_ready`` low before the last beat of row 0.
+       three multipliers), plus one cycle for each cycle with ``img_valid`` high and ``img_ready`` low before
+       the last beat of row 0.
      - Testbench runs with the next patch at exactly 16,200 cycles with the sink ready, and at 16,200 plus the
        cycles of a stall during row 0.

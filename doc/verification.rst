@@ -7,7 +7,8 @@ Top-level testbench
 The testbench ``sarp_tb`` drives ``sarp_slice`` at its ports only. It was written from the Interface specification
 and the Transform engine specification, and every expected image comes from the reference model through the test
 cases. Each run is self-checking, prints ``BENCH PASS`` as its last line only when every check has passed, and
-prints ``BENCH FAIL`` with the first differences otherwise. A watchdog fails a run that has not finished within a fixed simulated time.
+prints ``BENCH FAIL`` with the first differences otherwise. A watchdog fails a run that has not finished within a
+fixed simulated time.
 
 The three clocks run at their functional periods (``clk_core`` at the period given by ``+period_ns``, 8.695 ns by
 default, ``clk_fabric`` at 6.666 ns and ``clk_ring`` at 40 ns) with unrelated phases. Resets are asserted before
@@ -26,10 +27,11 @@ The testbench consists of these parts:
      - clocks, resets, the runs, the event monitor (``evt_pulse_done``, ``evt_error``) and the throughput figures
    * - ``sarp_tb_samples``
      - sample driver: pulses at a given start edge, unbroken, one sample in three or five, random gaps, short and
-       long pulses, random ``smp_start`` where ``smp_valid`` is low
+       long pulses, single samples without ``smp_start``, random ``smp_start`` where ``smp_valid`` is low
    * - ``sarp_tb_sink``
      - image sink and scoreboard: random or held ``img_ready``, bit-exact comparison of ``img_data``,
-       ``img_exponent`` and ``img_last``, and the valid/ready rules
+       ``img_exponent`` and ``img_last``, the valid/ready rules, and the count of cycles with ``img_valid`` high
+       and ``img_ready`` low before the last beat of row 0
    * - ``sarp_tb_ring``
      - ring master (ten-byte frames, register access, reference download waiting on pending) and a model of the
        node that checks every ``ring_out`` byte one edge after its input byte
@@ -40,35 +42,39 @@ The testbench consists of these parts:
 
 These checks are made in every run: the image link protocol, ``evt_pulse_done`` for exactly one cycle per completed
 pulse and within the range bound of the specification, no ``evt_error`` where no cause is expected, the node
-forwarding rules, the pass-through delay, and the outputs of each domain while its reset is asserted. The engine's
-read-to-write latency assertion is active in every run.
+forwarding rules, the pass-through delay, and the outputs of each domain from edge A3 of its reset to edge R3. The
+concurrent assertions of the RTL are active in every run. The engine's assertion checks the read-to-write latency.
+Those in the bank ports and the reference store compare the core reset at each falling ``clk_core`` edge with its
+value at the next rising edge, so they fail when the reset seen by the registers in front of an SRAM changes
+anywhere but just after a rising edge. The testbench itself does not look inside the slice.
 
 Runs
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 20 56 24
 
    * - Plusargs
      - What is checked
-     - Review findings
+     - Review case covered
    * - ``+test=workload``
      - references downloaded waiting on pending, then two patches 80,000 cycles apart with pulses 1,300 cycles
        apart and unbroken ``smp_valid``, sink always ready; both images, the throughput figures and the STATUS
        counters
-     - R5, R9
+     - azimuth pass and readout within 24,000 cycles with six pass boundaries, radix-2 pass first in the
+       inverse azimuth transform
    * - ``+test=framing``
      - one sample in three and in five, random gaps and long pulses at 1,300-cycle spacing (image checked under
        random back-pressure); an incomplete patch dropped at its 4,096th idle edge with a patch start right after
        it; a short pulse; a start after 4,095 idle edges that is discarded; a 33rd start after a kept patch;
        ``evt_error`` three edges after each offending sample, STATUS causes and ERROR_CLEAR
-     - R1
+     - sparse ``smp_valid`` followed by the next pulse at 1,300 cycles, against the write-backs
    * - ``+test=limit``
      - a patch that starts as soon as row 0 of the previous image has been read (accepted, image checked), a patch
        while fewer than 123 beats are out (dropped), ``img_ready`` held low after row 3 while the next patch
        arrives (dropped at its row 3, the image being read stays intact), then a full patch
-     - R3
+     - next patch before the image is read
    * - ``+test=stalls``
      - the ``full_scale`` case under random ``img_ready`` (50%), and the ``zero`` case, which arrives while that
        image is read, under bursts of ``img_ready`` low of up to 300 cycles
@@ -79,24 +85,46 @@ Runs
        another set written without waiting during that pass (the pass must keep the old values), and REF_DATA
        frames that ignore pending during the next azimuth pass (queue overflow cause, ERROR_CLEAR); both images
        checked
-     - R4
+     - reference writes during a reference pass
    * - ``+test=resets``
      - a ring reset that cuts a REF_DATA frame in a download; core resets inside pulse 10, in the first cycle of
-       pulse 20, in the azimuth pass and in the readout; ring and fabric resets while the core runs; a sample
-       start and a ring frame in the first cycle after a release; the next full patch is checked
-     - R2
+       pulse 20, during the azimuth reference pass and after row 5 of the readout; ring and fabric resets while
+       the core runs; a sample start and a ring frame in the first cycle after a release. The reset in the
+       reference pass falls 0.3 ns before the edge 6,596 cycles after the patch's last ``evt_pulse_done`` and
+       lasts 160 ns. That edge lies about 2,000 cycles inside AF3 by the pass schedule (AF1 and AF2 take 2,048
+       cycles each and AF3 4,096, and the whole azimuth pass stalls for at most 1,061 cycles). After it, a valid
+       sample at edge R2 and a patch start IDLE_LIMIT edges after edge R2 give a full patch, checked bit-exactly.
+       After the readout reset, a start one edge earlier is discarded without an error, and the next full patch
+       is checked.
+     - patch framing after a core reset in mid-patch, core reset 0.3 ns before an edge while the engine reads
+       the reference store
    * - ``+test=reset_min +verilator+rand+reset+2 +verilator+seed+7``
      - from a random power-up state, all three resets together and each alone at its minimum length, and the core
        reset, the ring reset and both swept over every ``clk_core`` cycle of one reference word's transfer; a full
        patch then shows that no reference word was lost or misplaced
-     - R2
+     -
    * - ``+test=ring``
      - ID, SCRATCH, REF_ADDR (nine bits, wrap), write-only and unused addresses, ignored writes, frames for later
        slices and done frames, frames of 1, 4, 5, 6, 9, 11, 12 and 16 bytes (frame error, no write); a word, a
        bad frame and a clear sent back to back; words and a clear sent while the core is in reset (pending must
        stay set until the release because the first word still waits, the second word is dropped with the
-       overflow cause, which a later clear removes); fabric resets at random lengths
+       overflow cause, which a later clear removes, and the later of two IDLE_LIMIT values is used); IDLE_LIMIT
+       keeps 20 bits, and with three multipliers writes of 0, 799 and 2^32 + 1 read back as 800, while 800 and
+       801 read back unchanged; fabric resets at random lengths
      -
+   * - ``+test=idle_limit``
+     - pulses 4,500 cycles apart with IDLE_LIMIT at 10,000 and a core reset in pulse 10, which keeps the limit; the
+       next patch 160,000 cycles later is checked; after a ring reset IDLE_LIMIT reads 4,096, and rows 4,500 cycles
+       apart are then dropped at their 4,096th idle edge; IDLE_LIMIT written as 0 is used as 800, so a row is
+       dropped at its 800th idle edge and a start at the next edge begins a patch of its own, and out of
+       synchronization a start after 799 idle edges is discarded and one after 800 begins a patch
+     - pulses 4,500 cycles apart and patches 160,000 apart with a core reset in mid-patch
+   * - ``+test=gap``
+     - three patches, the second 16,200 cycles after the last sample of the first with the sink always ready, and
+       the third 16,200 cycles plus the counted cycles with ``img_valid`` high and ``img_ready`` low (40, from a
+       hold in row 0 of the second image) after the last sample of the second; all images checked, and the range
+       compression of the pulses that arrive during a readout held to the range bound
+     - next patch at the smallest gap, with and without ``img_ready`` held low in row 0
 
 The pending waits show that the ``references`` run crosses the reference passes: the longest, across the azimuth
 reference pass, was about 880 ``clk_ring`` cycles.
@@ -104,7 +132,8 @@ reference pass, was about 880 ``clk_ring`` cycles.
 Results
 -------
 
-The figures come from the ``workload`` run with three twiddle multipliers at 115 MHz.
+The throughput figures come from the ``workload`` run and the others from the ``gap`` run, all with three twiddle
+multipliers at 115 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -118,19 +147,47 @@ The figures come from the ``workload`` run with three twiddle multipliers at 115
    * - last ``evt_pulse_done`` of a patch to its last image beat
      - 19,506 cycles
      - 24,000 cycles
+   * - last sample of a patch to the first sample of the next, accepted
+     - 16,200 cycles, and 16,240 after 40 cycles of row 0 with ``img_valid`` high and ``img_ready`` low
+     - at least 16,200 cycles plus those cycles
+   * - range compression of a pulse during a readout (8 pulses)
+     - 653 cycles
+     - 800 cycles
 
-All eight runs pass on the RTL of commit d555bea (``signoff run --only bench``). The ``limit`` and ``ring`` runs
-failed on earlier RTL: the sample writer set the framing cause at the later starts of a patch dropped as too early,
-and the ring bridge accepted a second REF_DATA word while the first was still crossing into a core held in reset.
-Both were corrected in the RTL (commits f12eaea and d555bea).
+All ten runs pass on the RTL of commit fb08741 (``signoff run --only design,bench,coverage``). They reach 99.6% of
+the RTL's lines (1,222 of 1,227) and 99.1% of its branches (420 of 424). The ``limit`` and ``ring`` runs failed on
+earlier RTL: the sample writer set the framing cause at the later starts of a patch dropped as too early, and the
+ring bridge accepted a second REF_DATA word while the first was still crossing into a core held in reset. Both were
+corrected in the RTL (commits f12eaea and d555bea).
 
-The eight runs take about 23 s of Verilator run time together in the sign-off bench check, without the build.
+The reset checks were run once on copies of the RTL with one fault each, and each copy fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL copy
+     - Outcome
+   * - reset synchronizer of commit 153622a, which clears both stages asynchronously
+     - ``resets`` fails: ``ring_out_valid`` and ``pt_out`` drop before edge A3, and at edge A1 of the reset in
+       the reference pass ``sarp_ref_store.sv:111: Assertion failed in sarp_tb.dut.u_engine.u_ref_store``.
+       ``ring`` and ``reset_min`` fail on the same assertion.
+   * - IDLE_LIMIT writes not raised to the range bound
+     - ``ring`` and ``idle_limit`` fail: ``write of 0000000000000000: IDLE_LIMIT reads 0 ..., expected 800``
+   * - idle count after a core reset starting one edge late
+     - ``resets`` and ``reset_min`` fail: ``0 of 1 images after 25000 cycles``, since the start IDLE_LIMIT edges
+       after edge R2 is discarded
+   * - idle count after a core reset starting one edge early
+     - ``resets`` fails: ``evt_error rose where no error cause was expected``, since the start one edge earlier is
+       taken as a patch start
+
+The ten runs take 17 to 20 s of Verilator run time together in the sign-off bench check, without the build.
 
 Surviving mutants
 -----------------
 
-Three mutants survived the sign-off mutation check of the eight runs. One is now caught, and the other two change
-no behaviour that the runs can reach through the ports.
+Three mutants survived the sign-off mutation check of the first eight runs. One is now caught, and the other two
+change no behaviour that the runs can reach through the ports.
 
 .. list-table::
    :header-rows: 1
@@ -153,5 +210,136 @@ no behaviour that the runs can reach through the ports.
        row's F4 waits for an address the group reads. No run places a word in that window, and a check would
        need an image for a row that mixes two reference sets, which no test case holds.
 
-Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review's
-two-multiplier case of R1 is covered by the bank-schedule check alone.
+Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review case of
+sparse ``smp_valid`` with two multipliers, where even unbroken pulses overlap the next one, is covered by the
+bank-schedule check alone.
+
+Scan shift simulation
+---------------------
+
+``make scan-shift`` (``scripts/checks.mk``) shifts a pattern through all eight scan chains of a placed or later
+database, ``3_place.odb`` by default (``SCAN_ODB``). OpenROAD reads the database, follows each chain from
+``scan_in[i]`` through the ``SCD`` and ``Q`` pins, and through any buffer, delay cell or lockup latch, to
+``scan_out[i]``, and writes the netlist. The check fails there when a chain forks, breaks or ends at another port, or
+when a scan flop is in no chain. The flop count of each chain is the length that the simulation expects.
+
+The netlist is simulated in Icarus with cell models that Yosys builds from the kit's typical Liberty view. These
+models update a flop's output with a nonblocking assignment, so a clock that reaches its flops through buffers and
+clock gates in zero delay never moves a bit through two flops at one edge. The kit's own Verilog models have no such
+protection, and on ``4_cts.odb`` chains 0 to 5 followed ``scan_in`` after 716 to 751 edges instead of 755 or 753 with
+them. The Liberty view gives ``sg13g2_slgcp_1`` no function, so a model written for the testbench stands in for it.
+The SRAMs are empty modules built from their Liberty view, since no SRAM is in a chain.
+
+With ``scan_mode`` and ``scan_en`` high and every reset input high, each chain shifts its own pseudo-random pattern,
+300 bits longer than the longest chain, on its own clock at 20 ns, with the three clocks offset in phase. After edge
+n, ``scan_out[i]`` must equal the bit that ``scan_in[i]`` held at edge n - L + 1, where L is the chain's length, and
+it must never be unknown. A failing chain is reported with the delay at which ``scan_out`` does follow ``scan_in``,
+if there is one. The reset synchronizer flops shift with the rest, so the run also shows that ``scan_mode`` keeps
+every domain out of reset while they toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Chains 0 to 5
+     - Chain 6
+     - Chain 7
+     - Result
+     - Run time
+   * - ``3_place.odb``
+     - 755, 755, 755, 755, 755, 753
+     - 290
+     - 340
+     - pass
+     - 44 s
+   * - ``4_cts.odb``
+     - 755, 755, 755, 755, 755, 753
+     - 290
+     - 340
+     - pass
+     - 48 s
+   * - ``5_1_grt.odb``
+     - 755, 755, 755, 755, 755, 753
+     - 290
+     - 340
+     - pass
+     - 40 s
+
+All 5,158 scan flops are in the chains, and the lengths agree with the scan table of the Physical design manual.
+
+``SCAN_DEFECT`` breaks one chain in the simulated netlist only, while the expected lengths still come from the
+database. Both bad inputs fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SCAN_DEFECT``
+     - Change
+     - Outcome
+   * - ``cut:3``
+     - ``SCD`` of flop 378 of chain 3 left open
+     - chain 3 wrong and unknown in all 301 compared bits, no delay matches
+   * - ``skip:6``
+     - flop 146 of chain 6 taken out
+     - chain 6 wrong in 364 of 766 bits, ``scan_out`` follows ``scan_in`` after 289 edges
+
+The simulation has no delays, so shift timing and hold are left to the shift-mode timing analysis. It does not check
+the order of the flops inside a chain, since two exchanged flops shift the same, nor capture.
+
+Four-state simulation
+---------------------
+
+``make xcheck`` compiles the RTL in the order of ``design.json`` with Icarus (``-g2012``) and the kit's functional
+model of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, read from the PDK, and runs ``xcheck_tb``. Every variable starts
+unknown. The clocks run at their functional periods with unrelated phases, and every reset input is low from time 0
+for its minimum length in the Interface specification (160 ns, 80 ns and 13.333 ns). The inputs are idle, with
+``img_ready`` high and every other input low, which includes ``scan_en`` and ``scan_mode``. The run lasts 12 us, which
+is 1,380 ``clk_core``, 1,800 ``clk_fabric`` and 300 ``clk_ring`` cycles.
+
+Each signal is taken in the middle of every cycle of its clock from the cycle after edge A2 on, when the domain's
+registers must hold their reset state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Clock
+     - Rule
+   * - ``img_valid``, ``img_last``, ``evt_pulse_done``, ``evt_error``, ``scan_out``
+     - ``clk_core``
+     - never unknown
+   * - ``A_MEN``, ``A_WEN`` and ``A_REN`` of the nine SRAMs
+     - ``clk_core``
+     - never unknown
+   * - ``ring_out_valid``
+     - ``clk_ring``
+     - never unknown
+   * - ``pt_out``
+     - ``clk_fabric``
+     - never unknown
+   * - ``img_data``, ``img_exponent``
+     - ``clk_core``
+     - never unknown while ``img_valid`` is high
+   * - ``ring_out_data``
+     - ``clk_ring``
+     - never unknown while ``ring_out_valid`` is high
+
+The run also reports in how many cycles the last three were unknown while not valid, and how many of their bits are
+unknown at the end. ``XCHECK_ARGS`` passes other reset lengths to the testbench (``+rst_core_ps=0`` never asserts
+the core reset), and ``XCHECK_RTL`` names another folder that holds an ``rtl/``. Icarus does not support concurrent
+assertions, so the engine's ``assert property`` checks are left out, and its notes that an ``always_comb`` is
+sensitive to a whole vector are counted in the log but not shown.
+
+The check fails on the present RTL, at elaboration. Icarus 13 rejects the assignment of a conditional between two
+enumeration literals to an enumerated variable in the sample writer (``state <= (row == 5'd31) ? DONE : GAP;``) with
+"This assignment requires an explicit cast". A copy of the RTL under ``build/`` in which only that line casts to
+``state_t`` passes. There every control output and every SRAM enable is known from edge A2 on, and no data output is
+unknown in any sampled cycle or at the end. With ``+rst_core_ps=0``, or a core reset of 0.9 ns that no
+``clk_core`` edge samples, the same copy fails, since ``img_valid``, ``img_last``, ``evt_pulse_done``, ``evt_error``
+and the SRAM enables are unknown in all 1,379 cycles from 14.044 ns, and ``img_data`` and ``img_exponent`` stay
+unknown.
+
+A ring or fabric reset that is never asserted is not found, because with idle inputs ``ring_out_valid`` follows
+``ring_in_valid`` and ``pt_out`` follows ``pt_in`` within two cycles. An ``if`` or ``case`` on an unknown value takes
+a known branch in RTL simulation, which can hide an unknown. Internal registers other than the SRAM enables are not
+examined, and behaviour beyond the idle state is left to the testbench's reset runs.

@@ -10,7 +10,7 @@ module sarp_tb;
   // minimum reset lengths
   localparam longint CORE_RESET_PS = 160000;
   localparam longint RING_RESET_PS = 80000;
-  localparam longint FABRIC_RESET_PS = 6666;
+  localparam longint FABRIC_RESET_PS = 13333;
 
   // register addresses
   localparam logic [6:0] ID = 7'h00;
@@ -19,6 +19,7 @@ module sarp_tb;
   localparam logic [6:0] SCRATCH = 7'h03;
   localparam logic [6:0] REF_ADDR = 7'h04;
   localparam logic [6:0] REF_DATA = 7'h05;
+  localparam logic [6:0] IDLE_LIMIT = 7'h06;
   localparam logic [63:0] ID_VALUE = 64'h5341_5250_0000_0001;
 
   // STATUS causes, as bits [11:8]
@@ -31,7 +32,10 @@ module sarp_tb;
   localparam int PULSE_SPACING = 1300;
   localparam int PATCH_SPACING = 80000;
   localparam int PATCH_IDLE = 4096;
+  localparam int GAP = 16200;
   localparam int IDLE_PENDING = 32;
+  localparam int RANGE_BOUND = 2400 / sarp_pkg::TWIDDLE_MULTIPLIERS;
+  localparam int AZIMUTH_BOUND = 72000 / sarp_pkg::TWIDDLE_MULTIPLIERS;
   localparam int BUSY_PENDING = 1000;
 
   // ring cycles from a reset release until STATUS is fresh: a ring reset, and a core reset with a word in flight
@@ -69,6 +73,9 @@ module sarp_tb;
   logic [7:0]   scan_out;
 
   int     errors = 0;
+
+  // IDLE_LIMIT as the core uses it
+  int     idle_edges = PATCH_IDLE;
 
   sarp_slice dut (
     .clk_core       (clk_core),
@@ -187,18 +194,26 @@ module sarp_tb;
   longint pulse_done [$];
   longint error_rise [$];
   bit     core_judged = 1'b0;
+  bit     core_held = 1'b0;
   bit     error_allowed = 1'b0;
   logic   pulse_done_q = 1'b0;
   logic   error_q = 1'b0;
+  // rst_core_n as sampled by the latest edges, newest in bit 0
+  logic [3:0] core_sampled = '1;
   // edge R1 of the latest core reset release, and the ring edge after the latest release of any reset
   longint core_released = 0;
   longint released_ring = 0;
 
+  // The core domain takes its reset state just after the second edge that samples rst_core_n low and leaves
+  // it at the third edge that samples it high, so its outputs show the reset state two and three edges after
+  // a low sample.
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      core_judged <= 1'b1;
-      if (core_judged && (evt_pulse_done || evt_error))
-        fail("evt_pulse_done or evt_error high while rst_core_n is low");
+    core_sampled = {core_sampled[2:0], rst_core_n};
+    core_held = !core_sampled[2] || !core_sampled[3];
+    if (core_held) begin
+      core_judged = 1'b1;
+      if (evt_pulse_done || evt_error)
+        fail("evt_pulse_done or evt_error high while the core domain is in reset");
     end else if (core_judged) begin
       if (evt_pulse_done) begin
         if (pulse_done_q)
@@ -211,8 +226,8 @@ module sarp_tb;
           fail("evt_error rose where no error cause was expected");
       end
     end
-    pulse_done_q <= evt_pulse_done && rst_core_n;
-    error_q <= evt_error && rst_core_n;
+    pulse_done_q <= evt_pulse_done && !core_held;
+    error_q <= evt_error && !core_held;
   end
 
   // reset control, kept off every rising clock edge so that edge R1 is exact
@@ -241,8 +256,10 @@ module sarp_tb;
     step_off_edges();
     if (core)
       rst_core_n = 1'b0;
-    if (ring_domain)
+    if (ring_domain) begin
       rst_ring_n = 1'b0;
+      idle_edges = PATCH_IDLE;
+    end
     if (fabric)
       rst_fabric_n = 1'b0;
     fork
@@ -372,21 +389,17 @@ module sarp_tb;
     $display("reference %s downloaded, longest pending %0d ring cycles", source.name, longest);
   endtask
 
-  // earliest patch start: 4,096 idle edges after the last sample and after edge R2 of the last core reset.
+  // earliest patch start: IDLE_LIMIT idle edges after the last sample, or from edge R2 of the last core reset on
   function automatic longint patch_at();
     longint at;
 
-    at = samples.latest + PATCH_IDLE + 1;
-    if (core_released + PATCH_IDLE + 2 > at)
-      at = core_released + PATCH_IDLE + 2;
+    at = samples.latest + idle_edges + 1;
+    if (core_released + idle_edges + 1 > at)
+      at = core_released + idle_edges + 1;
     if (core_edge() + 16 > at)
       at = core_edge() + 16;
     return at;
   endfunction
-
-  // runs
-  localparam int RANGE_BOUND = 2400 / sarp_pkg::TWIDDLE_MULTIPLIERS;
-  localparam int AZIMUTH_BOUND = 72000 / sarp_pkg::TWIDDLE_MULTIPLIERS;
 
   // pair every counted pulse with its evt_pulse_done and return the worst latency.
   function automatic longint check_range();
@@ -426,6 +439,8 @@ module sarp_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "ring": run_ring();
+      "idle_limit": run_idle_limit();
+      "gap": run_gap();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -739,6 +754,7 @@ module sarp_tb;
   task automatic ring_reset_then_write(input logic [6:0] address, input logic [63:0] data);
     step_off_edges();
     rst_ring_n = 1'b0;
+    idle_edges = PATCH_IDLE;
     ring_cycles(3);
     ring.eager = 1'b1;
     fork
@@ -762,12 +778,69 @@ module sarp_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", when, address, value, expected));
   endtask
 
+  // IDLE_LIMIT reads the core's value through the status copy. A read whose value is taken limit or more ring
+  // cycles after edge since must show the value in use.
+  task automatic expect_idle_limit(input string when, input longint since, input int limit);
+    logic [63:0] value;
+
+    value = ~64'(idle_edges);
+    while (value != 64'(idle_edges) && ring.now_edge() < since + limit + 40) begin
+      ring.read_register(IDLE_LIMIT, value);
+      if (value != 64'(idle_edges) && ring.start_edge + 2 >= since + limit) begin
+        fail($sformatf("%s: IDLE_LIMIT reads %0d %0d ring cycles after edge %0d, expected %0d", when, value,
+                       ring.start_edge + 2 - since, since, idle_edges));
+        return;
+      end
+    end
+  endtask
+
+  // The value crosses to the core in 4 ring cycles and its status copy returns in 16 more. A value below the
+  // range bound is raised to it.
+  task automatic set_idle_limit(input logic [63:0] value);
+    ring.write_register(IDLE_LIMIT, value);
+    idle_edges = int'(value[19:0]);
+    if (idle_edges < RANGE_BOUND)
+      idle_edges = RANGE_BOUND;
+    expect_idle_limit($sformatf("write of %h", value), ring.end_edge, 4 + 16);
+  endtask
+
   // assert rst_core_n just after edge mark, for length.
   task automatic core_reset_after(input longint mark, input longint length);
     while (core_edge() < mark)
       @(posedge clk_core);
     #2ns;
     core_reset(length);
+  endtask
+
+  // AF1 and AF2 take 16 cycles per column pair with three multipliers and 32 with two, and AF3 then reads the
+  // reference store for 4,096 cycles. The whole azimuth pass stalls for at most 1,061 or 318 cycles, so this
+  // edge, counted from the last evt_pulse_done of the patch, lies in AF3 about 2,000 cycles from either end.
+  localparam int STORE_READ_EDGE = ((sarp_pkg::TWIDDLE_MULTIPLIERS == 3) ? 4096 : 8192) + 2500;
+
+  // Assert rst_core_n 0.3 ns before that edge (edge A1) of the patch that has given done_count evt_pulse_done
+  // in all. The reset must still reach the SRAM inputs only just after edge A2.
+  task automatic reset_in_store_read(input int done_count);
+    longint first_edge;
+    longint asserted;
+
+    while (pulse_done.size() < done_count)
+      @(posedge clk_core);
+    first_edge = pulse_done[done_count - 1] + STORE_READ_EDGE;
+    while (core_edge() < first_edge - 1)
+      @(posedge clk_core);
+    if (sink.beat != 0)
+      fail("the image was already being read at the reset in the azimuth reference pass");
+    #((CORE_PHASE_PS + first_edge * core_ps - 300 - now_ps()) * 1ps);
+    step_off_edges();
+    asserted = now_ps();
+    core_reset(CORE_RESET_PS);
+
+    // a valid sample at edge R2, which still counts as an idle edge
+    samples.lone(core_released + 1);
+    note($sformatf("rst_core_n fell %0d ps before edge %0d, %0d cycles after the last evt_pulse_done",
+                   CORE_PHASE_PS + first_edge * core_ps - asserted, first_edge, STORE_READ_EDGE));
+    ring.wait_clear(released_ring, CORE_SETTLE);
+    check_status("after the reset in the azimuth reference pass", 4'b0000, 0, 0);
   endtask
 
   // each reset alone in mid-traffic, with an access in the first cycle after it ends
@@ -838,17 +911,18 @@ module sarp_tb;
       core_reset_after(at + 20 * PULSE_SPACING - 1, 2 * CORE_RESET_PS);
     join
 
-    note("core reset in the azimuth pass");
-    // core reset during the azimuth pass
+    note("core reset while the azimuth pass reads the reference store");
     at = patch_at();
     fork
       samples.patch(first, at, PULSE_SPACING, 1);
-      begin
-        while (pulse_done.size() < 62)
-          @(posedge clk_core);
-        core_reset_after(core_edge() + 3000, CORE_RESET_PS);
-      end
+      reset_in_store_read(pulse_done.size() + 32);
     join
+
+    note("full patch after the reset in the reference pass");
+    // the reference store is intact, and edge R2 and the next IDLE_LIMIT - 1 edges make a patch start
+    sink.expect_image(second);
+    samples.patch(second, core_released + idle_edges + 1, PULSE_SPACING, 1);
+    wait_images(1, AZIMUTH_BOUND + 1000);
 
     note("core reset in the readout");
     // core reset during the readout, after row 5
@@ -860,12 +934,14 @@ module sarp_tb;
         wait_beats(5 * 128 + 60);
         step_off_edges();
         rst_core_n = 1'b0;
-        sink.flush();
         #(CORE_RESET_PS * 1ps);
         step_off_edges();
         rst_core_n = 1'b1;
         core_released = core_edge() + 1;
         released_ring = ring.now_edge() + 1;
+
+        // edge R2 and the next IDLE_LIMIT - 2 edges do not make a patch start
+        samples.pulse(null, 0, 256, 1, core_released + idle_edges, 1'b0);
       end
     join
 
@@ -873,7 +949,7 @@ module sarp_tb;
     // the next full patch is correct
     sink.expect_image(first);
     samples.patch(first, patch_at(), PULSE_SPACING, 1);
-    wait_images(1, AZIMUTH_BOUND + 1000);
+    wait_images(2, AZIMUTH_BOUND + 1000);
     check_status("after the resets", 4'b0000, 32, 1);
     void'(check_range());
   endtask
@@ -897,6 +973,10 @@ module sarp_tb;
     ring.read_register(STATUS, value);
     if (value != 64'd0)
       fail($sformatf("reset kind %0d at offset %0d: STATUS reads %h", kind, offset, value));
+    ring.read_register(IDLE_LIMIT, value);
+    if (value != 64'(idle_edges))
+      fail($sformatf("reset kind %0d at offset %0d: IDLE_LIMIT reads %0d, expected %0d", kind, offset, value,
+                     idle_edges));
   endtask
 
   // minimum-length resets from a random start state, alone and together, and across a ring-to-core transfer
@@ -910,6 +990,7 @@ module sarp_tb;
     ring.wait_clear(released_ring, CORE_SETTLE);
     check_id();
     check_status("after the first reset", 4'b0000, 0, 0);
+    expect_register("after the first reset", IDLE_LIMIT, 64'(PATCH_IDLE));
     ring.write_register(SCRATCH, 64'h0f0f_f0f0_3c3c_c3c3);
     expect_register("scratch", SCRATCH, 64'h0f0f_f0f0_3c3c_c3c3);
 
@@ -918,15 +999,20 @@ module sarp_tb;
     ring_reset(RING_RESET_PS);
     ring.wait_clear(released_ring, RING_SETTLE);
     expect_register("after a ring reset", SCRATCH, 64'd0);
+    expect_register("after a ring reset", IDLE_LIMIT, 64'(PATCH_IDLE));
     check_status("after each reset alone", 4'b0000, 0, 0);
 
     ring.download(first, 0, 384, IDLE_PENDING, longest);
     $display("reference %s downloaded, longest pending %0d ring cycles", first.name, longest);
 
-    // every core cycle of one reference word's transfer, which ends within the longest wait
+    // every core cycle of one reference word's transfer, which ends within the longest wait; the core reset
+    // alone must keep an IDLE_LIMIT other than the reset value
     for (int offset = 0; offset < (longest + 4) * RING_PS / core_ps; offset++) begin
-      for (int kind = 0; kind < 3; kind++)
+      for (int kind = 0; kind < 3; kind++) begin
+        if (kind == 0)
+          set_idle_limit(64'(PATCH_IDLE + 1 + offset));
         transfer_reset(first, kind, offset, (offset * 37 + kind * 128) % 384);
+      end
     end
 
     // a full patch shows that no reference word was lost or misplaced
@@ -991,6 +1077,7 @@ module sarp_tb;
     check_status("after reset", 4'b0000, 0, 0);
     expect_register("reset value", SCRATCH, 64'd0);
     expect_register("reset value", REF_ADDR, 64'd0);
+    expect_register("reset value", IDLE_LIMIT, 64'(PATCH_IDLE));
 
     // a read in the frame right after a write sees the new value
     for (int i = 0; i < 6; i++) begin
@@ -1011,15 +1098,27 @@ module sarp_tb;
     ring.wait_pending(IDLE_PENDING, waited);
     expect_register("wrap", REF_ADDR, 64'd0);
 
+    // IDLE_LIMIT keeps 20 bits, and a value below the range bound reads as the bound. Each write changes the
+    // value in use, so that every read-back shows a value that has crossed.
+    set_idle_limit('1);
+    set_idle_limit(64'd0);
+    set_idle_limit(64'(RANGE_BOUND + 1));
+    set_idle_limit(64'(RANGE_BOUND - 1));
+    set_idle_limit(64'(PATCH_IDLE));
+    set_idle_limit(64'(RANGE_BOUND));
+    set_idle_limit(64'(RANGE_BOUND + 1));
+    set_idle_limit(64'h1_0000_0001);
+    set_idle_limit(64'(PATCH_IDLE));
+
     // write-only and unused addresses read 0, and writes to ID, STATUS and unused addresses do nothing
     expect_register("write-only", ERROR_CLEAR, 64'd0);
     expect_register("write-only", REF_DATA, 64'd0);
-    expect_register("unused", 7'h06, 64'd0);
+    expect_register("unused", 7'h07, 64'd0);
     expect_register("unused", 7'h2a, 64'd0);
     expect_register("unused", 7'h7f, 64'd0);
     ring.write_register(ID, '1);
     ring.write_register(STATUS, '1);
-    ring.write_register(7'h06, '1);
+    ring.write_register(7'h07, '1);
     ring.write_register(7'h7f, '1);
     check_id();
     check_status("after ignored writes", 4'b0000, 0, 0);
@@ -1062,22 +1161,26 @@ module sarp_tb;
     ring.wait_clear(written, IDLE_PENDING + 2 * 12);
     check_status("messages in order", 4'b0000, 0, 0);
 
-    // messages wait in the bridge while the core is in reset: a second word is dropped, and a clear
-    // sent after it removes the overflow it causes
+    // messages wait in the bridge while the core is in reset: a second word is dropped, a clear sent after
+    // it removes the overflow it causes, and the later of two IDLE_LIMIT values is used
     for (int clear = 0; clear < 2; clear++) begin
       step_off_edges();
       rst_core_n = 1'b0;
       ring.write_register(REF_ADDR, 64'd400);
       ring.write_register(REF_DATA, {$urandom, $urandom});
       ring.write_register(REF_DATA, {$urandom, $urandom});
-      if (clear == 1)
+      if (clear == 1) begin
         ring.write_register(ERROR_CLEAR, {52'd0, QUEUE_OVERFLOW, 8'd0});
+        ring.write_register(IDLE_LIMIT, 64'd1234);
+        ring.write_register(IDLE_LIMIT, 64'h5678a);
+      end
       ring_cycles(20);
 
-      // the first word still waits for the core, so pending stays set
+      // the first word still waits for the core, so pending stays set, and the status copy keeps its value
       read_status(value);
       if (!value[0])
         fail($sformatf("pending clear in a core reset with a word waiting (clear %0d)", clear));
+      expect_register("in a core reset", IDLE_LIMIT, 64'(idle_edges));
 
       step_off_edges();
       rst_core_n = 1'b1;
@@ -1088,6 +1191,9 @@ module sarp_tb;
       if (clear == 0)
         clear_errors("messages held in a core reset", QUEUE_OVERFLOW);
     end
+    idle_edges = 'h5678a;
+    expect_idle_limit("messages held in a core reset", released_ring, CORE_SETTLE + 2 * 12);
+    set_idle_limit(64'(PATCH_IDLE));
     expect_register("messages held in a core reset", REF_ADDR, 64'd402);
     error_allowed = 1'b0;
 
@@ -1100,6 +1206,188 @@ module sarp_tb;
     if (passthrough.checked < 1000)
       fail("pass-through traffic was hardly checked");
     check_status("end of the ring run", 4'b0000, 0, 0);
+  endtask
+
+  // Pulses 4,500 cycles apart hold 4,244 idle edges, which only an IDLE_LIMIT above 4,096 keeps inside a
+  // patch. The core reset keeps the limit, and the ring reset returns it to 4,096.
+  localparam int WIDE_SPACING = 4500;
+  localparam int WIDE_PATCH = 160000;
+  localparam int WIDE_IDLE = 10000;
+
+  task automatic run_idle_limit();
+    sarp_tb_case first;
+    sarp_tb_case second;
+    longint      at;
+    longint      last;
+    int          sent;
+
+    first = new("random");
+    second = new("random");
+    same_reference(first, second);
+    download(first);
+    expect_register("reset value", IDLE_LIMIT, 64'(PATCH_IDLE));
+    set_idle_limit(64'(WIDE_IDLE));
+
+    note("core reset in pulse 10 of a patch with wide pulse spacing");
+    // the interrupted patch is lost, and its later pulses are discarded without an error
+    at = patch_at();
+    fork
+      samples.rows(first, at, WIDE_SPACING, 1, 0, 31, 10);
+      begin
+        core_reset_after(at + 10 * WIDE_SPACING + 100, CORE_RESET_PS);
+        check_status("after the core reset", 4'b0000, 0, 0);
+        expect_register("after the core reset", IDLE_LIMIT, 64'(WIDE_IDLE));
+      end
+    join
+
+    note("next patch, 160,000 cycles after the interrupted one");
+    sink.expect_image(second);
+    samples.patch(second, at + WIDE_PATCH, WIDE_SPACING, 1);
+    wait_images(1, AZIMUTH_BOUND + 1000);
+    check_status("after the patch", 4'b0000, 32, 1);
+
+    note("ring reset, then the same pulse spacing with IDLE_LIMIT at 4,096");
+    ring_reset(RING_RESET_PS);
+    ring.wait_clear(released_ring, RING_SETTLE);
+    expect_register("after a ring reset", IDLE_LIMIT, 64'(PATCH_IDLE));
+
+    // Row 0 is dropped at its 4,096th idle edge. Row 1 then starts a patch of its own, which is dropped
+    // the same way; both rows are range-compressed before their drop.
+    error_allowed = 1'b1;
+    at = patch_at();
+    sent = samples.last_sample.size();
+    fork
+      samples.rows(first, at, WIDE_SPACING, 1, 0, 1, 2);
+      begin
+        while (samples.last_sample.size() <= sent)
+          @(posedge clk_core);
+        last = samples.last_sample[sent];
+        expect_error_rise("wide pulse spacing", last + PATCH_IDLE);
+      end
+    join
+    while (core_edge() < samples.latest + PATCH_IDLE + 4)
+      @(posedge clk_core);
+    check_status("wide pulse spacing", FRAMING, 34, 1);
+    clear_errors("wide pulse spacing", FRAMING);
+
+    note("IDLE_LIMIT written as 0 and raised to the range bound");
+    // A row is dropped at its RANGE_BOUND-th idle edge, and a start at the next edge begins a patch of its
+    // own, which is dropped the same way.
+    set_idle_limit(64'd0);
+    at = patch_at();
+    sent = samples.last_sample.size();
+    fork
+      begin
+        samples.pulse(first, 0, 256, 1, at, 1'b1);
+        samples.pulse(first, 0, 256, 1, samples.latest + RANGE_BOUND + 1, 1'b1);
+      end
+      begin
+        while (samples.last_sample.size() <= sent)
+          @(posedge clk_core);
+        expect_error_rise("row dropped at the raised IDLE_LIMIT", samples.last_sample[sent] + RANGE_BOUND);
+      end
+    join
+    while (core_edge() < samples.latest + RANGE_BOUND + 4)
+      @(posedge clk_core);
+    check_status("rows dropped at the raised IDLE_LIMIT", FRAMING, 36, 1);
+    clear_errors("rows dropped at the raised IDLE_LIMIT", FRAMING);
+
+    // Out of synchronization, a start after RANGE_BOUND - 1 idle edges is discarded, and the next start after
+    // RANGE_BOUND idle edges begins a patch.
+    samples.lone(core_edge() + 16);
+    samples.pulse(first, 0, 256, 1, samples.latest + RANGE_BOUND, 1'b0);
+    at = samples.latest + RANGE_BOUND + 1;
+    fork
+      samples.pulse(first, 0, 256, 1, at, 1'b1);
+      expect_error_rise("start after the raised IDLE_LIMIT", at + 255 + RANGE_BOUND);
+    join
+    check_status("start after the raised IDLE_LIMIT", FRAMING, 37, 1);
+    clear_errors("start after the raised IDLE_LIMIT", FRAMING);
+    error_allowed = 1'b0;
+    void'(check_range());
+  endtask
+
+  // Patches at the smallest gap after the last sample of the previous patch: with the sink always ready, and
+  // with img_ready held low for HOLD_CYCLES in row 0 of the previous image, where the gap grows by the cycles
+  // with img_valid high among them. The range compression of the pulses that arrive during the readout is
+  // held to the range bound.
+  localparam int HOLD_CYCLES = 40;
+
+  task automatic run_gap();
+    sarp_tb_case cases [3];
+    longint      last [3];
+    longint      gap_sent;
+    int          held;
+    longint      latency;
+    longint      worst;
+    int          overlapped;
+    int          pulse;
+
+    foreach (cases[k]) begin
+      cases[k] = new("random");
+      sink.expect_image(cases[k]);
+    end
+    download(cases[0]);
+
+    samples.patch(cases[0], patch_at(), PULSE_SPACING, 1);
+    last[0] = samples.latest;
+    samples.patch(cases[1], last[0] + GAP, PULSE_SPACING, 1);
+    last[1] = samples.latest;
+
+    // img_ready is sampled low at exactly HOLD_CYCLES edges, and the count is final once it is high again
+    while (sink.images_done < 1 || sink.beat < 60)
+      @(posedge clk_core);
+    #1ns;
+    sink.hold = 1'b1;
+    core_cycles(HOLD_CYCLES);
+    #1ns;
+    sink.hold = 1'b0;
+    core_cycles(2);
+    held = sink.ready_low;
+    if (held < 1 || held > HOLD_CYCLES || sink.beat >= 128)
+      fail($sformatf("img_valid high with img_ready low in %0d cycles of row 0, beat %0d", held, sink.beat));
+    samples.patch(cases[2], last[1] + GAP + held, PULSE_SPACING, 1);
+    last[2] = samples.latest;
+    wait_images(3, AZIMUTH_BOUND + 1000);
+    check_status("after the gap run", 4'b0000, 96, 3);
+    void'(check_range());
+
+    // gaps as sent, and stalled beats before the last beat of row 0 of the image read during each gap
+    for (int k = 1; k < 3; k++) begin
+      gap_sent = samples.first_sample[32 * k] - last[k - 1];
+      if (sink.row0_ready_low.size() == 3) begin
+        $display("FIGURE gap%0d_cycles %0d", k, gap_sent);
+        $display("FIGURE gap%0d_ready_low %0d", k, sink.row0_ready_low[k - 1]);
+        if (gap_sent != GAP + sink.row0_ready_low[k - 1])
+          fail($sformatf("patch %0d sent %0d cycles after the last sample with img_ready low for %0d cycles",
+                         k, gap_sent, sink.row0_ready_low[k - 1]));
+      end
+    end
+    if (sink.row0_ready_low.size() != 3 || sink.row0_ready_low[1] != held)
+      fail($sformatf("stalled beats before the end of row 0: %p, expected %0d for the second image",
+                     sink.row0_ready_low, held));
+
+    // pulses whose range compression overlaps the readout of the previous image
+    worst = 0;
+    overlapped = 0;
+    for (int k = 0; k < 2 && sink.first_beat.size() == 3 && sink.last_beat.size() == 3; k++) begin
+      for (int row = 0; row < 32; row++) begin
+        pulse = 32 * (k + 1) + row;
+        if (pulse < pulse_done.size() && samples.counted[pulse] <= sink.last_beat[k]
+            && pulse_done[pulse] >= sink.first_beat[k]) begin
+          latency = pulse_done[pulse] - samples.counted[pulse];
+          overlapped++;
+          if (latency > worst)
+            worst = latency;
+          if (latency > RANGE_BOUND)
+            fail($sformatf("pulse %0d done %0d cycles after its last sample during a readout", pulse, latency));
+        end
+      end
+    end
+    if (overlapped < 6)
+      fail($sformatf("only %0d pulses were range-compressed during a readout", overlapped));
+    $display("FIGURE readout_pulses %0d", overlapped);
+    $display("FIGURE readout_range_cycles %0d", worst);
   endtask
 
   function automatic void verdict();
@@ -1128,7 +1416,8 @@ module sarp_tb;
     void'($value$plusargs("test=%s", test));
     case (test)
       "ring": limit_us = 200;
-      "workload", "resets": limit_us = 4000;
+      "workload", "resets", "reset_min": limit_us = 5000;
+      "idle_limit": limit_us = 6000;
       default: limit_us = 3000;
     endcase
     #(limit_us * 1us);

@@ -9,10 +9,13 @@ module sarp_tb_passthrough (
   localparam int DEPTH = 3;
 
   logic [143:0] sent [DEPTH];
-  int           settled = 0;
   bit           armed = 1'b0;
+  bit           cleared;
   int           errors = 0;
   longint       checked = 0;
+
+  // rst_n as sampled by the latest edges, newest in bit 0
+  logic [4:0]   sampled = '1;
 
   initial begin
     pt_in = '0;
@@ -29,18 +32,17 @@ module sarp_tb_passthrough (
   always @(posedge clk) begin
     logic [143:0] word;
 
-    // judge pt_out once a reset has acted, from the second edge of the first reset on, because a
-    // register that powers up with its reset already low changes only at an edge in simulation.
-    if (!rst_n) begin
-      if (armed && pt_out != '0)
-        fail("pt_out is not zero while rst_fabric_n is low");
+    // A stage takes its reset state just after the second edge that samples rst_n low and leaves it at the
+    // third edge that samples it high, so pt_out is 0 where either stage was in reset on the word's way.
+    // It is judged once a reset has acted, because both stages power up unknown.
+    sampled = {sampled[3:0], rst_n};
+    cleared = !sampled[2] || !sampled[3] || !sampled[4];
+    if (!sampled[2] || !sampled[3])
       armed = 1'b1;
-      settled = 0;
-    end else if (armed) begin
-      if (settled < DEPTH + 2) begin
-        if (pt_out != '0 && pt_out != sent[DEPTH - 1])
-          fail($sformatf("pt_out %h after reset release is neither zero nor the word sent", pt_out));
-        settled++;
+    if (armed) begin
+      if (cleared) begin
+        if (pt_out != '0)
+          fail($sformatf("pt_out %h is not zero in or just after a fabric reset", pt_out));
       end else begin
         checked++;
         if (pt_out != sent[DEPTH - 1])

@@ -30,9 +30,13 @@ module sarp_tb_ring (
   bit         executed = 1'b0;
   bit         read = 1'b0;
   bit         judged = 1'b0;
+  bit         held = 1'b0;
   logic       expect_valid = 1'b0;
   logic [7:0] expect_data = '0;
   bit         expect_care = 1'b0;
+
+  // rst_n as sampled by the latest edges, newest in bit 0
+  logic [3:0] sampled = '1;
 
   // frames seen on ring_out
   logic [7:0] arriving [$];
@@ -62,11 +66,18 @@ module sarp_tb_ring (
     errors++;
   endfunction
 
+  // The node takes its reset state just after the second edge that samples rst_n low and leaves it at the
+  // third edge that samples it high, so it still forwards at the two edges after the assertion.
   always @(posedge clk) begin
+    sampled = {sampled[2:0], rst_n};
+    held = !sampled[2] || !sampled[3];
+    if (held)
+      judged = 1'b1;
+
     // output against the model
-    if (!rst_n && judged && out_valid)
-      fail("ring_out_valid high while rst_ring_n is low");
-    if (rst_n && judged) begin
+    if (held && out_valid)
+      fail("ring_out_valid high while the ring domain is in reset");
+    if (!held && judged) begin
       if (out_valid != expect_valid)
         fail($sformatf("ring_out_valid %0b, expected %0b", out_valid, expect_valid));
       else if (out_valid && expect_care && out_data != expect_data)
@@ -82,16 +93,16 @@ module sarp_tb_ring (
       replies++;
     end
 
-    // model the node for the byte taken at this edge
-    if (!rst_n) begin
-      since_release = 0;
+    // edges since the reset input rose, for the frame driver
+    since_release = rst_n ? since_release + 1 : 0;
+
+    // model the node for the byte taken at this edge, unless the node is in reset at this edge or just after it
+    if (!sampled[1] || !sampled[2]) begin
       synced = 1'b0;
-      judged = 1'b1;
       expect_valid = 1'b0;
       position = -1;
     end else begin
-      since_release++;
-      if (!synced && since_release >= 3 && !in_valid)
+      if (!synced && !in_valid)
         synced = 1'b1;
       expect_valid = synced && in_valid;
       expect_data = in_data;

@@ -103,6 +103,17 @@ module sarp_tb_samples (
     idle_after();
   endtask
 
+  // one valid sample without smp_start, taken at edge at
+  task automatic lone(input longint at);
+    wait_for(at);
+    smp_valid <= 1'b1;
+    smp_start <= 1'b0;
+    smp_i <= 16'($urandom);
+    smp_q <= 16'($urandom);
+    latest = core_edge() + 1;
+    idle_after();
+  endtask
+
   // rows first to last of a patch, row first starting at edge at, one pulse every spacing edges.
   // the first counted rows give evt_pulse_done.
   task automatic rows(input sarp_tb_case source, input longint at, input int spacing, input int stride,

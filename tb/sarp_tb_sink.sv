@@ -18,6 +18,7 @@ module sarp_tb_sink (
   sarp_tb_case expected [$];
   int          beat = 0;
   int          images_done = 0;
+  longint      first_beat [$];
   longint      last_beat [$];
   int          errors = 0;
   int          mismatches = 0;
@@ -25,6 +26,15 @@ module sarp_tb_sink (
   // back-pressure: percentage of cycles with img_ready high, or held low
   int          ready_percent = 100;
   bit          hold = 1'b0;
+
+  // edges with img_valid high and img_ready low since the previous image ended, up to the last beat of row 0,
+  // for each image
+  int          ready_low = 0;
+  int          row0_ready_low [$];
+
+  // rst_n as sampled by the latest edges, newest in bit 0
+  logic [3:0]  sampled = '1;
+  bit          held = 1'b0;
 
   bit          judged = 1'b0;
   logic        stalled = 1'b0;
@@ -40,7 +50,7 @@ module sarp_tb_sink (
     errors++;
   endfunction
 
-  // forget the image being read; a core reset loses it.
+  // forget the image being read, which a core reset loses
   function automatic void flush();
     if (expected.size() > 0 && beat > 0)
       void'(expected.pop_front());
@@ -60,12 +70,18 @@ module sarp_tb_sink (
     img_ready <= !hold && ($urandom_range(99) < 32'(ready_percent));
   end
 
+  // The reader takes its reset state just after the second edge that samples rst_n low and leaves it at the
+  // third edge that samples it high, so a beat can still transfer at the two edges after the assertion.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      judged <= 1'b1;
-      if (judged && img_valid)
-        fail("img_valid high while rst_core_n is low");
+    sampled = {sampled[2:0], rst_n};
+    held = !sampled[2] || !sampled[3];
+    if (held) begin
+      judged = 1'b1;
+      if (img_valid)
+        fail("img_valid high while the core domain is in reset");
+      flush();
       stalled <= 1'b0;
+      ready_low = 0;
     end else if (judged) begin
 
       // a held beat stays until it transfers
@@ -80,6 +96,8 @@ module sarp_tb_sink (
       stalled_last <= img_last;
       stalled_exponent <= img_exponent;
 
+      if (img_valid && !img_ready && beat < 128)
+        ready_low++;
       if (img_valid && img_ready)
         take();
     end
@@ -101,10 +119,15 @@ module sarp_tb_sink (
                      source.name, beat, beat / 128, beat % 128, img_data, img_exponent, img_last,
                      source.image[beat], source.exponent[beat], want_last));
     end
+    if (beat == 0)
+      first_beat.push_back(core_edge());
     beat++;
+    if (beat == 128)
+      row0_ready_low.push_back(ready_low);
     if (beat == 4096) begin
       void'(expected.pop_front());
       beat = 0;
+      ready_low = 0;
       images_done++;
       last_beat.push_back(core_edge());
     end
