@@ -105,12 +105,16 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # Each reset is asserted and released through the two-flop synchroniser of its
 # domain, so the port only needs a bound of one period of the synchroniser's
 # clock. rst_ring_n also feeds a synchroniser on clk_core, which resets the
-# IDLE_LIMIT register, so its bound is the core period. Hold is not checked,
-# because the input is asynchronous to every clock.
+# IDLE_LIMIT register, so its bound is the core period. Hold is not checked
+# at sign-off, because the input is asynchronous to every clock. The flow
+# keeps the hold check, so that the synchroniser inputs also get the hold
+# repair that the shift mode, which times the resets as data, needs.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $::PERIOD
 set_max_delay -ignore_clock_latency -from [get_ports rst_fabric_n] $fabric_period
 set_max_delay -ignore_clock_latency -from [get_ports rst_ring_n] $::PERIOD
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_ring_n}]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_ring_n}]
+}
 
 # ring and core crossing
 # The ring bridge passes a request and an acknowledge through two-flop

@@ -31,8 +31,8 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan
 # A 1.5:1 die at 46% utilization of the scan netlist, derived in the
 # physical design manual. The core margins are whole sites and rows.
-export DIE_AREA ?= 0 0 2574.24 1716.12
-export CORE_AREA ?= 10.08 11.34 2564.16 1704.78
+export DIE_AREA ?= 0 0 2583.36 1723.68
+export CORE_AREA ?= 10.08 11.34 2573.28 1712.34
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
@@ -66,8 +66,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # Setup read 0.4 ns worse after detailed routing and extraction than at global
 # route on the clock gates' enables, and slew and capacitance on the long
 # nets to the SRAMs came out over their limits, so every repair overfixes.
+# A 20% slew margin still left 19 SRAM data pins over their limit.
 export SETUP_SLACK_MARGIN = 0.15
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 
 # routing
