@@ -25,18 +25,18 @@ replaced by its scan twin, before placement adds repair buffers.
      - 784.48 x 191.34 um (150,102 um\ :sup:`2`)
    * - nine SRAMs
      - 1,350,922 um\ :sup:`2`
-   * - scan netlist cells
-     - 40,081 cells, 640,050 um\ :sup:`2`
+   * - scan netlist cells (RTL freeze, commit 2a32a5f)
+     - 40,734 cells, 652,368 um\ :sup:`2`
    * - core area at 46%
-     - 4,328,000 um\ :sup:`2`
+     - 4,354,978 um\ :sup:`2`
    * - core
-     - 2,554.08 x 1,693.44 um (5,321 sites, 448 rows), 4,325,181 um\ :sup:`2`
+     - 2,563.20 x 1,701.00 um (5,340 sites, 450 rows), 4,360,003 um\ :sup:`2`
    * - core margin
      - 10.08 um west and east (21 sites), 11.34 um north and south (3 rows)
    * - die
-     - 2,574.24 x 1,716.12 um, 1.5000:1
+     - 2,583.36 x 1,723.68 um, 1.4987:1
    * - utilization of the scan netlist
-     - 46.0%
+     - 45.9%
 
 The margins are whole numbers of sites and rows and multiples of the 0.42 um
 and 0.48 um track pitches, so that the cells' pins fall on the routing tracks.

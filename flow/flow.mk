@@ -131,3 +131,4 @@ power-sources:
 power-sources-check:
 	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) SOURCES_TOML=$(abspath $(FLOW_BUILD)/power_sources.toml) $(FLOW_OPENROAD) scripts/power_sources.tcl
 	cmp $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml
+

@@ -72,5 +72,5 @@ The flow's own IR report after the fill, with its default feed over every TopMet
 3.44% on VSS. The earlier 13.1% of the first route trial did not recur, and its cause was not found. Sign-off, fed
 at the assumed TopMetal2 crossings, read 0.15% and 0.12%.
 
-The main DRC rules found nothing (front end, back end and wells, 292 s for the back end). The extra rules ran for
-over an hour. Their result is added below once it is in.
+The main DRC rules found nothing (front end, back end and wells, 292 s for the back end). The kit's extra rules
+ran for over 100 minutes on one core each without finishing and were stopped, so their result is not known.

@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 work = "build/flow/work"
+variant = "base"
 
 [files]
 synth = "$work/results/ihp-sg13g2/sarp_slice/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/sarp_slice/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/sarp_slice/base/6_final.gds"
+odb = "$work/results/ihp-sg13g2/sarp_slice/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/sarp_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -58,10 +59,16 @@ reason = "held message and status words, taken only once the synchronised reques
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through the two-flop synchroniser of their own domain"
+reason = "reset inputs, asserted and released through a two-flop synchroniser of each clock they reach (rst_ring_n also on clk_core for IDLE_LIMIT)"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_fabric_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers and the tester holds the resets inactive"
+
+# The kit's extra DRC rules ran for over 100 minutes on one core without
+# finishing on this 4.4 mm2 die (first full pass). The release bars leave them
+# out above 10,000 cells, and every run here does the same.
+[decks]
+extra_rules = false
