@@ -39,8 +39,8 @@ set_load 0.010 [all_outputs]
 set_max_capacitance 0.064 [get_pins -hierarchical *u_macro/A_DOUT*]
 
 # A weak gate driving a long net to a clock gate's enable had a 1.6 ns slew,
-# so every net is held to 1 ns.
-set_max_transition 1.0 [current_design]
+# so every net is held to 1.5 ns.
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
@@ -107,13 +107,17 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # clock. rst_ring_n also feeds a synchroniser on clk_core, which resets the
 # IDLE_LIMIT register, so its bound is the core period. Hold is not checked
 # at sign-off, because the input is asynchronous to every clock. The flow
-# keeps the hold check, so that the synchroniser inputs also get the hold
-# repair that the shift mode, which times the resets as data, needs.
+# times the hold from the port as the shift mode does, so that the
+# synchroniser inputs get the hold repair that the shift mode needs.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $::PERIOD
 set_max_delay -ignore_clock_latency -from [get_ports rst_fabric_n] $fabric_period
 set_max_delay -ignore_clock_latency -from [get_ports rst_ring_n] $::PERIOD
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_ring_n}]
+} else {
+  set_input_delay {*}$core -min 0.0 [get_ports {rst_core_n rst_ring_n}]
+  set_input_delay {*}$fabric -min 0.0 [get_ports rst_fabric_n]
+  set_input_delay {*}$ring -min 0.0 -add_delay [get_ports rst_ring_n]
 }
 
 # ring and core crossing

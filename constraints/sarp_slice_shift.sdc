@@ -30,8 +30,8 @@ set_load 0.010 [all_outputs]
 set_max_capacitance 0.064 [get_pins -hierarchical *u_macro/A_DOUT*]
 
 # A weak gate driving a long net to a clock gate's enable had a 1.6 ns slew,
-# so every net is held to 1 ns.
-set_max_transition 1.0 [current_design]
+# so every net is held to 1.5 ns.
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]

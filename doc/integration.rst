@@ -32,8 +32,12 @@ Power
 The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``). The chip's grid is expected on TopMetal2,
 crossing the block's TopMetal1 straps at right angles, with vias at every crossing. The static IR-drop analysis
 of the block feeds each rail at those crossings. The block's limit of 3% per rail is its share of the chip's
-budget, so the chip grid's own drop adds to it. The pitch of the chip's TopMetal2 straps assumed by the analysis is
-stated in the Physical design document once the analysis has been run.
+budget, so the chip grid's own drop adds to it. The analysis assumes west-east TopMetal2 straps in VDD and VSS pairs
+every 151.2 um (40 rows), VDD 37.8 um and VSS 113.4 um above the core's lower edge, with a via at every crossing
+with a TopMetal1 strap of the same net. That gives 374 feed points on each net. ``scripts/power_sources.tcl``
+writes them from the routed database into ``signoff/power_sources.toml``, and ``make power-sources-check`` fails when
+the committed list no longer matches the layout. A chip grid with a wider pitch feeds the block at fewer points and
+must be analysed with its own pitch.
 
 Scan
 ----

@@ -77,12 +77,19 @@ for {set chain 0} {$chain < 6} {incr chain} {
 lappend chains [dict get $domains clk_fabric] [dict get $domains clk_ring]
 
 # first synchroniser stages
-# A flop whose D comes straight from a port, a tie cell or a flop of another
-# clock is the first stage of a synchroniser.
+# A flop whose D comes from a port, a tie cell or a flop of another clock,
+# directly or through buffers, is the first stage of a synchroniser.
 proc first_stage {inst claimed} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return 1
+  for {set hops 0} {$hops < 8} {incr hops} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
