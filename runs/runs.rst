@@ -57,3 +57,43 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - not run
      - 640,050 (scan netlist)
      - 2026-12-23-placement.rst
+   * - first full pass to GDS, RTL before the freeze
+     - 153622a RTL, fb08741 flow
+     - sign-off
+     - -0.40
+     - -0.40
+     - -0.010
+     - 0
+     - 0 (main rules)
+     - not read
+     - 2026-12-23-first-full-pass.rst
+   * - frozen RTL on the first outline
+     - 2a32a5f RTL, fb08741 flow
+     - sign-off (DRC stopped)
+     - met
+     - 0
+     - -0.030
+     - 0
+     - not finished
+     - not read
+     - 2026-12-24-frozen-rtl-trial.rst
+   * - repair on that routed database (dropped)
+     - script not kept
+     - sign-off, partial
+     - -0.46
+     - -0.74
+     - -0.029
+     - 0
+     - not run
+     - not read
+     - 2026-12-24-frozen-rtl-trial.rst
+   * - rebuilt outline, first whole sign-off
+     - 3668d91
+     - sign-off
+     - +0.102
+     - 0
+     - -0.019
+     - 0
+     - 0
+     - 830,200
+     - 2026-12-24-rebuilt-outline.rst
