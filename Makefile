@@ -36,5 +36,5 @@ signoff: final
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory power-sources-check || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -8,34 +8,44 @@ holds the references, loaded over a daisy-chained register ring. A 144-bit bus o
 through on its own clock. The block is flat, in IHP SG13G2, with its RTL in SystemVerilog and its flow on
 OpenROAD-flow-scripts.
 
-![placed layout](runs/2026-12-23-placement.png)
+![routed layout](runs/2026-12-24-rebuilt-outline.png)
 
-Placed layout: patch banks 0 to 3 in the west column and 4 to 7 in the east, the reference SRAM at the centre of
-the north edge, the logic in the centre column, TopMetal1 straps over the whole die.
+Routed layout: patch banks 0 to 3 in the west column and 4 to 7 in the east, the reference SRAM at the centre of
+the north edge, the logic in the centre column, TopMetal1 straps over the whole die, signal wiring on Metal5 drawn
+in blue.
 
 ## Status
 
-The block is not signed off. The RTL, testbench, reference model, bank-schedule check and Murphi models are in
-place, and the flow runs through global placement in CI. A first trial of the clock tree and routing stages
-reached detailed routing with no global-route overflow and no router violations (runs/2026-12-23-first-route.rst),
-on a placement two small RTL fixes old. GDS and the full `signoff` run have not been made yet, and the RTL is not
-frozen. Testbench, coverage and mutant figures come from commit d555bea, placement figures from commit e98cdee.
+The block is not signed off. The RTL is frozen at commit 2a32a5f. The whole flow runs to GDS, and the first whole
+`signoff` run on it (database of commit 3668d91, runs/2026-12-24-rebuilt-outline.rst) passed 26 checks, with DRC,
+LVS, IR drop, gate-level runs, equivalence and setup in both modes at both corners among them. It failed three:
+a scan chain that ended on a reset synchronizer's first stage (crossings), one shift-mode hold path at that
+synchronizer's input (-19 ps), and eight nets between 1.0 and 1.09 ns of slew against the SDC's own 1.0 ns limit.
+Commit 214570a fixes all three in the flow and the SDC. Figures below come from the 3668d91 run unless stated.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) base, 119 MHz after ECO | placed WNS +0.52 ns, TNS 0 at 8.695 ns, slow corner, 5% derates, ideal clocks (commit e98cdee) | runs/2026-12-23-placement.rst |
-| range compression | 800 cycles from a pulse's last sample | 653 cycles | `test=workload` |
+| core clock | 115 MHz (8.695 ns) base, 119 MHz after ECO | setup slack +0.102 ns at 8.695 ns (slow corner, extracted, 5% derates), hold -0.019 ns (shift mode, fast corner); 119 MHz not attempted | runs/2026-12-24-rebuilt-outline.rst |
+| range compression | 800 cycles from a pulse's last sample | 653 cycles, also with readout overlapping | `test=workload`, `test=gap` |
 | azimuth pass and readout | 24,000 cycles | 19,506 cycles | `test=workload` |
+| smallest gap before a patch | 16,200 cycles plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | `test=gap` |
 | twiddle multipliers | 2 or 3 | 3 | runs/2026-12-23-multiplier-count.rst |
-| cells | about 31,000 planned, 62,000 ceiling | 40,081 scan netlist cells (48,674 with ABC buffers, commit e98cdee) | runs/2026-12-23-synthesis-count.rst |
-| outline | 1.5:1, 46% utilization at RTL freeze | 2,574.24 x 1,716.12 um die, 46.0% of the scan netlist | doc/physical.rst |
-| testbench | every run passes | 8 of 8 runs pass on the RTL | `signoff run --only bench` |
-| coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | passes, with survivors 92 and 100 (ring bridge) and 110 (sequencer) listed for better tests | `signoff run --only mutants` |
-| setup and hold at slow and fast corners, IR drop, DRC, LVS | met | not run | |
+| cells | about 31,000 planned, 62,000 ceiling | 49,496 synthesized (with ABC buffers), 40,734 in the scan netlist | `signoff` size, doc/physical.rst |
+| outline | 1.5:1, 46% utilization at RTL freeze | 2,583.36 x 1,723.68 um die (1.4987:1), 45.9% of the scan netlist, 50.0% placed | doc/physical.rst, `scripts/check_placement.tcl` |
+| static IR drop | 3% per rail | 0.13% (VDD), 0.12% (VSS), fed at the assumed TopMetal2 crossings | `signoff` ir |
+| power | | 55.3 mW at the workload's activity, typical corner | `signoff` power |
+| DRC, LVS | clean | clean (kit's main rules; the extra rules are left out, see below) | `signoff` drc, lvs |
+| testbench | every run passes | 10 of 10 runs on the RTL and on both netlists | `signoff` bench, gatesim |
+| coverage | 90% lines and branches | 99.6% lines, 99.1% branches | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | passes, with survivors 92 (ring bridge status request) and 109 (sequencer reference hold) | `signoff` mutants, doc/verification.rst |
+| scan | eight chains by clock | 767 x 5, 764, 290, 402 flops; a shift through every chain passes | `make scan-shift` |
+| four-state reset | no control output unknown after reset | passes | `make xcheck` |
 
-Open: clock tree synthesis, routing, GDS, the full sign-off in both modes, the ECO revision at 119 MHz, and the
-items listed in `signoff/pending`.
+Open: a whole `signoff` run on the database of the fixes in 214570a, the ECO revision at 119 MHz, and the rows
+of `signoff/pending`. The kit's extra DRC rules did not finish in over 100 minutes on this die and are left out of
+every run (`[decks] extra_rules = false` in signoff/sarp_slice.toml), as the release bars leave them out above
+10,000 cells. The SRAM clock pins are 0.81 ns (slow) and 0.36 ns (fast) ahead of the flops, against the plan's
+0.5 ns.
 
 ## Layout of the repository
 
@@ -48,7 +58,7 @@ items listed in `signoff/pending`.
 | `tests/cases/` | test cases generated by `model/make_cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts |
-| `scripts/` | the project's own checks of the placed design |
+| `scripts/` | the project's own checks: placement, scan shift, four-state reset, clock tree, IR feed points, layout picture |
 | `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, interface, engine, physical design, verification, design review |
 | `runs/` | run records |
@@ -69,5 +79,10 @@ It runs the model check, the bank-schedule check, `signoff run signoff/sarp_slic
 lock,design,bench,coverage,mutants`, and the flow through global placement with the placement checks and
 `signoff run --early` on the placed database.
 
+`make signoff` builds the flow to GDS from a clean checkout, runs the project's own checks (`make scan-shift`,
+`make xcheck`, `make clock-report`, `make power-sources-check`) and the hand-off views (`make views`: GDS, LEF,
+Liberty for the slow and fast corners, netlist, SPEF, SDC), and then the whole `signoff` run. It takes about an
+hour and a half with 8 threads and runs outside CI.
+
 Other targets: `make model` (Murphi models, outside CI), `make cases`, `make synth`, `make floorplan`,
-`make place`.
+`make place`, `make cts`, `make route`, `make final`.
