@@ -16,6 +16,15 @@ foreach {clock period} [list clk_core $::PERIOD clk_fabric $fabric_period clk_ri
   set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 }
 
+# clock gate enables in the flow
+# Sign-off extracts the slow corner at maximum RC, 12% over the flow's own
+# extraction, and the enables of the bank ports' gates cross half the die
+# from the crossbar. The flow keeps 0.5 ns more setup margin on every gate.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set gate_uncertainty [expr {ceil(30.0 * $::PERIOD) / 1000.0 + 0.5}]
+  set_clock_uncertainty -setup $gate_uncertainty [get_pins -hierarchical *clock_gate.u_cell/CLK]
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -66,9 +66,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # Setup read 0.4 ns worse after detailed routing and extraction than at global
 # route on the clock gates' enables, and slew and capacitance on the long
 # nets to the SRAMs came out over their limits, so every repair overfixes.
-# A 20% slew margin still left 19 SRAM data pins over their limit.
-export SETUP_SLACK_MARGIN = 0.15
-export SLEW_MARGIN = 40
+# A 20% slew margin still left 19 SRAM data pins over their limit, and 40%
+# one. Sign-off's maximum RC put paths 0.1 to 0.4 ns below the flow's slack.
+export SETUP_SLACK_MARGIN = 0.25
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # routing
