@@ -97,3 +97,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0
      - 830,200
      - 2026-12-24-rebuilt-outline.rst
+   * - crossing and hold fixes, ``make signoff``
+     - 214570a
+     - sign-off
+     - -0.327
+     - -0.327
+     - +0.004
+     - 0
+     - 0
+     - 816,290
+     - 2026-12-24-fixes-sign-off.rst
