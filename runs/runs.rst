@@ -107,3 +107,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0
      - 816,290
      - 2026-12-24-fixes-sign-off.rst
+   * - clock gate margin, ``make signoff``
+     - d6db4de
+     - sign-off
+     - +0.513
+     - 0
+     - +0.001
+     - 0
+     - 0
+     - 822,400
+     - 2026-12-24-gate-margin.rst

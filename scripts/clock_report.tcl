@@ -125,7 +125,14 @@ foreach clock $clocks {
       continue
     }
     dict set seen $name 1
-    set fanout [loads $driver]
+    # antenna diodes load the net but are no fanout
+    set fanout {}
+    foreach pin [loads $driver] {
+      if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      lappend fanout $pin
+    }
     incr nets
     if {[llength $fanout] > $widest} {
       set widest [llength $fanout]

@@ -8,7 +8,7 @@ holds the references, loaded over a daisy-chained register ring. A 144-bit bus o
 through on its own clock. The block is flat, in IHP SG13G2, with its RTL in SystemVerilog and its flow on
 OpenROAD-flow-scripts.
 
-![routed layout](runs/2026-12-24-fixes-sign-off.png)
+![routed layout](runs/2026-12-24-gate-margin.png)
 
 Routed layout: patch banks 0 to 3 in the west column and 4 to 7 in the east, the reference SRAM at the centre of
 the north edge, the logic in the centre column, TopMetal1 straps over the whole die, signal wiring on Metal5 drawn
@@ -17,25 +17,27 @@ in blue.
 ## Status
 
 The block is not signed off. The RTL is frozen at commit 2a32a5f, and the outline is computed from its scan netlist
-(45.9%). `make signoff` built the flow of commit 214570a to GDS from an empty folder and ran the project's own checks
-and the whole `signoff` run (runs/2026-12-24-fixes-sign-off.rst). It passed 27 checks, among them DRC, LVS, IR drop,
-crossings, gate-level runs, equivalence, hold in both modes at both corners and setup everywhere but one path. It
-failed two, which stand in `signoff/pending`: one clock gate enable 0.327 ns short at the slow corner, and one SRAM
-data pin 14 ps over its slew limit. Both are long nets that sign-off's maximum RC makes slower than the flow
-estimated. Commit d6db4de gives the flow more margin there; its run had not finished when these figures were
-written. Figures below come from the 214570a run unless stated.
+(45.9%). `make signoff` built the flow of commit d6db4de to GDS from an empty folder and ran the project's own
+checks and the whole `signoff` run (runs/2026-12-24-gate-margin.rst). Setup slack is +0.513 ns and hold slack
++0.001 ns in both modes at the slow, typical and fast corners. DRC, LVS, IR drop, crossings, gate-level runs,
+equivalence, power, coverage and mutants pass, 27 checks in all. One item stays open in `signoff/pending`: one SRAM
+data pin is 16 ps over its slew limit at sign-off's maximum RC. The setup row that the pending list still held from
+the run before had nothing left under it, which failed that run's slack check, and it was removed. `signoff run
+--only slack,electrical` on the same database then gave slack PASS and electrical OPEN. The run's clock tree report
+failed on an antenna diode on a clock net, and passed at both corners once the report left diodes out. Figures
+below come from the d6db4de run unless stated.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) base, 119 MHz after ECO | setup -0.327 ns at one endpoint (slow corner, extracted at maximum RC, 5% derates), hold +0.004 ns; 119 MHz not attempted | runs/2026-12-24-fixes-sign-off.rst |
+| core clock | 115 MHz (8.695 ns) base, 119 MHz after ECO | setup +0.513 ns, hold +0.001 ns (slow, typical and fast corners, both modes, extracted, 5% derates); 119 MHz not attempted | runs/2026-12-24-gate-margin.rst |
 | range compression | 800 cycles from a pulse's last sample | 653 cycles, also with readout overlapping | `test=workload`, `test=gap` |
 | azimuth pass and readout | 24,000 cycles | 19,506 cycles | `test=workload` |
 | smallest gap before a patch | 16,200 cycles plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | `test=gap` |
 | twiddle multipliers | 2 or 3 | 3 | runs/2026-12-23-multiplier-count.rst |
-| cells | about 31,000 planned, 62,000 ceiling | 49,496 synthesized (with ABC buffers), 40,734 in the scan netlist, 816,290 um² placed and routed | `signoff` size, doc/physical.rst |
-| outline | 1.5:1, 46% utilization at RTL freeze | 2,583.36 x 1,723.68 um die (1.4987:1), 45.9% of the scan netlist, 50.0% placed | doc/physical.rst, `scripts/check_placement.tcl` |
-| static IR drop | 3% per rail | 0.15% (VDD), 0.12% (VSS), fed at the assumed TopMetal2 crossings | `signoff` ir |
-| power | | 55.2 mW at the workload's activity, typical corner | `signoff` power |
+| cells | about 31,000 planned, 62,000 ceiling | 49,496 synthesized (with ABC buffers), 40,734 in the scan netlist, 822,400 um² placed and routed | `signoff` size, doc/physical.rst |
+| outline | 1.5:1, 46% utilization at RTL freeze | 2,583.36 x 1,723.68 um die (1.4987:1), 45.9% of the scan netlist, 49.8% placed and routed | doc/physical.rst, `scripts/check_placement.tcl` |
+| static IR drop | 3% per rail | 0.15% (VDD), 0.13% (VSS), fed at the assumed TopMetal2 crossings | `signoff` ir |
+| power | | 55.3 mW at the workload's activity, typical corner | `signoff` power |
 | DRC, LVS | clean | clean (kit's main rules; the extra rules are left out, see below) | `signoff` drc, lvs |
 | testbench | every run passes | 10 of 10 runs on the RTL and on both netlists | `signoff` bench, gatesim |
 | coverage | 90% lines and branches | 99.6% lines, 99.1% branches | `signoff` coverage |
@@ -43,11 +45,11 @@ written. Figures below come from the 214570a run unless stated.
 | scan | eight chains by clock | 767 x 5, 764, 290, 402 flops; a shift through every chain passes | `make scan-shift` |
 | four-state reset | no control output unknown after reset | passes | `make xcheck` |
 
-Open: the run of commit d6db4de and its sign-off, the ECO revision at 119 MHz, and the rows of `signoff/pending`.
-The kit's extra DRC rules did not finish in over 100 minutes on this die and are left out of every run (`[decks]
-extra_rules = false` in signoff/sarp_slice.toml), as the release bars leave them out above 10,000 cells. The SRAM
-clock pins are 0.86 ns (slow) and 0.37 ns (fast) ahead of the flops, against the plan's 0.5 ns. Mutants 92 and 109
-survive (doc/verification.rst).
+Open: the slew row of `signoff/pending` (the flow repairs at nominal RC, 12% under sign-off's maximum), the ECO
+revision at 119 MHz, and a better test for mutant 109 (doc/verification.rst). The kit's extra DRC rules did not
+finish in over 100 minutes on this die and are left out of every run (`[decks] extra_rules = false` in
+signoff/sarp_slice.toml), as the release bars leave them out above 10,000 cells. The SRAM clock pins are 0.84 ns
+(slow) and 0.37 ns (fast) ahead of the flops, against the plan's 0.5 ns.
 
 ## Layout of the repository
 
