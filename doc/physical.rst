@@ -213,7 +213,20 @@ the tree builder keeps with clusters of at most eight sinks and buffers every
 100 um. Port budgets count from each clock's mean arrival at its registers,
 so the constraints are read again once the tree is built, and timing repair
 runs after that. Each ``sarp_clock_gate`` is an ``sg13g2_slgcp_1`` with the
-enable on ``GATE`` and ``scan_en`` on ``SCE``.
+enable on ``GATE`` and ``scan_en`` on ``SCE``. Clusters of clock gates are held
+to 200 um, and outside sign-off the SDC gives every gate's enable 0.5 ns more
+setup uncertainty, because the bank ports' enables cross half the die from the
+crossbar and sign-off extracts them at maximum RC.
+
+The tree builder balances each SRAM's clock pin with its capture register.
+After the tree is built, ``flow/cts.tcl`` moves each SRAM clock pin up its
+branch to the buffer output, or the clock gate's output, whose arrival is
+nearest to 0.5 ns before the mean arrival at the capture register. The steps
+of the branch are coarse, so the advance came out at 0.84 ns at the slow corner
+and 0.37 ns at the fast one (runs/2026-12-24-gate-margin.rst). The advance
+gives the read from ``A_CLK`` to the capture register that much more time, and
+takes it from the paths into the SRAM inputs, which have several nanoseconds to
+spare.
 
 Clock tree report
 ~~~~~~~~~~~~~~~~~
@@ -225,6 +238,7 @@ estimated from the placement unless a SPEF file is given. Each tree is
 followed from its clock port through buffers, inverters and clock gates to
 its sinks. A buffer or inverter that drives nothing is one of the tree
 builder's dummy loads. It ends the branch but still counts in the fanout.
+Antenna diodes on a clock net count neither as loads nor in the fanout.
 Every arrival is taken midway between the early and the late arrival of the
 rising edge at the clock pin, which is how the port budgets measure the mean.
 
