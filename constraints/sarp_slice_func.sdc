@@ -11,7 +11,8 @@ create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 
 # setup uncertainty is 3% of each period, rounded up to the picosecond
-foreach {clock period} [list clk_core $::PERIOD clk_fabric $fabric_period clk_ring $ring_period] {
+# The core clock keeps the base period's figure (0.261 ns) at the ECO period.
+foreach {clock period} [list clk_core 8.695 clk_fabric $fabric_period clk_ring $ring_period] {
   set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] [get_clocks $clock]
   set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 }
@@ -21,7 +22,7 @@ foreach {clock period} [list clk_core $::PERIOD clk_fabric $fabric_period clk_ri
 # extraction, and the enables of the bank ports' gates cross half the die
 # from the crossbar. The flow keeps 0.5 ns more setup margin on every gate.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set gate_uncertainty [expr {ceil(30.0 * $::PERIOD) / 1000.0 + 0.5}]
+  set gate_uncertainty [expr {ceil(30.0 * 8.695) / 1000.0 + 0.5}]
   set_clock_uncertainty -setup $gate_uncertainty [get_pins -hierarchical *clock_gate.u_cell/CLK]
 }
 

@@ -22,6 +22,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/sarp_slice_func.sdc
+# layer RC of each corner, as sign-off extracts it (slow at maximum RC, fast
+# at minimum RC), for every estimate before extraction
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/setRC.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 export ABC_AREA = 1
@@ -75,5 +78,9 @@ export CAP_MARGIN = 20
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# After detailed routing, slew, capacitance, hold and setup are repaired once
+# more on the extracted design at sign-off's corners, and the changed nets
+# are routed again.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 
 include $(PROJECT_DIR)/flow/route.mk

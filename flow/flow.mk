@@ -14,12 +14,13 @@ flow_changed = $(if $(filter $(call flow_sum,$(2)),$(shell cat $(FLOW_BUILD)/$(1
 
 FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/sarp_slice_func.sdc flow/config.mk \
   flow/synth_canonicalize.tcl flow/clock_gate.v
-FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
+FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/setRC.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/global_place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/place_connect.tcl
-FLOW_CTS_INPUTS = flow/config.mk flow/cts.tcl constraints/sarp_slice_func.sdc
-FLOW_ROUTE_INPUTS = flow/config.mk flow/route.mk
-FLOW_FINAL_INPUTS = flow/config.mk flow/route.mk
+FLOW_PLACE_INPUTS = flow/config.mk flow/setRC.tcl flow/pins.tcl flow/global_place.tcl flow/capture.tcl flow/scan_stitch.tcl \
+  flow/sram_inputs.tcl flow/place_connect.tcl
+FLOW_CTS_INPUTS = flow/config.mk flow/setRC.tcl flow/cts.tcl constraints/sarp_slice_func.sdc
+FLOW_ROUTE_INPUTS = flow/config.mk flow/setRC.tcl flow/route.mk flow/route_repair.tcl flow/repair_procs.tcl
+FLOW_FINAL_INPUTS = flow/config.mk flow/setRC.tcl flow/route.mk
 
 # SRAM views
 # The views' A_DOUT capacitance limit is written in farads in a library
@@ -33,7 +34,7 @@ $(FLOW_BUILD)/lib/%.lib: $(FLOW_PLATFORM)/lib/%.lib
 	grep -q 'max_capacitance : "0.064"' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: flow-force synth floorplan place cts route final synth-mult2 ci-place views clock-report power-sources power-sources-check
+.PHONY: flow-force synth floorplan place cts route final synth-mult2 ci-place clock-report power-sources power-sources-check
 flow-force:
 
 $(FLOW_BUILD)/synth.stamp: $(FLOW_SRAM_LIBS) $(call flow_changed,synth,$(FLOW_SYNTH_INPUTS))
@@ -99,22 +100,6 @@ ci-place: place
 	fi
 	grep "FAIL macro orientation" $(FLOW_BUILD)/rotated.log
 
-# hand-off views
-# The timing models are written one corner a session, because with both
-# corners loaded the fast model takes the slow corner's clock to output.
-FLOW_VIEWS = $(FLOW_BUILD)/views
-views: final
-	$(FLOW_MAKE) CORNERS=slow do-generate_abstract
-	$(FLOW_MAKE) CORNERS=fast do-generate_abstract
-	rm -rf $(FLOW_VIEWS)
-	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/sarp_slice.gds
-	cp $(FLOW_RESULTS)/sarp_slice.lef $(FLOW_VIEWS)/sarp_slice.lef
-	cp $(FLOW_RESULTS)/sarp_slice_slow.lib $(FLOW_RESULTS)/sarp_slice_fast.lib $(FLOW_VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/sarp_slice.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/sarp_slice.spef
-	cp constraints/sarp_slice_func.sdc constraints/sarp_slice_shift.sdc $(FLOW_VIEWS)/
-
 # clock tree report of the routed database, one corner a session
 FLOW_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
 clock-report:
@@ -132,3 +117,6 @@ power-sources-check:
 	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) SOURCES_TOML=$(abspath $(FLOW_BUILD)/power_sources.toml) $(FLOW_OPENROAD) scripts/power_sources.tcl
 	cmp $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml
 
+
+-include flow/eco.mk
+-include flow/views.mk

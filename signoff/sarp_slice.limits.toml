@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 31,000 instances; ceiling at twice the estimate
+# planned size 31,000 instances (the scan netlist at three multipliers measured 40,700); ceiling 62,000
 cells = 62000
 
 [limits]
@@ -110,3 +110,16 @@ max = 1.0
 figure = "azimuth_budget_used"
 value = "bench_azimuth_cycles * bench_multipliers / 72000.0"
 max = 1.0
+
+# outline, fixed at RTL freeze: the frozen scan netlist and the nine SRAMs at 46% of the core,
+# a 1.5:1 rectangle with its long side west to east
+[[goal]]
+figure = "die_area_um2"
+min = 4430000
+max = 4470000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.48
+max = 1.52

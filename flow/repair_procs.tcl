@@ -1,0 +1,189 @@
+# repair at sign-off's corners on a routed design
+# The routed design is extracted with the kit's rules, and the slow and fast
+# corners read that extraction with the capacitance scaled as sign-off scales
+# it (1.12 at the slow corner for maximum RC, 0.88 at the fast corner for
+# minimum RC; see setRC.tcl). Timing is then repaired on those parasitics.
+# Only new and resized cells may move while they are legalized, and only the
+# nets whose pins changed or moved are routed again. The extraction is
+# repeated at the end and its slack logged.
+namespace eval ::sarp {}
+
+proc ::sarp::log {message} {
+  puts "route repair: $message"
+}
+
+# extraction at each loaded corner, read back into the timer
+# The extractor rewrites the wires that it reads, which the detailed router
+# then refuses (DRT-1010), so it runs in a process of its own on a copy.
+proc ::sarp::extract {stem} {
+  set copy $::env(RESULTS_DIR)/$stem.odb
+  set nominal $::env(RESULTS_DIR)/$stem.spef
+  set script $::env(RESULTS_DIR)/$stem.tcl
+  write_db $copy
+  set file [open $script w]
+  puts $file "read_db $copy"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $nominal"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >& $::env(RESULTS_DIR)/$stem.log
+  file delete $copy $script
+
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach {corner scale} $::sarp_rc_scale {
+    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    if {$scaled eq $text} {
+      error "no capacitance unit line in $nominal"
+    }
+    set path $::env(RESULTS_DIR)/${stem}_$corner.spef
+    set file [open $path w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $path
+    file delete $path
+  }
+}
+
+proc ::sarp::report {label} {
+  ::sarp::log "$label:"
+  foreach scene [sta::scenes] {
+    ::sarp::log "$label, corner $scene:"
+    report_check_types -scenes $scene -max_delay -min_delay -format slack_only -digits 3
+  }
+  report_tns -max -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# each instance's master and location, and each signal net's pins
+proc ::sarp::snapshot {} {
+  set block [ord::get_db_block]
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+proc ::sarp::routed_repair {stem repairs} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  ::sarp::extract ${stem}_before
+  ::sarp::report "before repair"
+
+  lassign [::sarp::snapshot] insts nets
+
+  global_route -start_incremental
+  uplevel #0 $repairs
+
+  # legalize what repair added or resized; every other cell stays put
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # nets to route again: those of new, resized or moved cells, and those
+  # whose pins changed
+  set added 0
+  set resized 0
+  set moved 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $insts $name]} {
+      incr added
+    } elseif {[lindex [dict get $insts $name] 0] ne [lindex $now 0]} {
+      incr resized
+    } elseif {[lindex [dict get $insts $name] 1] ne [lindex $now 1]} {
+      incr moved
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set removed [expr {[dict size $insts] + $added - [llength [$block getInsts]]}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $touched $name]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      dict set touched $name $net
+    }
+  }
+  set rerouted 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  ::sarp::log "$added cells added, $resized resized, $moved moved, $removed removed; $rerouted nets to route again"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+  detailed_route {*}$::sarp_route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$::sarp_route_args
+    incr round
+  }
+
+  ::sarp::extract ${stem}_after
+  ::sarp::report "after repair"
+}
+
+# the flow's own repair after detailed routing
+# Hold and setup only. The timer has no parasitics for the nets that repair
+# adds here, and repair_design, which buffers whole nets, then built trees
+# with 2.2 ns of slew. The margins cover what the extraction after routing
+# changes.
+proc ::sarp::route_repair {} {
+  ::sarp::routed_repair 5_2_route {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -setup -setup_margin 0.05 -verbose
+  }
+}
