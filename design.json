@@ -84,7 +84,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ring",
       "+test=idle_limit",
-      "+test=gap"
+      "+test=gap",
+      "+test=switch"
     ],
     "timescale": "1ns/1ps"
   },

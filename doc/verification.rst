@@ -27,7 +27,8 @@ The testbench consists of these parts:
      - clocks, resets, the runs, the event monitor (``evt_pulse_done``, ``evt_error``) and the throughput figures
    * - ``sarp_tb_samples``
      - sample driver: pulses at a given start edge, unbroken, one sample in three or five, random gaps, short and
-       long pulses, single samples without ``smp_start``, random ``smp_start`` where ``smp_valid`` is low
+       long pulses, pulses sent in two unbroken parts, single samples without ``smp_start``, random ``smp_start``
+       where ``smp_valid`` is low
    * - ``sarp_tb_sink``
      - image sink and scoreboard: random or held ``img_ready``, bit-exact comparison of ``img_data``,
        ``img_exponent`` and ``img_last``, the valid/ready rules, and the count of cycles with ``img_valid`` high
@@ -38,7 +39,8 @@ The testbench consists of these parts:
    * - ``sarp_tb_passthrough``
      - random words on ``pt_in`` every ``clk_fabric`` cycle, ``pt_out`` checked two cycles later and at 0 in reset
    * - ``sarp_tb_case``
-     - one test case: samples, references, image and exponents
+     - one test case: samples, references, image and exponents, and for a case with a reference switch the row,
+       store address and word of the switch
 
 These checks are made in every run: the image link protocol, ``evt_pulse_done`` for exactly one cycle per completed
 pulse and within the range bound of the specification, no ``evt_error`` where no cause is expected, the node
@@ -125,6 +127,16 @@ Runs
        hold in row 0 of the second image) after the last sample of the second; all images checked, and the range
        compression of the pulses that arrive during a readout held to the range bound
      - next patch at the smallest gap, with and without ``img_ready`` held low in row 0
+   * - ``+test=switch``
+     - the ``range_switch`` case, in which store word 126 changes after the range pass of row 14. Row 14 sends its
+       start sample and its other samples from 846 edges later, so that its range pass runs while pulse 15
+       starts. Pulse 15 sends samples 0 to 3 at once and samples 4 and 5 from 347 edges after the last sample of
+       row 14, so that its word 2, which is in the bank of word 127 of row 14, is written at the first edge at
+       which F4 group 63 of row 14 could issue. The REF_DATA word for address 126, written 230 edges after that
+       last sample, is queued during that F4 and waits while the group stalls for one edge after the two store
+       reads of group 62. The image is checked bit-exactly against rows 0 to 14 with the old word and rows 15 to
+       31 with the new one, and pending must clear within 1,000 ``clk_ring`` cycles.
+     - reference writes during a reference pass, with the last F4 group of a row stalled on a bank conflict
 
 The pending waits show that the ``references`` run crosses the reference passes: the longest, across the azimuth
 reference pass, was about 880 ``clk_ring`` cycles.
@@ -183,11 +195,47 @@ The reset checks were run once on copies of the RTL with one fault each, and eac
 
 The ten runs take 17 to 20 s of Verilator run time together in the sign-off bench check, without the build.
 
+The ``switch`` run was added after these figures. ``signoff run signoff/sarp_slice.toml --only bench,mutants -j 3``
+passes all eleven runs, and ``signoff run signoff/sarp_slice.toml --only lock,design,bench,coverage -j 3`` then
+passes every check that it runs. The eleven runs reach the same 1,222 of 1,227 lines and 420 of 424 branches as the
+ten. Their Verilator run time together (``rtl_simulation_s``) was 20.9 s in the bench check of the mutation run and
+17.2 s in that of the coverage run, of which the ``switch`` run took 1.2 s and 0.7 s.
+
+The ``switch`` run is seen to fail on the RTL of mutant 109 below, in which the hold drops while the stalled group
+still waits. All 4,096 image beats then differ from the case (``BENCH FAIL 4096 errors``), because group 63 of row
+14 reads the new word. The edge counts of the run were found for three multipliers with a probe of the sequencer
+and the reference store in a copy of the testbench. Counted from the last sample of row 14, the reference hold
+rose at edge 211, the word entered the queue at edge 295, group 62 issued at edge 348, word 2 of pulse 15 was
+written at edge 350 and group 63 issued at edge 351. The word is thus queued 84 edges after the hold rises and 53
+before group 62 issues, far more than the 4.6 ``clk_core`` edges of one ``clk_ring`` cycle. The image alone shows
+only that the word landed between the F4 passes of rows 14 and 15, so a change of the engine's schedule could
+leave the run passing without the stall. The mutation check is what shows that the run reaches it.
+
 Surviving mutants
 -----------------
 
-Three mutants survived the sign-off mutation check of the first eight runs. One is now caught, and the other two
-change no behaviour that the runs can reach through the ports.
+Three mutants survived the sign-off mutation check of the first eight runs. In the whole sign-off of commit d6db4de,
+with ten runs, two of them still survived (mutants 92 and 109). The ``switch`` run was then written for mutant 109,
+and ``signoff run signoff/sarp_slice.toml --only bench,mutants -j 3`` catches it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutation check
+     - Drawn over all modules
+     - Drawn in control logic
+     - Survivors
+   * - whole sign-off of commit d6db4de, ten runs
+     - 30 of 30 caught
+     - 18 of 20 caught
+     - 92, 109
+   * - ``--only bench,mutants``, eleven runs
+     - 30 of 30 caught
+     - 19 of 20 caught
+     - 92
+
+In both checks two mutants of each draw were proved equivalent. One more of the draw over all modules, the clock
+gate latch of bank 4 stuck open, was set aside because it changes only that SRAM's pins while it is idle.
 
 .. list-table::
    :header-rows: 1
@@ -198,17 +246,16 @@ change no behaviour that the runs can reach through the ports.
    * - ring bridge launch ignores a message in flight
      - caught by the ``ring`` run. A message queued behind a word that waits on the core in reset replaces the
        word, so pending reads clear before the release although the word was neither written nor dropped.
-   * - core status request held only one cycle
+   * - 92, core status request held only one cycle (in the ring bridge, the value that ``status_req`` keeps
+       between launch and acknowledge stuck at 0)
      - not observable. The request then toggles until the acknowledge arrives, and the ring side takes the status
        on a high sample. The STATUS copy is refreshed as often as before or more often, each value is still
        taken whole, and pending still waits for two copies taken after a word's acknowledge, so every
        Interface specification bound and rule holds.
-   * - reference hold without the loaded F4 group
-     - not reached. The hold is then dropped while the last F4 group of a row waits to issue with the read
-       position already in I1. A queued word could land before that group reads the store only if the group
-       stalls for a bank conflict after the previous group's two store reads, while a word queued during that
-       row's F4 waits for an address the group reads. No run places a word in that window, and a check would
-       need an image for a row that mixes two reference sets, which no test case holds.
+   * - 109, reference hold without the loaded F4 group (``candidate_pass == 3'd3`` stuck at 0 in the sequencer)
+     - caught by the ``switch`` run. The hold is then dropped while the last F4 group of a row waits to issue
+       with the read position already in I1, so the queued word is written in the one cycle between the store
+       reads of groups 62 and 63, and group 63 of row 14 reads the new word.
 
 Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review case of
 sparse ``smp_valid`` with two multipliers, where even unbroken pulses overlap the next one, is covered by the

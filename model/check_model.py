@@ -80,8 +80,8 @@ class Cases(unittest.TestCase):
 
     def test_committed_cases_match_the_generator(self):
         folder = Path(__file__).resolve().parent.parent / "tests" / "cases"
-        for name, (samples_i, samples_q, references) in make_cases.cases().items():
-            files, _ = make_cases.case_files(samples_i, samples_q, references)
+        for name, case in make_cases.cases().items():
+            files, _ = make_cases.case_files(*case)
             for file_name, text in files.items():
                 with self.subTest(case=name, file=file_name):
                     self.assertEqual((folder / name / file_name).read_text(), text)

@@ -12,6 +12,10 @@ UNIT = 1000
 RANGE_CHIRP = 64
 AZIMUTH_APERTURE = 16
 
+# store word read by F4 group 63, rewritten once this row's range pass has read it
+SWITCH_ROW = 14
+SWITCH_ADDRESS = 126
+
 
 def quantize(coefficients, limit=UNIT):
     """Round to integers, with magnitudes scaled so that the largest is limit."""
@@ -113,6 +117,13 @@ def tones():
     return np.round(tone.real), np.round(tone.imag), unit_references()
 
 
+def range_switch(rng):
+    """Random patch whose store word SWITCH_ADDRESS is rewritten once the range pass of SWITCH_ROW has read it."""
+    samples_i, samples_q, references = random_patch(rng)
+    replacement = model.pack_references(*random_references(rng))[SWITCH_ADDRESS]
+    return samples_i, samples_q, references, (SWITCH_ROW, SWITCH_ADDRESS, replacement)
+
+
 def cases():
     return {
         "point_targets": point_targets(),
@@ -121,6 +132,7 @@ def cases():
         "zero": zero_patch(np.random.default_rng(13)),
         "row_scales": row_scales(np.random.default_rng(14)),
         "tones": tones(),
+        "range_switch": range_switch(np.random.default_rng(15)),
     }
 
 
@@ -129,12 +141,21 @@ def hex_lines(values, digits):
     return [MARK] + [f"{int(v) & mask:0{digits}x}" for v in values]
 
 
-def case_files(samples_i, samples_q, references):
+def case_files(samples_i, samples_q, references, switch=None):
+    """Files of one case. A switch (row, address, word) writes the word after the range pass of the row, and
+    the case then gets switch.hex with those three values."""
     samples_i = np.asarray(samples_i, dtype=np.int64)
     samples_q = np.asarray(samples_q, dtype=np.int64)
     words = model.pack_references(*references)
+    row_words = None
+    final_words = words
+    if switch is not None:
+        row, address, word = switch
+        final_words = list(words)
+        final_words[address] = word
+        row_words = [words if p <= row else final_words for p in range(model.PULSES)]
     model.saturations.clear()
-    image_i, image_q, exponent = model.compress_patch(samples_i, samples_q, words)
+    image_i, image_q, exponent = model.compress_patch(samples_i, samples_q, final_words, row_words)
     data, beat_exponent = model.image_beats(image_i, image_q, exponent)
     files = {
         "samples.hex": hex_lines(model.sample_words(samples_i, samples_q), 8),
@@ -142,9 +163,11 @@ def case_files(samples_i, samples_q, references):
         "image_data.hex": hex_lines(data, 16),
         "image_exponent.hex": hex_lines(beat_exponent, 2),
     }
+    if switch is not None:
+        files["switch.hex"] = hex_lines(switch, 12)
     saturated = {name: count for name, count in model.saturations.items() if count}
     if np.any(samples_i) or np.any(samples_q):
-        snr = f"{model.snr_db(samples_i, samples_q, words):.1f} dB"
+        snr = f"{model.snr_db(samples_i, samples_q, final_words, row_words):.1f} dB"
     else:
         snr = "exact" if not np.any(image_i) and not np.any(image_q) else "wrong"
     summary = (f"exponents {exponent.min()} to {exponent.max()}, snr {snr}, "
@@ -158,8 +181,8 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files on disk, write nothing")
     arguments = parser.parse_args()
     stale = []
-    for name, (samples_i, samples_q, references) in cases().items():
-        files, summary = case_files(samples_i, samples_q, references)
+    for name, case in cases().items():
+        files, summary = case_files(*case)
         print(f"{name}: {summary}")
         folder = arguments.out / name
         for file_name, text in files.items():

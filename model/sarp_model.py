@@ -261,9 +261,22 @@ def azimuth_compress(rows_i, rows_q, row_exponent, row_bits, coeff_i, coeff_q):
     return image_i, image_q, np.minimum(exponent, EXPONENT_MAX)
 
 
-def compress_patch(samples_i, samples_q, reference_words):
-    """Image of one patch: pixel arrays [pulse, range bin] and the exponent of each column pair."""
-    range_i, range_q, azimuth_i, azimuth_q = unpack_references(reference_words)
+def row_references(reference_words, row_words):
+    """Range coefficients [pulse, position] from the store contents that each row's range pass sees."""
+    if row_words is None:
+        row_words = [reference_words] * PULSES
+    parts = [unpack_references(words)[:2] for words in row_words]
+    return np.stack([i for i, _ in parts]), np.stack([q for _, q in parts])
+
+
+def compress_patch(samples_i, samples_q, reference_words, row_words=None):
+    """Image of one patch: pixel arrays [pulse, range bin] and the exponent of each column pair.
+
+    row_words, where given, holds the store contents for the range pass of each row, and reference_words those
+    for the azimuth pass.
+    """
+    _, _, azimuth_i, azimuth_q = unpack_references(reference_words)
+    range_i, range_q = row_references(reference_words, row_words)
     rows_i, rows_q, row_exponent, row_bits = range_compress(samples_i, samples_q, range_i, range_q)
     return azimuth_compress(rows_i, rows_q, row_exponent, row_bits, azimuth_i, azimuth_q)
 
@@ -289,12 +302,11 @@ def image_value(image_i, image_q, exponent):
 
 
 # floating-point fast convolution
-def reference_spectra(reference_words):
-    range_i, range_q, azimuth_i, azimuth_q = unpack_references(reference_words)
-    range_spectrum = np.zeros(RANGE_BINS, dtype=complex)
-    for line in range(RANGE_BINS):
-        position = reverse_digits(line, 4)
-        range_spectrum[line] = complex(range_i[position], range_q[position]) / ONE
+def reference_spectra(reference_words, row_words=None):
+    _, _, azimuth_i, azimuth_q = unpack_references(reference_words)
+    range_i, range_q = row_references(reference_words, row_words)
+    positions = [reverse_digits(line, 4) for line in range(RANGE_BINS)]
+    range_spectrum = (range_i[:, positions] + 1j * range_q[:, positions]) / ONE
     azimuth_spectrum = np.zeros((16, PULSES), dtype=complex)
     for line in range(PULSES):
         position = azimuth_position(line)
@@ -302,18 +314,18 @@ def reference_spectra(reference_words):
     return range_spectrum, azimuth_spectrum
 
 
-def float_convolution(samples_i, samples_q, reference_words):
-    range_spectrum, azimuth_spectrum = reference_spectra(reference_words)
+def float_convolution(samples_i, samples_q, reference_words, row_words=None):
+    range_spectrum, azimuth_spectrum = reference_spectra(reference_words, row_words)
     patch = np.asarray(samples_i, dtype=float) + 1j * np.asarray(samples_q, dtype=float)
-    rows = np.fft.ifft(np.fft.fft(patch, axis=1) * range_spectrum[None, :], axis=1)
+    rows = np.fft.ifft(np.fft.fft(patch, axis=1) * range_spectrum, axis=1)
     per_bin = np.repeat(azimuth_spectrum, BINS_PER_AZIMUTH_REFERENCE, axis=0).T
     image = np.fft.ifft(np.fft.fft(rows, axis=0) * per_bin, axis=0)
     return IMAGE_SCALE * image
 
 
-def snr_db(samples_i, samples_q, reference_words):
-    image_i, image_q, exponent = compress_patch(samples_i, samples_q, reference_words)
-    expected = float_convolution(samples_i, samples_q, reference_words)
+def snr_db(samples_i, samples_q, reference_words, row_words=None):
+    image_i, image_q, exponent = compress_patch(samples_i, samples_q, reference_words, row_words)
+    expected = float_convolution(samples_i, samples_q, reference_words, row_words)
     error = image_value(image_i, image_q, exponent) - expected
     signal = np.sum(np.abs(expected) ** 2)
     noise = np.sum(np.abs(error) ** 2)

@@ -436,6 +436,7 @@ module sarp_tb;
       "limit": run_limit();
       "stalls": run_stalls();
       "references": run_references();
+      "switch": run_switch();
       "resets": run_resets();
       "reset_min": run_reset_min();
       "ring": run_ring();
@@ -747,6 +748,58 @@ module sarp_tb;
     join
     wait_images(2, AZIMUTH_BOUND + 1000);
     check_status("after the references", 4'b0000, 64, 2);
+    void'(check_range());
+  endtask
+
+  // A REF_DATA word for an address of F4 group 63 of row R, written during that row's F4, must land after the
+  // group's store reads. Row R (even) sends its start sample, and its other samples from SWITCH_RESUME edges
+  // later, so that its range pass overlaps pulse R + 1. That pulse sends samples 0 to 3 at once and holds
+  // samples 4 and 5 until word 2, which shares a bank with word 127 of row R, is written at the first edge that
+  // could issue group 63. The group then stalls for that edge after the two store reads of group 62, with the
+  // word queued. SWITCH_STALL and SWITCH_WRITE count from the last sample of row R. The three counts were found
+  // for three multipliers, and the image shows only that the word landed between the F4 passes of R and R + 1.
+  localparam int SWITCH_RESUME = 846;
+  localparam int SWITCH_STALL = 347;
+  localparam int SWITCH_WRITE = 230;
+
+  task automatic run_switch();
+    sarp_tb_case source;
+    int          row;
+    logic [8:0]  address;
+    logic [47:0] word;
+    longint      at;
+    longint      last;
+    int          waited;
+
+    source = new("range_switch");
+    source.read_switch(row, address, word);
+    if (row % 2 != 0 || row > 30 || address[8:1] != 8'd63 || source.reference[address] == word)
+      fail($sformatf("switch after row %0d to word %h at %0d cannot be driven", row, word, address));
+    download(source);
+    ring.write_register(REF_ADDR, 64'(address));
+
+    sink.expect_image(source);
+    at = patch_at();
+    fork
+      begin
+        samples.rows(source, at, PULSE_SPACING, 1, 0, row - 1, row);
+        samples.split_pulse(source, row, 1, at + row * PULSE_SPACING, at + row * PULSE_SPACING + SWITCH_RESUME);
+        last = samples.latest;
+        samples.split_pulse(source, row + 1, 4, at + (row + 1) * PULSE_SPACING, last + SWITCH_STALL);
+        samples.rows(source, at + (row + 2) * PULSE_SPACING, PULSE_SPACING, 1, row + 2, 31, 30 - row);
+      end
+      begin
+        while (samples.last_sample.size() <= row)
+          @(posedge clk_core);
+        while (core_edge() < samples.last_sample[row] + SWITCH_WRITE)
+          @(posedge clk_core);
+        ring.write_register(REF_DATA, 64'(word));
+        ring.wait_pending(BUSY_PENDING, waited);
+        note($sformatf("switch word pending for %0d ring cycles", waited));
+      end
+    join
+    wait_images(1, AZIMUTH_BOUND + 1000);
+    check_status("after the switch", 4'b0000, 32, 1);
     void'(check_range());
   endtask
 

@@ -16,6 +16,15 @@ class sarp_tb_case;
     $readmemh({folder, "image_exponent.hex"}, exponent);
   endfunction
 
+  // row, store address and word of a REF_DATA write that must land after the range pass of that row
+  function void read_switch(output int row, output logic [8:0] address, output logic [47:0] word);
+    logic [47:0] values [3];
+    $readmemh({"tests/cases/", name, "/switch.hex"}, values);
+    row = int'(values[0]);
+    address = values[1][8:0];
+    word = values[2];
+  endfunction
+
   function logic [31:0] sample(int pulse, int index);
     return samples[pulse * 256 + index];
   endfunction

@@ -103,6 +103,36 @@ module sarp_tb_samples (
     idle_after();
   endtask
 
+  // one counted pulse of 256 samples in two unbroken parts, samples 0 to split - 1 taken from edge at and the
+  // rest from edge resume on
+  task automatic split_pulse(input sarp_tb_case source, input int row, input int split, input longint at,
+                             input longint resume);
+    logic [31:0] word;
+
+    wait_for(at);
+    for (int index = 0; index < 256; index++) begin
+      if (index == split) begin
+        drive_idle();
+        wait_for(resume);
+      end
+      word = source.sample(row, index);
+      smp_valid <= 1'b1;
+      smp_start <= (index == 0);
+      smp_i <= word[15:0];
+      smp_q <= word[31:16];
+      latest = core_edge() + 1;
+      if (index == 0)
+        first_sample.push_back(core_edge() + 1);
+      if (index == 255) begin
+        last_sample.push_back(core_edge() + 1);
+        counted.push_back(core_edge() + 1);
+      end
+      if (index < 255)
+        step();
+    end
+    idle_after();
+  endtask
+
   // one valid sample without smp_start, taken at edge at
   task automatic lone(input longint at);
     wait_for(at);
