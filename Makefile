@@ -9,6 +9,7 @@ all: ci
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/eco.mk
 
 # reference model and bank schedule
 check-model:
@@ -24,17 +25,31 @@ bank-schedule:
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci: check-model bank-schedule ci-signoff ci-place
+ci: check-model bank-schedule ci-signoff eco-lock ci-place
 
-# full sign-off from a clean checkout, outside CI
-# Every step runs, and the target fails when any of them failed.
+# full sign-off of both revisions from a clean checkout, outside CI
+# Every step runs, and the target fails when any of them failed. The base's
+# sign-off runs beside the ECO rounds, which start from its routed database.
 SIGNOFF_OUT ?= build/signoff/sarp_slice
+SIGNOFF_ECO_OUT ?= build/signoff/sarp_slice_eco
+ECO_CONFIG := signoff/sarp_slice_eco.toml
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory power-sources-check || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(CONFIG) -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory views-base || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 6 -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  > $(FLOW_BUILD)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory eco-count || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report FLOW_REPORT_ODB=$(ECO_RESULTS)/6_final.odb \
+	  FLOW_REPORT_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory power-sources-check FLOW_REPORT_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	wait $$base || status=1; \
+	cat $(FLOW_BUILD)/signoff-base.log; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -358,6 +358,35 @@ of another clock. ``scan_en`` drives every ``SCE`` pin and the clock gates'
 test enables. The flow writes the order of every chain to
 ``scan_chains.txt`` in its reports.
 
+Parasitics and repair
+---------------------
+
+Sign-off extracts the routed block with the kit's rules and reads the slow
+corner at maximum RC (1.12 times the nominal capacitance) and the fast corner
+at minimum RC (0.88 times), with each cut's resistance from the technology
+LEF. Every estimate in the flow uses the same corners. ``flow/setRC.tcl``
+gives each corner the platform's per-layer values with its capacitance
+scaled, and 20 ohm on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2
+where the platform has 2 ohm on every cut.
+
+Every SRAM input that logic drives (address, data, bit mask and the three
+enables, 668 pins over the nine SRAMs) has its own ``sg13g2_buf_2`` just
+outside the keep-out, two rows beyond the read capture registers. The long
+net from the crossbar ends on the buffer's input, whose slew limit is the
+library's 1.5 ns, and the SRAM pin, whose limit is 0.595 ns at the slow
+corner, sees a net of some 25 um. The buffers are dont_touch, so that timing
+repair neither resizes nor removes them.
+
+After detailed routing the design is extracted once more, in a process of
+its own on a copy of the database, because the extractor rewrites the wires
+that it reads and the router then refuses them (DRT-1010). Both corners read
+that extraction with sign-off's scaling, and hold (with the flow's 0.05 ns
+margin) and setup (0.05 ns) are repaired on it. Only the new and resized
+cells are legalized, every other cell being locked, and only the nets whose
+pins changed or moved are routed again. repair_design is not run there,
+because the timer has no parasitics for the nets that it adds and it built
+buffer trees with 2.2 ns of slew in a trial.
+
 Flow
 ----
 

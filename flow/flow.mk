@@ -102,10 +102,11 @@ ci-place: place
 
 # clock tree report of the routed database, one corner a session
 FLOW_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FLOW_REPORT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 clock-report:
-	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) FLOW_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) FLOW_CORNER=slow \
+	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) FLOW_SPEF=$(abspath $(FLOW_REPORT_SPEF)) FLOW_CORNER=slow \
 	  $(FLOW_OPENROAD) scripts/clock_report.tcl
-	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) FLOW_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) FLOW_CORNER=fast \
+	FLOW_ODB=$(abspath $(FLOW_REPORT_ODB)) FLOW_SPEF=$(abspath $(FLOW_REPORT_SPEF)) FLOW_CORNER=fast \
 	  $(FLOW_OPENROAD) scripts/clock_report.tcl
 
 # IR feed points

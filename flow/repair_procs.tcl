@@ -88,6 +88,7 @@ proc ::sarp::routed_repair {stem repairs} {
   ::sarp::report "before repair"
 
   lassign [::sarp::snapshot] insts nets
+  set antennas [check_antennas]
 
   global_route -start_incremental
   uplevel #0 $repairs
@@ -165,8 +166,9 @@ proc ::sarp::routed_repair {stem repairs} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
   detailed_route {*}$::sarp_route_args
+  # antenna repair only for what the repair's own nets added
   set round 0
-  while {[check_antennas] && $round < 3} {
+  while {[check_antennas] > $antennas && $round < 3} {
     repair_antennas
     detailed_route {*}$::sarp_route_args
     incr round

@@ -1,5 +1,4 @@
 SIGNOFF ?= signoff
-ECO_RESULTS = $(FLOW_BUILD)/work/results/ihp-sg13g2/sarp_slice/eco
 ECO_BUILD ?= build/checks/eco_count
 ECO_THREADS ?= 4
 ECO_LIMIT_PCT = 4
