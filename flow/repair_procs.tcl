@@ -88,7 +88,7 @@ proc ::sarp::routed_repair {stem repairs} {
   ::sarp::report "before repair"
 
   lassign [::sarp::snapshot] insts nets
-  set antennas [check_antennas]
+  set antennas [check_antennas -verbose]
 
   global_route -start_incremental
   uplevel #0 $repairs
@@ -179,13 +179,13 @@ proc ::sarp::routed_repair {stem repairs} {
 }
 
 # the flow's own repair after detailed routing
-# Hold and setup only. The timer has no parasitics for the nets that repair
-# adds here, and repair_design, which buffers whole nets, then built trees
-# with 2.2 ns of slew. The margins cover what the extraction after routing
-# changes.
+# Hold and setup only, hold with the flow's own margin. The timer has no
+# parasitics for the nets that repair adds here, and repair_design, which
+# buffers whole nets, then built trees with 2.2 ns of slew. The margins cover
+# what the extraction after routing changes.
 proc ::sarp::route_repair {} {
   ::sarp::routed_repair 5_2_route {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
     repair_timing -setup -setup_margin 0.05 -verbose
   }
 }

@@ -37,9 +37,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       incr skipped
       continue
     }
-    set name "sram_in_$added"
-    set buffer [odb::dbInst_create $block $master $name]
-    set buffered [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master "sram_in_$added"]
+    set buffered [odb::dbNet_create $block "sram_pin_$added"]
     $iterm disconnect
     $iterm connect $buffered
     [$buffer findITerm A] connect $net
