@@ -1,47 +1,732 @@
-Integration notes
-=================
+Integration manual
+==================
 
-``sarp_slice`` is placed four times in the processor, once per receive channel. Every copy is the same block, with
-no strap pins, and the ring's hop count selects the slice.
+``sarp_slice`` is the range/azimuth compression slice of the SAR processor, placed four times on the chip, once per
+receive channel. Every copy is the same hard block in IHP SG13G2 with no strap pins. The register ring addresses a
+slice by its position in the chain, and the DRAM return bus of the neighbouring slice passes through each slice from
+west to east.
 
-Abutment and pins
------------------
+Revisions
+---------
 
-The samples, ``clk_core``, ``rst_core_n`` and the test ports are on the north edge, the image link, events, ring,
-``clk_ring`` and ``rst_ring_n`` on the south edge. ``pt_in``, ``clk_fabric`` and ``rst_fabric_n`` enter at the west
-edge and ``pt_out`` leaves at the east edge at the same heights, so that the DRAM return bus runs straight through
-slices placed side by side. The positions are given in the Physical design document.
+The block is delivered in two revisions with the same pins, outline, RTL and netlist function. They differ in the
+core clock that they are timed for, and therefore in the port budgets of the core clock's interfaces. Both are
+shipped side by side, and a chip takes the revision that matches its receiver front end.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-The three clocks are asynchronous to each other and need no phase relation at the chip. Each reset is asserted
-asynchronously and released inside the block, so a chip-level reset can be applied to all three together. The
-minimum lengths are in the Interface specification (Resets). ``scan_mode`` must be low in functional operation.
+   * - revision
+     - ``clk_core``
+     - front end
+     - flow variant
+     - sign-off configuration
+     - views
+   * - base
+     - 115 MHz (8.695 ns)
+     - current receiver front end
+     - ``base``
+     - ``signoff/sarp_slice.toml``
+     - ``build/flow/views/base``
+   * - ECO
+     - 119 MHz (8.403 ns)
+     - next receiver stepping, which samples at 119 MHz
+     - ``eco``
+     - ``signoff/sarp_slice_eco.toml``
+     - ``build/flow/views/eco``
 
-Ring
-----
+The ECO revision is made by timing-ECO rounds on a copy of the routed base database, as described in the Timing ECO
+manual. The rounds resize, buffer, swap or move at most 4% of the instances and add no flop. Its sign-off holds the
+ports, logic, clock tree, pins, pin order and outline to the routed base database and proves its netlist equivalent
+to the base's final netlist, scan chains included. Each revision is timed and signed off at its own core period
+only. Both read the same ID register value (0x5341_5250_0000_0001), so the revision cannot be told apart over the
+ring.
 
-The ring enters at ``ring_in_*`` and leaves at ``ring_out_*`` after exactly one ``clk_ring`` cycle. Slices are
-chained output to input. A frame for the n-th slice after the ring master carries hop count n-1. The master must
-wait for the pending flag of STATUS before each reference word, and should download references between patches.
+Unless a table says otherwise, the measured figures in this manual come from the routed base database of the whole
+sign-off run recorded in ``runs/`` as "Clock gate margin, whole sign-off" (flow of commit d6db4de): its flow reports,
+``make clock-report`` on that database, and the views that ``make views-base`` wrote from it. That run built no ECO
+database.
+
+Outline and pins
+----------------
+
+The die is 2,583.36 x 1,723.68 um, long side west to east, with its origin at the lower-left corner. The LEF view is a
+CLASS BLOCK macro of that size. It obstructs Metal1 to TopMetal1 over the whole outline, so chip wiring can cross the
+block on TopMetal2 only. Inside, signals use Metal1 to Metal5 and the power grid Metal5 and TopMetal1.
+
+North and south pins are Metal2 shapes 0.20 um wide and 0.72 um deep. West and east pins are Metal3 shapes 0.20 um
+high, 0.80 um deep for the bus and 0.72 um for the clock and reset. Pins stand at least two tracks apart. The
+positions below are pin centres, x from the west edge of the die for the north and south edges, and y from the south
+edge for the west and east edges.
+
+.. list-table:: Signal pins (LEF view of the base)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - position (um)
+   * - north
+     - Metal2
+     - ``smp_start``, ``smp_valid``
+     - x = 815.04, 816.00
+   * - north
+     - Metal2
+     - ``smp_i[15:0]``, ``smp_q[15:0]``, interleaved
+     - x = 848.64 to 878.40
+   * - north
+     - Metal2
+     - ``scan_en``, ``scan_mode``, ``scan_out[7:0]``, ``rst_core_n``
+     - x = 1,704.00 to 1,713.60
+   * - north
+     - Metal2
+     - ``scan_in[7:0]``, ``clk_core``
+     - x = 1,760.64 to 1,768.32
+   * - south
+     - Metal2
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``, ``rst_ring_n``,
+       ``clk_ring``
+     - x = 815.04 to 833.28
+   * - south
+     - Metal2
+     - ``evt_error``, ``evt_pulse_done``
+     - x = 851.52, 911.04
+   * - south
+     - Metal2
+     - ``img_valid``, ``img_ready``, ``img_last``, ``img_exponent[5:0]``, ``img_data[63:0]``
+     - x = 1,109.76 to 1,532.16
+   * - west
+     - Metal3
+     - ``rst_fabric_n``, ``clk_fabric``
+     - y = 1,085.28, 1,086.12
+   * - west
+     - Metal3
+     - ``pt_in[143:0]``
+     - y = 1,202.04 + 1.26 i for bit i
+   * - east
+     - Metal3
+     - ``pt_out[143:0]``
+     - y = 1,202.04 + 1.26 i for bit i
+
+The LEF view is the reference for every position. Bit i of ``pt_out`` leaves the east edge at exactly the height at
+which bit i of ``pt_in`` enters the west edge, three Metal3 tracks above bit i-1, so slices placed side by side with
+abutting edges join the bus bit for bit. The bus heights are set by the flow's pin script. The other pins are placed
+by the pin placer on the edges given in the Physical design manual (Pins), so their positions can move from one
+build of the base to the next. They never differ between the two revisions of one build, because the ECO keeps the
+pins and their order. The supply pins are described under Power.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - edge
+     - functional
+     - shift
+     - setup uncertainty
+     - pin capacitance (slow)
+     - sinks
+   * - ``clk_core``
+     - north
+     - 8.695 ns (base), 8.403 ns (ECO)
+     - 20 ns
+     - 0.261 ns in both revisions
+     - 0.193 pF
+     - 4,599 flops, 16 clock gates, 9 SRAMs
+   * - ``clk_fabric``
+     - west
+     - 6.666 ns
+     - 20 ns
+     - 0.200 ns
+     - 0.095 pF
+     - 290 flops (the two pass-through stages)
+   * - ``clk_ring``
+     - south
+     - 40 ns
+     - 20 ns
+     - 1.2 ns
+     - 0.184 pF
+     - 402 flops (ring node, ring side of the bridge)
+
+The three clocks are asynchronous to each other in both modes and need no phase relation on the chip. Hold is timed
+with 50 ps of uncertainty on every clock. The setup uncertainty is 3% of the period rounded up to the picosecond.
+``clk_core`` keeps the base's 0.261 ns at the ECO period, where 3% would be only 0.253 ns. Every input, clocks
+included, is timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+``make clock-report`` runs the clock tree report of the Physical design manual (Clock tree report) on the routed
+database, once at the slow and once at the fast corner, with the flow's own extraction. Arrivals are taken midway
+between the early and the late arrival at each clock pin and count from the clock port.
+
+.. list-table:: Clock tree report of the routed base (ns)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flops, min / mean / max
+     - flop skew
+     - clock gates, mean
+     - SRAM clock pins, mean
+     - SRAM advance
+     - port registers, largest distance from the flop mean
+   * - ``clk_core``
+     - slow
+     - 2.151 / 2.351 / 2.442
+     - 0.291
+     - 1.384
+     - 1.512
+     - 0.838
+     - 0.186
+   * - ``clk_core``
+     - fast
+     - 0.982 / 1.070 / 1.130
+     - 0.147
+     - 0.644
+     - 0.704
+     - 0.365
+     - 0.078
+   * - ``clk_fabric``
+     - slow
+     - 1.506 / 1.543 / 1.575
+     - 0.068
+     -
+     -
+     -
+     - 0.037
+   * - ``clk_fabric``
+     - fast
+     - 0.708 / 0.737 / 0.757
+     - 0.049
+     -
+     -
+     -
+     - 0.028
+   * - ``clk_ring``
+     - slow
+     - 0.832 / 0.947 / 0.958
+     - 0.127
+     -
+     -
+     -
+     - 0.116
+   * - ``clk_ring``
+     - fast
+     - 0.383 / 0.434 / 0.441
+     - 0.058
+     -
+     -
+     -
+     - 0.051
+
+Every clock net has a fanout of 8 at most. The largest clock slew is 0.268 ns at the slow corner, at the reference
+SRAM's ``A_CLK``. The SRAM advance is the mean flop arrival less the mean SRAM clock arrival. The clock tree step
+moves each SRAM clock pin up its branch to about 0.5 ns ahead of its capture registers, and the coarse steps of the
+branch gave 0.84 ns at the slow corner and 0.37 ns at the fast one. The advance gives the SRAM read that much more
+time, and it makes the SRAM clock pins among the earliest sinks of ``clk_core``.
+
+The Liberty views carry the insertion delay of each clock pin as its minimum and maximum clock tree path. They are
+timed on the views' own extraction at each corner's RC.
+
+.. list-table:: Clock tree paths of the base's Liberty views, rising edge (ns)
+   :header-rows: 1
+
+   * - clock
+     - slow, min / max
+     - typical, min / max
+     - fast, min / max
+   * - ``clk_core``
+     - 1.484 / 2.501
+     - 0.943 / 1.595
+     - 0.643 / 1.104
+   * - ``clk_fabric``
+     - 1.544 / 1.618
+     - 0.992 / 1.051
+     - 0.689 / 0.735
+   * - ``clk_ring``
+     - 0.870 / 0.999
+     - 0.545 / 0.628
+     - 0.366 / 0.423
+
+The chip's clock tree must treat each clock pin as a sink with this insertion delay. The port budgets below count
+from the mean flop arrival, so any skew between the chip's registers at the far end of a port and the block's mean
+flop arrival comes out of the port's budget. The ECO rounds hold every clock tree cell unchanged, and ``make signoff``
+runs the same report on the ECO database with its own extraction.
+
+Port budgets
+------------
+
+A budget is the part of the clock period used outside the block, counted from the clock's mean arrival at the
+block's registers. An input can arrive as late as its budget after the edge and must not change before the edge. An
+output is valid its budget before the next edge and does not change before the edge. Every minimum delay is 0 ns.
+Percentages are of the period of the port's clock, and the sample and link budgets are rounded up to the
+picosecond.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - budget
+     - base (8.695 ns)
+     - ECO (8.403 ns)
+   * - ``smp_valid``, ``smp_start``, ``smp_i``, ``smp_q``
+     - in
+     - ``clk_core``
+     - 40.46%
+     - 3.518 ns
+     - 3.400 ns
+   * - ``img_ready``
+     - in
+     - ``clk_core``
+     - 49.98%
+     - 4.346 ns
+     - 4.200 ns
+   * - ``img_valid``, ``img_data``, ``img_last``, ``img_exponent``, ``evt_pulse_done``, ``evt_error``
+     - out
+     - ``clk_core``
+     - 49.98%
+     - 4.346 ns
+     - 4.200 ns
+   * - ``pt_in``
+     - in
+     - ``clk_fabric``
+     - 3.6 ns
+     - 3.6 ns
+     - 3.6 ns
+   * - ``pt_out``
+     - out
+     - ``clk_fabric``
+     - 3.0 ns
+     - 3.0 ns
+     - 3.0 ns
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - in, out
+     - ``clk_ring``
+     - 16 ns
+     - 16 ns
+     - 16 ns
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, out
+     - ``clk_core``
+     - 40%
+     - 3.478 ns
+     - 3.3612 ns
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - in, out
+     - ``clk_fabric``
+     - 40%
+     - 2.6664 ns
+     - 2.6664 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - in, out
+     - ``clk_ring``
+     - 40%
+     - 16 ns
+     - 16 ns
+   * - ``rst_core_n``, ``rst_ring_n``
+     - in
+     - none
+     - one core period to the synchronizers
+     - 8.695 ns
+     - 8.403 ns
+   * - ``rst_fabric_n``
+     - in
+     - none
+     - one fabric period to the synchronizer
+     - 6.666 ns
+     - 6.666 ns
+
+At 119 MHz the samples keep 3.4 ns and the image link 4.2 ns, and the base keeps the same fractions of its own
+period. Every budget on ``clk_fabric`` and ``clk_ring`` is the same in both revisions. ``rst_ring_n`` has the core
+period, because it also reaches a synchronizer on ``clk_core`` that resets the IDLE_LIMIT register. The resets have
+no hold check, since every reset input is asynchronous and enters through two-flop synchronizers. ``scan_mode`` and
+``scan_en`` must be low in functional operation, and sign-off holds both low in that mode.
+
+In shift mode every port has 8 ns (40% of the 20 ns shift period) outside the block, against the clock of the chain
+or interface behind it.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted and released through a two-flop synchronizer of its clock.
+If the input falls between edges A0 and A1 of the clock, the domain's registers take their reset state just after
+edge A2, and if it rises between edges R0 and R1, they leave it at edge R3. The clock must run while the reset is
+low. The resets can be applied alone or together in any cycle. A chip-level reset that drives all three must be
+low for 160 ns, the longest of the minimum lengths. When the resets are released together, the domains leave reset
+in their own clocks in no fixed order. No port accepts a transfer while the logic behind it is in reset. With
+``scan_mode`` high the synchronizers are bypassed and the registers follow the reset inputs directly. The full
+outcomes are given in the Interface specification (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - reset
+     - low for at least
+     - effect of this reset alone
+   * - ``rst_core_n``
+     - 160 ns (19 ``clk_core`` cycles at 115 MHz, 20 at 119 MHz)
+     - Writer, engine, image reader and the core side of the ring bridge are reset. The patch being received and the
+       image being read are lost, and ``img_valid``, ``evt_pulse_done`` and ``evt_error`` are low from edge A3. Error
+       causes and STATUS counters are cleared and queued reference words are lost, while the reference SRAM and
+       IDLE_LIMIT keep their contents. After the release the writer waits for a patch start. The ring keeps
+       forwarding, and a reference word held in the bridge is delivered after the release.
+   * - ``rst_ring_n``
+     - 80 ns
+     - The ring node and the ring side of the bridge are reset. SCRATCH and REF_ADDR read 0, a word, clear or
+       IDLE_LIMIT value not yet sent to the core is lost, and ``ring_out_valid`` is low from edge A3, which cuts a
+       frame in progress. After the release the node acts only after one edge with ``ring_in_valid`` low, and STATUS
+       is valid again within 16 ``clk_ring`` cycles. The core keeps running, and IDLE_LIMIT returns to 4,096.
+   * - ``rst_fabric_n``
+     - 13.333 ns
+     - Both pass-through stages are cleared, so ``pt_out`` is 0 from edge A3 until two ``clk_fabric`` cycles after
+       the release. Nothing else is affected.
+
+The core reset's length lets the ring side see both handshakes of the bridge fall before the core side restarts,
+which takes up to four ``clk_ring`` edges. The ring reset's two ``clk_ring`` cycles cover four ``clk_core`` edges
+for the opposite direction, and the fabric reset's two ``clk_fabric`` cycles make sure that its synchronizer
+samples the low input at least once.
+
+Pass-through bus
+----------------
+
+``pt_out`` is ``pt_in`` two ``clk_fabric`` cycles later. Stage 1 is placed beside the west pins and stage 2 beside
+the east pins, each flop at the height of its bit, so the bus crosses the die between the two stages and each edge
+sees one register. No other logic of the slice reads or drives the bus, and only ``rst_fabric_n`` affects it. The
+ECO does not change the fabric clock or its budgets.
+
+.. list-table:: Pass-through timing at the two edges, base Liberty views, from the ``clk_fabric`` pin (ns)
+   :header-rows: 1
+
+   * - edge
+     - arc, over all 144 bits, rise and fall
+     - slow
+     - typical
+     - fast
+   * - west, ``pt_in``
+     - setup
+     - -0.569 to -0.204
+     - -0.404 to -0.179
+     - -0.300 to -0.170
+   * - west, ``pt_in``
+     - hold
+     - 0.298 to 0.646
+     - 0.239 to 0.448
+     - 0.200 to 0.329
+   * - east, ``pt_out``
+     - clock to output at 10 fF
+     - 2.259 to 2.933
+     - 1.440 to 1.834
+     - 0.985 to 1.231
+
+Between two abutted slices, the east pins of one meet the west pins of the next with no wire between them. Taking the
+worst bit against the worst bit, setup has 6.666 - 0.200 - 2.933 + 0.204 = 3.737 ns to spare at the slow corner,
+and hold 0.985 - 0.329 - 0.050 = 0.606 ns at the fast corner. Both margins are before the skew between the two
+slices' ``clk_fabric`` pins and before any OCV derate, which the models do not carry. A chip that places other logic
+between the slices is held to the budgets of 3.6 ns in and 3.0 ns out.
+
+Register ring
+-------------
+
+The ring enters at ``ring_in_*`` and leaves at ``ring_out_*`` exactly one ``clk_ring`` cycle later. Slices are chained
+output to input, with the first slice's input driven by the ring master and the last slice's output returned to it.
+A frame for the slice at position n (the first slice is 0) carries hop count n. The master must wait for the
+pending flag of STATUS to clear before each REF_DATA write and should download references between patches. Pending
+clears within 1,000 ``clk_ring`` cycles at 115 MHz. Frames, registers and the crossing bounds are given in the
+Interface specification (Register ring).
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``). The chip's grid is expected on TopMetal2,
-crossing the block's TopMetal1 straps at right angles, with vias at every crossing. The static IR-drop analysis
-of the block feeds each rail at those crossings. The block's limit of 3% per rail is its share of the chip's
-budget, so the chip grid's own drop adds to it. The analysis assumes west-east TopMetal2 straps in VDD and VSS pairs
-every 151.2 um (40 rows), VDD 37.8 um and VSS 113.4 um above the core's lower edge, with a via at every crossing
-with a TopMetal1 strap of the same net. That gives 374 feed points on each net. ``scripts/power_sources.tcl``
-writes them from the routed database into ``signoff/power_sources.toml``, and ``make power-sources-check`` fails when
-the committed list no longer matches the layout. A chip grid with a wider pitch feeds the block at fewer points and
-must be analysed with its own pitch.
+The block's supply pins are its TopMetal1 straps, which run upright over the whole core from y = 11.12 um to
+y = 1,712.56 um. ``VDDARRAY!`` of the SRAMs is joined to ``VDD`` inside the block, so there is one supply.
+
+.. list-table:: Supply pins (LEF view)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width
+     - centres (um)
+   * - ``VDD``
+     - TopMetal1
+     - 34
+     - 2.2 um
+     - x = 30.28 + 75.6 k, k = 0 to 33
+   * - ``VSS``
+     - TopMetal1
+     - 34
+     - 2.2 um
+     - x = 23.68 + 75.6 k, k = 0 to 33
+
+The block assumes a chip grid of west-east TopMetal2 straps in ``VDD`` and ``VSS`` pairs every 151.2 um (40 rows),
+with ``VDD`` 37.8 um and ``VSS`` 113.4 um above the core's lower edge. In die coordinates these are ``VDD`` at
+y = 49.14 + 151.2 k um and ``VSS`` at y = 124.74 + 151.2 k um, k = 0 to 10, eleven straps of each net over the
+block. The chip must place a via at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net. That
+gives 374 feed points on each net, which ``scripts/power_sources.tcl`` writes from the routed database into
+``signoff/power_sources.toml``. ``make power-sources-check`` fails when the committed list no longer matches the
+layout, and ``make signoff`` runs it on both revisions. A chip grid with another pitch or fewer vias feeds the block at
+other points, and the block must then be analysed again with those points.
+
+Sign-off's static IR-drop analysis feeds each rail at these points only, at the typical corner and at the power of
+the testbench's sustained workload. The specification's limit of 3% per rail covers the whole path from the chip's
+supply to the cells, and the drops of the chip grid and of the block add. The block takes 0.15% of it on ``VDD`` and
+0.13% on ``VSS``, so the chip grid and package may drop up to 2.85% on ``VDD`` and 2.87% on ``VSS`` at the feed
+points under the same activity. The block's own sign-off holds its part to the whole 3%.
+
+.. list-table:: Static IR drop and power
+   :header-rows: 1
+
+   * - revision
+     - ``VDD``
+     - ``VSS``
+     - power, typical corner
+     - run
+   * - base
+     - 0.15%
+     - 0.13%
+     - 55.3 mW
+     - clock gate margin run
+   * - ECO
+     - not measured
+     - not measured
+     - 56.58 mW
+     - ECO configuration on the unchanged base database, ``clk_core`` at 8.403 ns (Timing ECO)
 
 Scan
 ----
 
-Eight chains are stitched by placement: chains 0 to 5 on ``clk_core``, chain 6 on ``clk_fabric`` and chain 7 on
-``clk_ring``, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift and opens every clock gate.
-``scan_mode`` holds the resets inactive and bypasses the reset synchronizers.
+Every flop is a scan flop, and the flops are stitched into eight chains split by clock. Chain i runs from
+``scan_in[i]`` through the ``SCD`` and ``Q`` pins of its flops to ``scan_out[i]``, which is driven from the last
+flop's ``Q`` through a port buffer. No chain ends on the first stage of a synchronizer. The flow writes the order of
+every chain to ``scan_chains.txt`` in its reports and prints each chain's length as FLW-0914 during placement.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 4
+     - ``clk_core``
+     - 767 each
+   * - 5
+     - ``clk_core``
+     - 764
+   * - 6
+     - ``clk_fabric``
+     - 290
+   * - 7
+     - ``clk_ring``
+     - 402
+
+The chains hold 5,291 flops. The ECO keeps the netlist function, scan chains included, so the lengths are the same in
+both revisions, and ``make signoff`` runs the shift simulation on both databases.
+
+To shift, hold every reset input high, ``scan_mode`` high and ``scan_en`` high, and run each clock at 20 ns.
+``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` selects ``SCD`` on every flop and opens every clock
+gate through its test enable. The clocks stay asynchronous in shift mode, so each domain's chains are shifted by
+their own clock, and every scan port has the shift budget given under Port budgets. With a chain of L flops, the
+bit applied at edge n is seen on ``scan_out[i]`` after edge n + L - 1, so the longest chain is loaded in 767 cycles
+(15.34 us).
+
+The constraints have two modes, functional and shift, and no capture mode. Both hold ``scan_en`` constant at
+sign-off. Only the flow times its changes, with 12 ns of the 20 ns shift period from the port to the flops.
+
+``make scan-shift`` simulates this shift through all eight chains of a database, with each chain's own
+pseudo-random pattern 300 bits longer than the longest chain and the three clocks offset by 3.1 ns and 6.7 ns
+(``tb/scan_shift_tb.sv``). Its method and its bad inputs are described in the Verification manual (Scan shift
+simulation).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both revisions from their final databases, and ``make views-base`` and
+``make views-eco`` write one revision each. The targets build no database, so ``make final`` (and ``make eco`` for
+the ECO revision) must have run first. Every view is written with the revision's core period (``PERIOD``).
+
+.. list-table:: Views of each revision, in ``build/flow/views/base`` and ``build/flow/views/eco``
+   :header-rows: 1
+
+   * - file
+     - content
+     - written by
+   * - ``sarp_slice.gds``
+     - layout
+     - copy of the final GDS
+   * - ``sarp_slice.lef``
+     - abstract, pins and obstructions
+     - ``write_abstract_lef -bloat_occupied_layers`` in the slow-corner session
+   * - ``sarp_slice.v``
+     - flat netlist with the scan chains, without fill, antenna diodes and taps
+     - copy of the final netlist
+   * - ``sarp_slice_slow.lib``, ``sarp_slice_typ.lib``, ``sarp_slice_fast.lib``
+     - timing model of the functional mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C (SRAM views at
+       -55 C)
+     - ``write_timing_model`` in a session with only that corner's libraries loaded, its SPEF and the functional
+       constraints as sign-off reads them
+   * - ``sarp_slice_slow.spef``, ``sarp_slice_typ.spef``, ``sarp_slice_fast.spef``
+     - parasitics
+     - one OpenRCX extraction with the kit's rules, its capacitance unit scaled to 1.12, 1.0 and 0.88 pF
+   * - ``sarp_slice_func.sdc``, ``sarp_slice_shift.sdc``
+     - constraints of each mode, with every period and budget as a number
+     - OpenSTA's ``write_sdc`` after reading the project's SDC as sign-off reads it
+
+Each corner's model is written in its own session because the fast model took the slow corner's clock to output
+when several corners were loaded. The written SDC counts each port budget from the clock pin of the register nearest
+the mean arrival, which it names, and needs neither the environment nor the sign-off helper that the project's SDC
+sources.
+
+``scripts/check_views.tcl`` then reads every view back and compares it with the final database. The target fails
+unless the check prints ``VIEWS CHECK PASS``.
+
+.. list-table:: Read-back check
+   :header-rows: 1
+
+   * - view
+     - checked against
+     - tolerance
+   * - all eleven files
+     - present and not empty
+     -
+   * - LEF macro
+     - CLASS BLOCK with the database's die size
+     - 0.005 um
+   * - LEF pins
+     - every database pin with its direction, use and layers, and each shape with a counterpart on the same layer, in
+       both directions, and no pin in the LEF only
+     - 1 um between shape centres
+   * - GDS
+     - read by KLayout, one top cell ``sarp_slice`` whose extent is the die
+     - 0.005 um per edge
+   * - netlist
+     - one module, the database's instance count for every master, and its signal ports
+     - exact
+   * - SDC
+     - no unresolved Tcl left in either file, three shift clocks at one period with ``scan_en`` and ``scan_mode`` at 1,
+       and three propagated functional clocks with the revision's ``clk_core`` period
+     - 0.0001 ns on the period
+   * - SPEF
+     - each corner's capacitance unit, the same body in all three, and at the slow corner every driver that has loads
+       fully annotated
+     - exact
+   * - Liberty pins
+     - library and cell names, the database's pins, and the same arcs at every corner as in the slow model
+     - exact
+   * - Liberty arcs
+     - setup and hold at ``smp_i[0]``, ``pt_in[0]`` and ``ring_in_data[0]``, clock to output at ``img_data[0]``,
+       ``pt_out[0]`` and ``ring_out_data[0]``, rise and fall, against the database timed at the slow corner from the
+       slow SPEF without derate, uncertainty or output load
+     - 2 ps
+   * - Liberty corners
+     - clock to output at those three outputs rises from fast to typical to slow
+     - strict order
+   * - Liberty read
+     - each model read by OpenSTA
+     -
+
+On the base views of the clock gate margin run all 48 items pass. The largest arc difference is 0.13 ps (clock to
+``img_data[0]``, rising), and 395 drivers without loads are left unannotated. ``make views-check-bad`` runs the
+check on a LEF without ``img_data[0]`` and on a slow model whose setup arc at ``smp_i[0]`` is 10 ps off, and requires
+both to fail. On those views they failed with ``FAIL lef pin img_data[0]: not in the LEF`` and ``FAIL liberty arc
+setup smp_i[0] rise`` (difference +0.01000 ns).
+
+Sign-off state
+--------------
+
+Neither revision is signed off yet. The base's last whole sign-off, in the clock gate margin run, passed 27 checks,
+DRC and LVS among them. Setup slack was +0.513 ns and hold slack +0.001 ns in both modes at the slow, typical and
+fast corners. The slack check failed only on a setup row of ``signoff/pending`` with nothing left under it, and
+passed on the same database once the row was removed. One item stays open in ``signoff/pending`` in both modes. An
+SRAM data pin (``A_DIN[54]`` of bank 1) has 0.611 ns of slew against its limit of 0.595 ns at sign-off's maximum
+RC. The ECO configuration has so far been tried only in partial runs, on damaged copies of the base database for
+the changed-instance goal and on the unchanged base database for the rest (Timing ECO). These proved the final
+netlist equal to the base's, gave ``period_ns`` = 8.403 and ran the power workload at 8.403 ns. ``make signoff``
+runs the whole sign-off, the project's own checks and the views of both revisions.
+
+Checks left out
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - left out
+     - reason
+   * - DRC
+     - the kit's extra rules (``[decks] extra_rules = false`` in both sign-off configurations), while the main rules
+       (front end, back end, wells) run and are clean
+     - they ran for over 100 minutes on one core without finishing on this 4.4 mm\ :sup:`2` die, in the first full
+       pass and in the frozen-RTL trial, and the release bars leave them out above 10,000 cells
+   * - four-state reset simulation
+     - runs on the RTL only, not on either netlist, so it is the same check for both revisions
+     - the ECO changes no RTL, and the equivalence checks carry the RTL's function to each netlist
+   * - four-state reset simulation
+     - the engine's concurrent assertions, internal registers other than the SRAM enables, inputs other than idle,
+       and a ring or fabric reset that is never asserted
+     - Icarus has no concurrent assertions, and with idle inputs ``ring_out_valid`` and ``pt_out`` follow their
+       inputs within two cycles. Behaviour beyond idle is left to the testbench's reset runs.
+   * - Liberty read-back
+     - arcs compared with the database at the slow corner only and on six ports, one input and one output of each of
+       the three timed interfaces. The typical and fast models are checked only for their set of arcs and the order
+       of clock to output.
+     - the check runs one session, at the slow corner, since a session holds one corner's libraries
+   * - timing models
+     - functional mode only, without OCV derates, clock uncertainty or output load
+     - the models are written from the functional constraints, OpenSTA's model writer carries no derate or
+       uncertainty, and the outputs are unloaded so that each table starts at the bare port. The chip's analysis
+       applies its own, and shift mode is timed from the netlist, SPEF and shift SDC views.
+   * - SPEF views
+     - one extraction for all three corners, with only the capacitance scaled
+     - sign-off, too, reads the slow corner at 1.12 and the fast corner at 0.88 times the nominal capacitance, with
+       each cut's resistance from the technology LEF
+   * - netlist and GDS views
+     - the netlist's connections and the GDS shapes are not compared by the read-back check
+     - sign-off's DRC and LVS hold the GDS to the database, and sign-off runs the testbench on the final netlist and
+       proves it equivalent
+   * - scan shift simulation
+     - shift timing and hold, the order of flops within a chain, and capture
+     - the simulation has no delays, so shift timing is left to the shift-mode timing analysis, two exchanged flops
+       shift the same, and no capture mode is constrained
+   * - clock tree report
+     - typical corner, and sign-off's scaled RC
+     - it runs at the slow and fast corners on the flow's own extraction. Sign-off's clock check covers the clock pin
+       slew at the typical corner and the port registers at every corner.
+   * - ``scan_en`` timing
+     - its changes, which neither mode times at sign-off
+     - the functional mode holds it low and the shift mode high, and the flow times its changes with 12 ns from the
+       port to the flops, so that shift paths get their hold repair
+   * - crossings in shift mode
+     - the reset inputs are listed as scheme ``other`` and taken on their reason
+     - ``scan_mode`` bypasses the reset synchronizers, and the tester holds the resets inactive
+   * - port timing
+     - hold on the reset inputs and across the ring and core crossing
+     - the reset inputs are asynchronous and enter through two-flop synchronizers, and the crossing is a handshake
+       with a held data register, bounded to one core period
+   * - electrical
+     - one SRAM data pin over its slew limit (0.611 ns against 0.595 ns), open in ``signoff/pending``
+     - the flow repairs at nominal RC, 12% under sign-off's maximum, and slew margins of 40% and 50% still left this
+       pin over
+   * - ECO revision
+     - the whole sign-off, changed-instance count, scan shift, clock report, feed points and views of an ECO database
+     - the run that the figures here come from built no ECO database, and ``make signoff`` runs them all
+   * - testbench
+     - two twiddle multipliers
+     - the delivered block has three, the testbench overrides no parameter, and the two-multiplier schedule is
+       covered by the bank-schedule check only
+   * - mutation check
+     - two mutants of each draw proved equivalent, one set aside (the clock gate latch of bank 4 stuck open), and
+       mutant 92 surviving
+     - the set-aside mutant changes only the pins of an idle SRAM, and mutant 92 is not observable at the ports
+       (Verification, Surviving mutants)
+   * - bank access protocol models
+     - resets, arithmetic, real addresses and throughput bounds
+     - the models check ownership, data, order and deadlock at their smallest size, the full-size schedule is the
+       bank-schedule check's, and the resets are the testbench's (Bank access model, What is left out)
