@@ -78,9 +78,10 @@ export CAP_MARGIN = 20
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# After detailed routing, slew, capacitance, hold and setup are repaired once
-# more on the extracted design at sign-off's corners, and the changed nets
-# are routed again.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
+# After detailed routing, hold and setup are repaired once more on the
+# extracted design at sign-off's corners, and the changed nets are routed
+# again.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 
 include $(PROJECT_DIR)/flow/route.mk

@@ -1,0 +1,7 @@
+# antenna repair with margin
+# Wires change between global and detailed routing. A capture register's scan
+# input came out 4% over the Metal2 ratio after detailed routing, and five
+# rounds of diode repair there did not clear it, so nets within 30% of a
+# limit get their diodes here.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
