@@ -135,11 +135,11 @@ Pins
      - placement
    * - north, west of the reference SRAM
      - ``smp_*``
-     - within the 60.16 um between the keep-outs
+     - x = 814.94 to 878.30 um
    * - north, east of the reference SRAM
      - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
-     - within the 60.16 um between the keep-outs
+     - x = 1,703.90 to 1,768.22 um
    * - south
      - ``img_*``, ``evt_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``
      - across the centre column
@@ -151,7 +151,9 @@ Pins
      - in the north channel
 
 North and south pins are on Metal2, west and east pins on Metal3, at least two
-tracks apart. Bit i of ``pt_out`` leaves the east edge at exactly the height
+tracks apart. The two north groups lie in the gaps between the keep-outs of
+the reference SRAM and of the bank columns, and their outermost pins reach a
+few micrometres into a keep-out, which holds out cells but not wires. Bit i of ``pt_out`` leaves the east edge at exactly the height
 at which bit i of ``pt_in`` enters the west edge, three Metal3 tracks
 (1.26 um) above bit i-1, centred on the north channel, so that neighbouring
 slices abut.

@@ -89,6 +89,8 @@ foreach inst $macros {
     }
   }
 }
+
+source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
