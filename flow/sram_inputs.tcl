@@ -4,13 +4,16 @@
 # keep-out, two rows beyond the read capture registers. The long net from the
 # crossbar then ends on a buffer input, whose slew limit is the library's,
 # and the SRAM pin sees a net of some 25 um at any RC corner. The buffers are
-# dont_touch, so that timing repair neither resizes nor removes them.
+# dont_touch, so that timing repair neither resizes nor removes them, and
+# global_connect then passes them over, so their supplies are joined here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row [[[lindex [$block getRows] 0] getSite] getHeight]
 set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
 set master [[ord::get_db] findMaster sg13g2_buf_2]
 set width [$master getWidth]
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
 
 set added 0
 set skipped 0
@@ -54,6 +57,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    [$buffer findITerm VDD] connect $power
+    [$buffer findITerm VSS] connect $ground
     $buffer setDoNotTouch 1
     incr added
   }
