@@ -377,14 +377,15 @@ the core reset), and ``XCHECK_RTL`` names another folder that holds an ``rtl/``.
 assertions, so the engine's ``assert property`` checks are left out, and its notes that an ``always_comb`` is
 sensitive to a whole vector are counted in the log but not shown.
 
-The check fails on the present RTL, at elaboration. Icarus 13 rejects the assignment of a conditional between two
-enumeration literals to an enumerated variable in the sample writer (``state <= (row == 5'd31) ? DONE : GAP;``) with
-"This assignment requires an explicit cast". A copy of the RTL under ``build/`` in which only that line casts to
-``state_t`` passes. There every control output and every SRAM enable is known from edge A2 on, and no data output is
-unknown in any sampled cycle or at the end. With ``+rst_core_ps=0``, or a core reset of 0.9 ns that no
-``clk_core`` edge samples, the same copy fails, since ``img_valid``, ``img_last``, ``evt_pulse_done``, ``evt_error``
-and the SRAM enables are unknown in all 1,379 cycles from 14.044 ns, and ``img_data`` and ``img_exponent`` stay
-unknown.
+The check passes on the present RTL (run of commit 7716208 on 2026-12-24): every control output and every SRAM
+enable is known from edge A2 on, and no data output is unknown in any sampled cycle or at the end. The sample
+writer once assigned a conditional between two enumeration literals to its state register, which Icarus 13 rejects
+at elaboration ("This assignment requires an explicit cast"); that assignment is now an ``if`` with one literal on
+each branch. Icarus prints 320 notes that an ``always_comb`` is sensitive to a whole vector.
+
+With ``XCHECK_ARGS=+rst_core_ps=0`` the check fails, as it must: ``img_valid``, ``img_last``, ``evt_pulse_done``,
+``evt_error`` and the SRAM enables are unknown in 1,379 cycles from 14.044 ns, and ``img_data`` (64 of 64 bits) and
+``img_exponent`` (6 of 6 bits) are unknown at the end.
 
 A ring or fabric reset that is never asserted is not found, because with idle inputs ``ring_out_valid`` follows
 ``ring_in_valid`` and ``pt_out`` follows ``pt_in`` within two cycles. An ``if`` or ``case`` on an unknown value takes
