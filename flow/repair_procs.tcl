@@ -81,6 +81,89 @@ proc ::sarp::snapshot {} {
   return [list $insts $nets]
 }
 
+# antenna violations that the router's diodes leave
+# repair_antennas places its diodes beside the violating gate, but the
+# detailed router may join them to the net on Metal3 while a long Metal2 run
+# reaches the gate directly; the diodes then do not count for the gate's
+# Metal2 ratio. In the run of commit 7716208, bank 7's read_data[11] ran 234 um
+# up Metal2 from the scan input of read_data[13] (207.87 against 200) with six
+# such diodes. A net with a violating gate is split at its driver: a buffer
+# placed at the driver takes over every load but the violating gates and the
+# diodes, so that the long run belongs to a net that the buffer's output
+# drives and the violating gate keeps only the short wire to the driver.
+proc ::sarp::split_antenna_nets {} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/antenna_split.rpt
+  set count [check_antennas -report_file $report]
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set violated [dict create]
+  set net ""
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)$} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^  Pin: +(\S+) \(} $line -> pin]} {
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "antenna report line without its net or pin: $line"
+      }
+      dict lappend violated $net $pin
+    }
+  }
+  if {[dict size $violated] != $count} {
+    error "check_antennas counts $count nets, its report names [dict size $violated] with a violated pin"
+  }
+  set buffer [[ord::get_db] findMaster sg13g2_buf_4]
+  set index 0
+  set left 0
+  dict for {name pins} $violated {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "antenna report names net $name, which the database lacks"
+    }
+    set pins [lsort -unique $pins]
+    set driver ""
+    set moved {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set label "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {$label ni $pins && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend moved $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] || ![llength $moved] || [$net isDoNotTouch]} {
+      ::sarp::log "antenna split: net $name left as it is (driver [expr {$driver eq "" ? "none" : "found"}], [llength [$net getBTerms]] ports, [llength $moved] loads to move)"
+      incr left
+      continue
+    }
+    while {[$block findInst antenna_split_$index] ne "NULL" || [$block findNet antenna_split_net_$index] ne "NULL"} {
+      incr index
+    }
+    set inst [odb::dbInst_create $block $buffer antenna_split_$index]
+    set location [[$driver getInst] getLocation]
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+    set near [odb::dbNet_create $block antenna_split_net_$index]
+    $near setSigType SIGNAL
+    # the driver, the violating gates and the diodes move to the new net;
+    # the buffer's output drives the old net and its far loads
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $moved $iterm] < 0} {
+        $iterm disconnect
+        $iterm connect $near
+      }
+    }
+    [$inst findITerm A] connect $near
+    [$inst findITerm X] connect $net
+    ::sarp::log "antenna split: net $name, violating [join $pins {, }], buffer antenna_split_$index drives its [llength $moved] other loads"
+  }
+  return $left
+}
+
 proc ::sarp::routed_repair {stem repairs} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -88,9 +171,11 @@ proc ::sarp::routed_repair {stem repairs} {
   ::sarp::report "before repair"
 
   lassign [::sarp::snapshot] insts nets
-  set antennas [check_antennas -verbose]
+  check_antennas -verbose
 
   global_route -start_incremental
+  # the violations that no split reaches are the baseline of the repair below
+  set antennas [::sarp::split_antenna_nets]
   uplevel #0 $repairs
 
   # legalize what repair added or resized; every other cell stays put
@@ -166,7 +251,7 @@ proc ::sarp::routed_repair {stem repairs} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
   detailed_route {*}$::sarp_route_args
-  # antenna repair only for what the repair's own nets added
+  # antenna repair for what the repair's own nets and the splits added
   set round 0
   while {[check_antennas] > $antennas && $round < 3} {
     repair_antennas

@@ -13,9 +13,19 @@ foreach lib $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
-# functional constraints as sign-off reads them
+# functional constraints as sign-off reads them, without the driving cell
+# The SDC drives every input, the clock ports among them, from a buffer.
+# write_timing_model counts that buffer into every arc from a clock port,
+# and the chip's own clock tree drives the port in its place, so a model
+# with it reads some picoseconds of hold better than flat timing does. The
+# SDC is read with set_driving_cell passed over; the ports then switch with
+# the slew of each table's index.
 set ::clock_tree_built 1
+rename ::set_driving_cell ::sarp_set_driving_cell
+proc ::set_driving_cell {args} {}
 read_sdc $::env(VIEWS_SDC)
+rename ::set_driving_cell {}
+rename ::sarp_set_driving_cell ::set_driving_cell
 
 # The SDC loads the outputs after the parasitics are read, and OpenSTA keeps
 # the parasitics reduced for the earlier load, which moves each clock to

@@ -245,7 +245,13 @@ set shift_ok [expr {[lsort [dict keys $shift_clocks]] eq {clk_core clk_fabric cl
   && [regexp -line {^set_case_analysis 1 \[get_ports \{scan_mode\}\]$} $shift_text]}]
 result "sdc shift" $shift_ok "clocks {$shift_clocks}, scan_en and scan_mode held at 1"
 
+# The model is written without the SDC's driving cell on the inputs
+# (flow/views_model.tcl), so the database is timed without it too.
+rename ::set_driving_cell ::sarp_set_driving_cell
+proc ::set_driving_cell {args} {}
 read_sdc $dir/sarp_slice_func.sdc
+rename ::set_driving_cell {}
+rename ::sarp_set_driving_cell ::set_driving_cell
 set func_clocks {}
 set func_ok 1
 foreach clock [all_clocks] {
