@@ -152,5 +152,16 @@ from ``signoff run --only size,frozen,goals`` with that database as the start.
 Two more runs of the configuration on the unchanged base database
 (``--only sdc,slack,goals`` and ``--only equiv,power,sdc,goals``) proved the
 final netlist equal to the base's, gave ``period_ns`` = 8.403 and ran the
-power workload with ``clk_core`` at 8.403 ns (56.58 mW). No other check has
-been run on the ECO configuration.
+power workload with ``clk_core`` at 8.403 ns (56.58 mW).
+
+Round 1 in the release run
+--------------------------
+
+In the release run (commit 737b0fd) the base database met 8.403 ns at
+sign-off's corners with setup +0.631 ns and hold +0.029 ns, and no pin was
+over a slew, capacitance or fanout limit. Round 1 found no setup or hold
+violation and changed no instance (``make eco-count``: 0 of 52,773). The ECO
+revision's whole sign-off passed with 30 checks, and its ``--release`` run
+with 31. The round's detailed route, run with no net changed, still rewired
+103 nets, which the frozen check counts as ``nets_rerouted`` and which moved
+hold by less than 5 ps. The record is runs/2026-12-24-eco-round1.rst.

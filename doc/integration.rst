@@ -42,10 +42,15 @@ to the base's final netlist, scan chains included. Each revision is timed and si
 only. Both read the same ID register value (0x5341_5250_0000_0001), so the revision cannot be told apart over the
 ring.
 
-Unless a table says otherwise, the measured figures in this manual come from the routed base database of the whole
-sign-off run recorded in ``runs/`` as "Clock gate margin, whole sign-off" (flow of commit d6db4de): its flow reports,
-``make clock-report`` on that database, and the views that ``make views-base`` wrote from it. That run built no ECO
-database.
+The measured figures in this manual come from the release run (commit 737b0fd, runs/2026-12-24-release.rst), which
+was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are taken from its flow reports, from
+``make clock-report`` on both final databases, from the views that ``make views-base`` and ``make views-eco`` wrote,
+and from the sign-off reports of both revisions. Where only one revision is given, it is the base.
+
+In the release run the ECO round changed no instance (0 of 52,773 in ``make eco-count``). The routed base database
+already met 8.403 ns with the flow's margins, and the round's repair found no setup or hold violation. The ECO
+revision's database is therefore the base's, routed again by the ECO variant, and the ECO figures in this manual are
+those of that database.
 
 Outline and pins
 ----------------
@@ -59,7 +64,7 @@ high, 0.80 um deep for the bus and 0.72 um for the clock and reset. Pins stand a
 positions below are pin centres, x from the west edge of the die for the north and south edges, and y from the south
 edge for the west and east edges.
 
-.. list-table:: Signal pins (LEF view of the base)
+.. list-table:: Signal pins (LEF view, identical in both revisions)
    :header-rows: 1
 
    * - edge
@@ -133,39 +138,46 @@ Clocks
      - 8.695 ns (base), 8.403 ns (ECO)
      - 20 ns
      - 0.261 ns in both revisions
-     - 0.193 pF
+     - 0.090 pF
      - 4,599 flops, 16 clock gates, 9 SRAMs
    * - ``clk_fabric``
      - west
      - 6.666 ns
      - 20 ns
      - 0.200 ns
-     - 0.095 pF
+     - 0.099 pF
      - 290 flops (the two pass-through stages)
    * - ``clk_ring``
      - south
      - 40 ns
      - 20 ns
      - 1.2 ns
-     - 0.184 pF
+     - 0.189 pF
      - 402 flops (ring node, ring side of the bridge)
 
 The three clocks are asynchronous to each other in both modes and need no phase relation on the chip. Hold is timed
 with 50 ps of uncertainty on every clock. The setup uncertainty is 3% of the period rounded up to the picosecond.
-``clk_core`` keeps the base's 0.261 ns at the ECO period, where 3% would be only 0.253 ns. Every input, clocks
-included, is timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
+``clk_core`` keeps the base's 0.261 ns at the ECO period, where 3% would be only 0.253 ns. The block's own sign-off
+times every input, clocks included, with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load. The timing
+models leave that driver out (Hand-off views).
+
+The pin capacitance is that of the slow Liberty view, the same in both revisions. Each clock pin drives a single
+``sg13g2_buf_16``, and most of the capacitance is the wire to that buffer.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-``make clock-report`` runs the clock tree report of the Physical design manual (Clock tree report) on the routed
-database, once at the slow and once at the fast corner, with the flow's own extraction. Arrivals are taken midway
-between the early and the late arrival at each clock pin and count from the clock port.
+``make clock-report`` runs the clock tree report of the Physical design manual (Clock tree report) on a routed
+database, once at the slow and once at the fast corner, with the flow's own extraction and the functional SDC.
+Arrivals are taken midway between the early and the late arrival at each clock pin. They count from the clock port
+and include the SDC's ``sg13g2_buf_4`` driver on that port. In the release run the report passed at both corners on
+both databases.
 
-.. list-table:: Clock tree report of the routed base (ns)
+.. list-table:: Clock tree report of the routed databases (ns)
    :header-rows: 1
 
-   * - clock
+   * - revision
+     - clock
      - corner
      - flops, min / mean / max
      - flop skew
@@ -173,88 +185,169 @@ between the early and the late arrival at each clock pin and count from the cloc
      - SRAM clock pins, mean
      - SRAM advance
      - port registers, largest distance from the flop mean
-   * - ``clk_core``
+   * - base
+     - ``clk_core``
      - slow
-     - 2.151 / 2.351 / 2.442
-     - 0.291
-     - 1.384
-     - 1.512
-     - 0.838
-     - 0.186
-   * - ``clk_core``
+     - 2.125 / 2.327 / 2.424
+     - 0.299
+     - 1.348
+     - 1.520
+     - 0.807
+     - 0.121
+   * - base
+     - ``clk_core``
      - fast
-     - 0.982 / 1.070 / 1.130
-     - 0.147
-     - 0.644
-     - 0.704
-     - 0.365
-     - 0.078
-   * - ``clk_fabric``
+     - 0.978 / 1.070 / 1.147
+     - 0.169
+     - 0.630
+     - 0.709
+     - 0.361
+     - 0.054
+   * - base
+     - ``clk_fabric``
      - slow
-     - 1.506 / 1.543 / 1.575
+     - 1.520 / 1.550 / 1.588
      - 0.068
      -
      -
      -
-     - 0.037
-   * - ``clk_fabric``
+     - 0.038
+   * - base
+     - ``clk_fabric``
      - fast
-     - 0.708 / 0.737 / 0.757
+     - 0.711 / 0.737 / 0.760
      - 0.049
      -
      -
      -
-     - 0.028
-   * - ``clk_ring``
+     - 0.026
+   * - base
+     - ``clk_ring``
      - slow
-     - 0.832 / 0.947 / 0.958
-     - 0.127
+     - 0.835 / 0.952 / 0.964
+     - 0.129
      -
      -
      -
-     - 0.116
-   * - ``clk_ring``
+     - 0.012
+   * - base
+     - ``clk_ring``
      - fast
-     - 0.383 / 0.434 / 0.441
-     - 0.058
+     - 0.383 / 0.436 / 0.445
+     - 0.062
      -
      -
      -
-     - 0.051
+     - 0.008
+   * - ECO
+     - ``clk_core``
+     - slow
+     - 2.125 / 2.327 / 2.425
+     - 0.300
+     - 1.348
+     - 1.520
+     - 0.808
+     - 0.122
+   * - ECO
+     - ``clk_core``
+     - fast
+     - 0.978 / 1.070 / 1.148
+     - 0.170
+     - 0.630
+     - 0.709
+     - 0.361
+     - 0.055
+   * - ECO
+     - ``clk_fabric``
+     - slow
+     - 1.519 / 1.549 / 1.587
+     - 0.068
+     -
+     -
+     -
+     - 0.038
+   * - ECO
+     - ``clk_fabric``
+     - fast
+     - 0.711 / 0.737 / 0.760
+     - 0.048
+     -
+     -
+     -
+     - 0.025
+   * - ECO
+     - ``clk_ring``
+     - slow
+     - 0.836 / 0.953 / 0.965
+     - 0.129
+     -
+     -
+     -
+     - 0.012
+   * - ECO
+     - ``clk_ring``
+     - fast
+     - 0.384 / 0.437 / 0.445
+     - 0.062
+     -
+     -
+     -
+     - 0.008
 
-Every clock net has a fanout of 8 at most. The largest clock slew is 0.268 ns at the slow corner, at the reference
-SRAM's ``A_CLK``. The SRAM advance is the mean flop arrival less the mean SRAM clock arrival. The clock tree step
-moves each SRAM clock pin up its branch to about 0.5 ns ahead of its capture registers, and the coarse steps of the
-branch gave 0.84 ns at the slow corner and 0.37 ns at the fast one. The advance gives the SRAM read that much more
-time, and it makes the SRAM clock pins among the earliest sinks of ``clk_core``.
+Every clock net has a fanout of 8 at most. The largest clock slew is 0.280 ns in the base and 0.275 ns in the ECO
+revision at the slow corner, both at the reference SRAM's ``A_CLK``. The SRAM advance is the mean flop arrival less
+the mean SRAM clock arrival. The clock tree step moves each SRAM clock pin up its branch to about 0.5 ns ahead of its
+capture registers, and the coarse steps of the branch gave 0.81 ns at the slow corner and 0.36 ns at the fast one. The
+advance gives the SRAM read that much more time, and it makes the SRAM clock pins among the earliest sinks of
+``clk_core``.
 
 The Liberty views carry the insertion delay of each clock pin as its minimum and maximum clock tree path. They are
-timed on the views' own extraction at each corner's RC.
+timed on the views' own extraction at each corner's RC, from an ideal edge at the pin and without the SDC's
+driver, so they do not contain the delay of the ``sg13g2_buf_4`` that the clock tree report includes.
 
-.. list-table:: Clock tree paths of the base's Liberty views, rising edge (ns)
+.. list-table:: Clock tree paths of the Liberty views, rising edge (ns)
    :header-rows: 1
 
-   * - clock
+   * - revision
+     - clock
      - slow, min / max
      - typical, min / max
      - fast, min / max
-   * - ``clk_core``
-     - 1.484 / 2.501
-     - 0.943 / 1.595
-     - 0.643 / 1.104
-   * - ``clk_fabric``
-     - 1.544 / 1.618
-     - 0.992 / 1.051
-     - 0.689 / 0.735
-   * - ``clk_ring``
-     - 0.870 / 0.999
-     - 0.545 / 0.628
-     - 0.366 / 0.423
+   * - base
+     - ``clk_core``
+     - 1.281 / 2.298
+     - 0.840 / 1.499
+     - 0.594 / 1.072
+   * - base
+     - ``clk_fabric``
+     - 1.366 / 1.439
+     - 0.892 / 0.951
+     - 0.635 / 0.681
+   * - base
+     - ``clk_ring``
+     - 0.571 / 0.702
+     - 0.389 / 0.475
+     - 0.283 / 0.343
+   * - ECO
+     - ``clk_core``
+     - 1.281 / 2.300
+     - 0.841 / 1.500
+     - 0.594 / 1.073
+   * - ECO
+     - ``clk_fabric``
+     - 1.366 / 1.438
+     - 0.892 / 0.950
+     - 0.635 / 0.681
+   * - ECO
+     - ``clk_ring``
+     - 0.572 / 0.703
+     - 0.390 / 0.476
+     - 0.283 / 0.344
 
 The chip's clock tree must treat each clock pin as a sink with this insertion delay. The port budgets below count
 from the mean flop arrival, so any skew between the chip's registers at the far end of a port and the block's mean
-flop arrival comes out of the port's budget. The ECO rounds hold every clock tree cell unchanged, and ``make signoff``
-runs the same report on the ECO database with its own extraction.
+flop arrival comes out of the port's budget. The ECO rounds hold every clock tree cell unchanged, and the two
+revisions differ here only by the routing of the ECO variant.
 
 Port budgets
 ------------
@@ -400,7 +493,7 @@ the east pins, each flop at the height of its bit, so the bus crosses the die be
 sees one register. No other logic of the slice reads or drives the bus, and only ``rst_fabric_n`` affects it. The
 ECO does not change the fabric clock or its budgets.
 
-.. list-table:: Pass-through timing at the two edges, base Liberty views, from the ``clk_fabric`` pin (ns)
+.. list-table:: Pass-through timing at the two edges, Liberty views of the base, from the ``clk_fabric`` pin (ns)
    :header-rows: 1
 
    * - edge
@@ -410,24 +503,26 @@ ECO does not change the fabric clock or its budgets.
      - fast
    * - west, ``pt_in``
      - setup
-     - -0.569 to -0.204
-     - -0.404 to -0.179
-     - -0.300 to -0.170
+     - -0.397 to -0.079
+     - -0.302 to -0.119
+     - -0.246 to -0.148
    * - west, ``pt_in``
      - hold
-     - 0.298 to 0.646
-     - 0.239 to 0.448
-     - 0.200 to 0.329
+     - 0.184 to 0.475
+     - 0.182 to 0.346
+     - 0.180 to 0.275
    * - east, ``pt_out``
      - clock to output at 10 fF
-     - 2.259 to 2.933
-     - 1.440 to 1.834
-     - 0.985 to 1.231
+     - 1.963 to 2.529
+     - 1.273 to 1.610
+     - 0.896 to 1.105
 
-Between two abutted slices, the east pins of one meet the west pins of the next with no wire between them. Taking the
-worst bit against the worst bit, setup has 6.666 - 0.200 - 2.933 + 0.204 = 3.737 ns to spare at the slow corner,
-and hold 0.985 - 0.329 - 0.050 = 0.606 ns at the fast corner. Both margins are before the skew between the two
-slices' ``clk_fabric`` pins and before any OCV derate, which the models do not carry. A chip that places other logic
+Every figure of the ECO revision's views lies within 1 ps of the base's. Between two abutted slices, the east pins
+of one meet the west pins of the next with no wire between them. Taking the worst bit against the worst bit, setup
+has 6.666 - 0.200 - 2.529 + 0.079 = 4.016 ns to spare at the slow corner, and hold 0.896 - 0.275 - 0.050 = 0.571 ns
+at the fast corner. Both margins are before the skew between the two slices' ``clk_fabric`` pins and before any OCV
+derate, which the models do not carry. The setup and hold figures hold for an ideal edge at ``pt_in``, because the
+models carry no input driver. A chip that places other logic
 between the slices is held to the budgets of 3.6 ns in and 3.0 ns out.
 
 Register ring
@@ -444,9 +539,11 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, which run upright over the whole core from y = 11.12 um to
-y = 1,712.56 um. ``VDDARRAY!`` of the SRAMs is joined to ``VDD`` inside the block, so there is one supply.
+y = 1,712.56 um. Thirteen ``VSS`` straps, those centred from x = 855.28 um to x = 1,762.48 um, start lower at
+y = 10.71 um, and the outer two of them end at y = 1,712.97 um. ``VDDARRAY!`` of the SRAMs is joined to ``VDD``
+inside the block, so there is one supply.
 
-.. list-table:: Supply pins (LEF view)
+.. list-table:: Supply pins (LEF view, identical in both revisions)
    :header-rows: 1
 
    * - net
@@ -467,37 +564,38 @@ y = 1,712.56 um. ``VDDARRAY!`` of the SRAMs is joined to ``VDD`` inside the bloc
 
 The block assumes a chip grid of west-east TopMetal2 straps in ``VDD`` and ``VSS`` pairs every 151.2 um (40 rows),
 with ``VDD`` 37.8 um and ``VSS`` 113.4 um above the core's lower edge. In die coordinates these are ``VDD`` at
-y = 49.14 + 151.2 k um and ``VSS`` at y = 124.74 + 151.2 k um, k = 0 to 10, eleven straps of each net over the
-block. The chip must place a via at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net. That
-gives 374 feed points on each net, which ``scripts/power_sources.tcl`` writes from the routed database into
-``signoff/power_sources.toml``. ``make power-sources-check`` fails when the committed list no longer matches the
-layout, and ``make signoff`` runs it on both revisions. A chip grid with another pitch or fewer vias feeds the block at
-other points, and the block must then be analysed again with those points.
+y = 49.14 + 151.2 k um and ``VSS`` at y = 124.74 + 151.2 k um, k = 0 to 10, eleven straps of each net over the block.
+The chip must place a via at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net. That gives
+374 feed points on each net in both revisions, which ``scripts/power_sources.tcl`` writes from the routed database
+into ``signoff/power_sources.toml``. ``make power-sources-check`` fails when the committed list no longer matches the
+layout, and ``make signoff`` runs it on both revisions. A chip grid with another pitch or fewer vias feeds the block
+at other points, and the block must then be analysed again with those points.
 
-Sign-off's static IR-drop analysis feeds each rail at these points only, at the typical corner and at the power of
-the testbench's sustained workload. The specification's limit of 3% per rail covers the whole path from the chip's
-supply to the cells, and the drops of the chip grid and of the block add. The block takes 0.15% of it on ``VDD`` and
-0.13% on ``VSS``, so the chip grid and package may drop up to 2.85% on ``VDD`` and 2.87% on ``VSS`` at the feed
-points under the same activity. The block's own sign-off holds its part to the whole 3%.
+Sign-off's static IR-drop analysis feeds each rail at these points only, at the typical corner and at the power of the
+testbench's sustained workload. The specification's limit of 3% per rail covers the whole path from the chip's supply
+to the cells, and the drops of the chip grid and of the block add. The block takes at most 0.137% of it on ``VDD`` and
+0.162% on ``VSS`` (the larger figure of the two revisions), so the chip grid and package may drop up to 2.863% on
+``VDD`` and 2.838% on ``VSS`` at the feed points under the same activity. The block's own sign-off holds its part to
+the whole 3%.
 
-.. list-table:: Static IR drop and power
+.. list-table:: Static IR drop and power in the release run
    :header-rows: 1
 
    * - revision
+     - ``clk_core`` in the workload
      - ``VDD``
      - ``VSS``
      - power, typical corner
-     - run
    * - base
-     - 0.15%
-     - 0.13%
-     - 55.3 mW
-     - clock gate margin run
+     - 8.695 ns
+     - 0.137% (1.64 mV)
+     - 0.156% (1.88 mV)
+     - 55.95 mW
    * - ECO
-     - not measured
-     - not measured
-     - 56.58 mW
-     - ECO configuration on the unchanged base database, ``clk_core`` at 8.403 ns (Timing ECO)
+     - 8.403 ns
+     - 0.137% (1.64 mV)
+     - 0.162% (1.94 mV)
+     - 57.20 mW
 
 Scan
 ----
@@ -527,7 +625,7 @@ every chain to ``scan_chains.txt`` in its reports and prints each chain's length
      - 402
 
 The chains hold 5,291 flops. The ECO keeps the netlist function, scan chains included, so the lengths are the same in
-both revisions, and ``make signoff`` runs the shift simulation on both databases.
+both revisions. In the release run the shift simulation passed on both databases.
 
 To shift, hold every reset input high, ``scan_mode`` high and ``scan_en`` high, and run each clock at 20 ns.
 ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` selects ``SCD`` on every flop and opens every clock
@@ -570,7 +668,7 @@ the ECO revision) must have run first. Every view is written with the revision's
      - timing model of the functional mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C (SRAM views at
        -55 C)
      - ``write_timing_model`` in a session with only that corner's libraries loaded, its SPEF and the functional
-       constraints as sign-off reads them
+       constraints as sign-off reads them, with ``set_driving_cell`` passed over
    * - ``sarp_slice_slow.spef``, ``sarp_slice_typ.spef``, ``sarp_slice_fast.spef``
      - parasitics
      - one OpenRCX extraction with the kit's rules, its capacitance unit scaled to 1.12, 1.0 and 0.88 pF
@@ -579,7 +677,16 @@ the ECO revision) must have run first. Every view is written with the revision's
      - OpenSTA's ``write_sdc`` after reading the project's SDC as sign-off reads it
 
 Each corner's model is written in its own session because the fast model took the slow corner's clock to output
-when several corners were loaded. The written SDC counts each port budget from the clock pin of the register nearest
+when several corners were loaded.
+
+The models carry no input driver. The sign-off SDC drives every input from an ``sg13g2_buf_4``, and
+``write_timing_model`` counted that buffer into every arc from a clock port, so the flow reads the SDC for the models
+with ``set_driving_cell`` passed over. On the chip, the chip's own drivers and clock tree drive the ports, and the
+chip's analysis times the wiring up to each pin. Each port of the model is timed from an ideal edge, so setup, hold
+and the clock tree paths are single values that do not change with the slew at the pin. The clock-to-output tables are
+indexed by the output load only.
+
+The written SDC counts each port budget from the clock pin of the register nearest
 the mean arrival, which it names, and needs neither the environment nor the sign-off helper that the project's SDC
 sources.
 
@@ -622,7 +729,7 @@ unless the check prints ``VIEWS CHECK PASS``.
    * - Liberty arcs
      - setup and hold at ``smp_i[0]``, ``pt_in[0]`` and ``ring_in_data[0]``, clock to output at ``img_data[0]``,
        ``pt_out[0]`` and ``ring_out_data[0]``, rise and fall, against the database timed at the slow corner from the
-       slow SPEF without derate, uncertainty or output load
+       slow SPEF without derate, uncertainty, input driver or output load
      - 2 ps
    * - Liberty corners
      - clock to output at those three outputs rises from fast to typical to slow
@@ -631,24 +738,71 @@ unless the check prints ``VIEWS CHECK PASS``.
      - each model read by OpenSTA
      -
 
-On the base views of the clock gate margin run all 48 items pass. The largest arc difference is 0.13 ps (clock to
-``img_data[0]``, rising), and 395 drivers without loads are left unannotated. ``make views-check-bad`` runs the
-check on a LEF without ``img_data[0]`` and on a slow model whose setup arc at ``smp_i[0]`` is 10 ps off, and requires
-both to fail. On those views they failed with ``FAIL lef pin img_data[0]: not in the LEF`` and ``FAIL liberty arc
-setup smp_i[0] rise`` (difference +0.01000 ns).
+In the release run all 48 items pass on the views of each revision (``48 passed, 0 failed`` in both check logs). In
+both, the largest arc difference is 0.11 ps (clock to ``img_data[0]``, rising), and 444 drivers without loads are
+left unannotated. ``make views-check-bad`` runs the check on a LEF without ``img_data[0]`` and on a slow model whose
+setup arc at ``smp_i[0]`` is 10 ps off. It requires both to fail, with ``FAIL lef pin img_data[0]: not in the LEF``
+and ``FAIL liberty arc setup smp_i[0] rise``. The target is not part of ``make signoff``. Run by hand on the base
+views of the release run, both copies failed as required (the moved arc read a difference of +9.99 ps).
 
 Sign-off state
 --------------
 
-Neither revision is signed off yet. The base's last whole sign-off, in the clock gate margin run, passed 27 checks,
-DRC and LVS among them. Setup slack was +0.513 ns and hold slack +0.001 ns in both modes at the slow, typical and
-fast corners. The slack check failed only on a setup row of ``signoff/pending`` with nothing left under it, and
-passed on the same database once the row was removed. One item stays open in ``signoff/pending`` in both modes. An
-SRAM data pin (``A_DIN[54]`` of bank 1) has 0.611 ns of slew against its limit of 0.595 ns at sign-off's maximum
-RC. The ECO configuration has so far been tried only in partial runs, on damaged copies of the base database for
-the changed-instance goal and on the unchanged base database for the rest (Timing ECO). These proved the final
-netlist equal to the base's, gave ``period_ns`` = 8.403 and ran the power workload at 8.403 ns. ``make signoff``
-runs the whole sign-off, the project's own checks and the views of both revisions.
+Both revisions pass sign-off in the release run. The two ``signoff`` runs end with these lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS sarp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sarp_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+No check failed and none is open, and ``signoff/pending`` is empty. DRC, LVS, equivalence, static IR drop and the
+ECO's frozen check (ports, logic, clock tree, pins, pin order and outline unchanged) are among the passed checks.
+
+.. list-table:: Sign-off figures of the release run
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - ``clk_core`` period
+     - 8.695 ns
+     - 8.403 ns
+   * - setup slack, worst of both modes and three corners
+     - +0.777 ns
+     - +0.631 ns
+   * - hold slack, worst of both modes and three corners
+     - +0.029 ns
+     - +0.030 ns
+   * - changed instances
+     -
+     - 0 (limit 4%)
+
+.. list-table:: Checks not applicable in the release run
+   :header-rows: 1
+
+   * - check
+     - revision
+     - reason given by ``signoff``
+   * - ``frozen``
+     - base
+     - the configuration freezes nothing
+   * - ``rebuilt``
+     - both
+     - no ``[[rebuilt]]`` view is listed
+   * - ``levels``
+     - both
+     - no macro is a hardened block with a GDS and no netlist
+   * - ``faults``
+     - both
+     - no ``[[fault]]`` is listed for this run
+   * - ``record``
+     - both
+     - the figures were written to ``runs/signoff.csv`` (25 for the base, 26 for the ECO) and not compared
+
+The project's own checks in the same run passed as well: the scan shift simulation and the clock tree report at both
+corners on both databases, the four-state reset simulation, the feed point check on both databases, the read-back
+check of both sets of views and the changed-instance count. The verdicts of the ``--release`` runs of both
+configurations are given in runs/2026-12-24-release.rst.
 
 Checks left out
 ---------------
@@ -679,10 +833,12 @@ Checks left out
        of clock to output.
      - the check runs one session, at the slow corner, since a session holds one corner's libraries
    * - timing models
-     - functional mode only, without OCV derates, clock uncertainty or output load
-     - the models are written from the functional constraints, OpenSTA's model writer carries no derate or
-       uncertainty, and the outputs are unloaded so that each table starts at the bare port. The chip's analysis
-       applies its own, and shift mode is timed from the netlist, SPEF and shift SDC views.
+     - functional mode only, without OCV derates, clock uncertainty, input driver or output load, and with setup,
+       hold and clock tree paths taken at an ideal edge on each input
+     - the models are written from the functional constraints, and OpenSTA's model writer carries no derate or
+       uncertainty. The SDC's driving cell would be counted into every arc from a clock port, and the outputs are
+       unloaded so that each table starts at the bare port. The chip's analysis applies its own, and shift mode is
+       timed from the netlist, SPEF and shift SDC views.
    * - SPEF views
      - one extraction for all three corners, with only the capacitance scaled
      - sign-off, too, reads the slow corner at 1.12 and the fast corner at 0.88 times the nominal capacitance, with
@@ -710,13 +866,6 @@ Checks left out
      - hold on the reset inputs and across the ring and core crossing
      - the reset inputs are asynchronous and enter through two-flop synchronizers, and the crossing is a handshake
        with a held data register, bounded to one core period
-   * - electrical
-     - one SRAM data pin over its slew limit (0.611 ns against 0.595 ns), open in ``signoff/pending``
-     - the flow repairs at nominal RC, 12% under sign-off's maximum, and slew margins of 40% and 50% still left this
-       pin over
-   * - ECO revision
-     - the whole sign-off, changed-instance count, scan shift, clock report, feed points and views of an ECO database
-     - the run that the figures here come from built no ECO database, and ``make signoff`` runs them all
    * - testbench
      - two twiddle multipliers
      - the delivered block has three, the testbench overrides no parameter, and the two-multiplier schedule is

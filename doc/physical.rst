@@ -224,8 +224,8 @@ The tree builder balances each SRAM's clock pin with its capture register.
 After the tree is built, ``flow/cts.tcl`` moves each SRAM clock pin up its
 branch to the buffer output, or the clock gate's output, whose arrival is
 nearest to 0.5 ns before the mean arrival at the capture register. The steps
-of the branch are coarse, so the advance came out at 0.84 ns at the slow corner
-and 0.37 ns at the fast one (runs/2026-12-24-gate-margin.rst). The advance
+of the branch are coarse, so the advance came out at 0.81 ns at the slow corner
+and 0.36 ns at the fast one (runs/2026-12-24-release.rst). The advance
 gives the read from ``A_CLK`` to the capture register that much more time, and
 takes it from the paths into the SRAM inputs, which have several nanoseconds to
 spare.
@@ -343,13 +343,13 @@ after global placement into eight chains, split by clock.
      - flops (three multipliers)
    * - 0 to 5
      - ``clk_core``, six strips from west to east
-     - 755, 755, 755, 755, 755, 753
+     - 767, 767, 767, 767, 767, 764
    * - 6
      - ``clk_fabric``
      - 290
    * - 7
      - ``clk_ring``
-     - 340
+     - 402
 
 Each chain runs from ``scan_in[i]`` through the ``SCD`` and ``Q`` pins to
 ``scan_out[i]``, taking the western half of its flops from north to south and

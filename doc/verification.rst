@@ -273,7 +273,7 @@ when a scan flop is in no chain. The flop count of each chain is the length that
 The netlist is simulated in Icarus with cell models that Yosys builds from the kit's typical Liberty view. These
 models update a flop's output with a nonblocking assignment, so a clock that reaches its flops through buffers and
 clock gates in zero delay never moves a bit through two flops at one edge. The kit's own Verilog models have no such
-protection, and on ``4_cts.odb`` chains 0 to 5 followed ``scan_in`` after 716 to 751 edges instead of 755 or 753 with
+protection, and on a ``4_cts.odb`` of the RTL before the freeze chains 0 to 5 followed ``scan_in`` after 716 to 751 edges instead of 755 or 753 with
 them. The Liberty view gives ``sg13g2_slgcp_1`` no function, so a model written for the testbench stands in for it.
 The SRAMs are empty modules built from their Liberty view, since no SRAM is in a chain.
 
@@ -292,30 +292,22 @@ every domain out of reset while they toggle.
      - Chain 6
      - Chain 7
      - Result
-     - Run time
-   * - ``3_place.odb``
-     - 755, 755, 755, 755, 755, 753
+   * - base ``6_final.odb``
+     - 767, 767, 767, 767, 767, 764
      - 290
-     - 340
+     - 402
      - pass
-     - 44 s
-   * - ``4_cts.odb``
-     - 755, 755, 755, 755, 755, 753
+   * - ECO ``6_final.odb``
+     - 767, 767, 767, 767, 767, 764
      - 290
-     - 340
+     - 402
      - pass
-     - 48 s
-   * - ``5_1_grt.odb``
-     - 755, 755, 755, 755, 755, 753
-     - 290
-     - 340
-     - pass
-     - 40 s
 
-All 5,158 scan flops are in the chains, and the lengths agree with the scan table of the Physical design manual.
+Both rows come from ``make signoff`` of commit 737b0fd (runs/2026-12-24-release.rst). All 5,291 scan flops are in
+the chains, and the lengths agree with the scan table of the Physical design manual.
 
 ``SCAN_DEFECT`` breaks one chain in the simulated netlist only, while the expected lengths still come from the
-database. Both bad inputs fail:
+database. Both bad inputs fail, in a run on the RTL before the freeze, whose longest chain had 755 flops:
 
 .. list-table::
    :header-rows: 1

@@ -17,9 +17,9 @@ read_spef $::env(VIEWS_SPEF)
 # The SDC drives every input, the clock ports among them, from a buffer.
 # write_timing_model counts that buffer into every arc from a clock port,
 # and the chip's own clock tree drives the port in its place, so a model
-# with it reads some picoseconds of hold better than flat timing does. The
-# SDC is read with set_driving_cell passed over; the ports then switch with
-# the slew of each table's index.
+# with it read 0.18 to 0.30 ns longer clock to output at the slow corner. The
+# SDC is read with set_driving_cell passed over, so every port is timed from
+# an ideal edge.
 set ::clock_tree_built 1
 rename ::set_driving_cell ::sarp_set_driving_cell
 proc ::set_driving_cell {args} {}

@@ -8,7 +8,8 @@ set classes {
   clkload*     {clock tree}
   delaybuf_*   {clock tree}
   hold*        {hold repair}
-  ANTENNA_*    {antenna diodes}
+  ANTENNA_*    {antenna repair}
+  antenna_split_* {antenna repair}
   input*       {port buffers}
   output*      {port buffers}
   scan*        {port buffers}
@@ -25,7 +26,7 @@ set classes {
   TAP_*        {taps}
 }
 set order {{synthesis and scan} {SRAM input buffers} {port buffers} {clock tree} {hold repair}
-  {setup, slew and capacitance repair} {antenna diodes}}
+  {setup, slew and capacitance repair} {antenna repair}}
 
 puts [format "%-14s %-38s %8s %12s" stage origin cells area_um2]
 foreach path $::env(AREA_ODBS) {
