@@ -117,3 +117,23 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0
      - 822,400
      - 2026-12-24-gate-margin.rst
+   * - corner repair, SRAM buffers, clock fanout, ``make signoff`` (antenna failed on one net)
+     - 7716208
+     - sign-off, both revisions
+     - +0.777
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 826,640
+     - 2026-12-24-release.rst (antenna class)
+   * - release run, both revisions, ``make signoff``
+     - 737b0fd
+     - sign-off and ``--release``, both revisions
+     - +0.777 (base), +0.631 (ECO at 8.403 ns)
+     - 0
+     - +0.029 (base), +0.030 (ECO)
+     - 0
+     - 0
+     - 826,652
+     - 2026-12-24-release.rst, 2026-12-24-eco-round1.rst
