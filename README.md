@@ -113,7 +113,7 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model check, the bank-schedule check, `signoff run signoff/sarp_slice.toml --only
-lock,design,bench,coverage,mutants`, the ECO configuration's lock check, and the flow through global placement with the placement checks and
+lock,design,bench,coverage,mutants`, the ECO configuration's lock and design checks, and the flow through global placement with the placement checks and
 `signoff run --early` on the placed database.
 
 `make signoff` builds the base flow to GDS from a clean checkout, runs the project's own checks (`make scan-shift`,
