@@ -79,9 +79,9 @@ Open or left out:
 
 Release 1.0 is commit 737b0fd: every figure of the release comes from its `make signoff` and `--release` runs. The
 commits after it change only the documents, the run records, `runs/signoff.csv` with that run's figures, a
-comment in `flow/views_model.tcl`, the class names of `scripts/area_breakdown.tcl`, and two reporting scripts
-(`scripts/timing_table.py`, `scripts/sram_pin_slew.tcl`), so `make signoff` on the latest commit builds the same
-databases.
+comment in `flow/views_model.tcl`, the class names of `scripts/area_breakdown.tcl`, two reporting scripts
+(`scripts/timing_table.py`, `scripts/sram_pin_slew.tcl`) and the CI target `eco-lock`, so `make signoff` on the
+latest commit builds the same databases.
 
 ## Layout of the repository
 
