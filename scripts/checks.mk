@@ -51,3 +51,32 @@ xcheck:
 	  exit $$status
 	vvp -n $(XCHECK_BUILD)/xcheck.vvp $(XCHECK_ARGS) > $(XCHECK_BUILD)/xcheck.log; cat $(XCHECK_BUILD)/xcheck.log
 	grep -qx "XCHECK PASS" $(XCHECK_BUILD)/xcheck.log
+
+# the kit's antenna deck on a GDS, as installed and in its stricter form
+# The stricter form credits a diode only where it is wired at or below the
+# layer being counted, because the installed deck also credits a diode that
+# only a higher metal joins. Both copies run from the kit's own folder.
+ANTENNA_GDS ?= build/flow/work/results/ihp-sg13g2/sarp_slice/base/6_final.gds
+ANTENNA_BUILD ?= $(CHECKS_BUILD)/antenna_decks
+ANTENNA_THREADS ?= 2
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RUN = klayout -b -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=sarp_slice -rd threads=$(ANTENNA_THREADS)
+.PHONY: antenna-decks
+antenna-decks:
+	rm -rf $(ANTENNA_BUILD)
+	mkdir -p $(ANTENNA_BUILD)
+	test -f $(ANTENNA_GDS)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BUILD)/strict.drc
+	test $$(grep -c '"d" => diode, var =>\|area(d) > 0.16 ? 0 : area\|^ *script_dir = .$(ANTENNA_DECKS)' $(ANTENNA_BUILD)/strict.drc) -eq 3
+	status=0; \
+	( time $(ANTENNA_RUN) -r $(ANTENNA_DECKS)/antenna.drc -rd report=$(abspath $(ANTENNA_BUILD))/kit.lyrdb \
+	  -rd log=$(abspath $(ANTENNA_BUILD))/kit.log ) > $(ANTENNA_BUILD)/kit.out 2>&1 & kit=$$!; \
+	( time $(ANTENNA_RUN) -r $(abspath $(ANTENNA_BUILD))/strict.drc -rd report=$(abspath $(ANTENNA_BUILD))/strict.lyrdb \
+	  -rd log=$(abspath $(ANTENNA_BUILD))/strict.log ) > $(ANTENNA_BUILD)/strict.out 2>&1 & strict=$$!; \
+	wait $$kit || status=1; \
+	wait $$strict || status=1; \
+	tail -n 4 $(ANTENNA_BUILD)/kit.out $(ANTENNA_BUILD)/strict.out; \
+	test $$status -eq 0
+	$(PYTHON) scripts/deck_markers.py --top sarp_slice --last-rule Ant.i \
+	  $(ANTENNA_BUILD)/kit.lyrdb:$(ANTENNA_BUILD)/kit.log $(ANTENNA_BUILD)/strict.lyrdb:$(ANTENNA_BUILD)/strict.log
