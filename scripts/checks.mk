@@ -80,3 +80,34 @@ antenna-decks:
 	test $$status -eq 0
 	$(PYTHON) scripts/deck_markers.py --top sarp_slice --last-rule Ant.i \
 	  $(ANTENNA_BUILD)/kit.lyrdb:$(ANTENNA_BUILD)/kit.log $(ANTENNA_BUILD)/strict.lyrdb:$(ANTENNA_BUILD)/strict.log
+
+# The marker count must fail on a report with one marker and on a log that
+# stops before the deck's last rule. Both are copies of a finished run's.
+ANTENNA_BAD = $(ANTENNA_BUILD)/bad
+deck_markers_bad = if $(PYTHON) scripts/deck_markers.py --top sarp_slice --last-rule Ant.i $(1) > $(ANTENNA_BAD)/count.log 2>&1; then \
+	  cat $(ANTENNA_BAD)/count.log; echo "deck_markers.py passed $(1)"; exit 1; \
+	fi; \
+	cat $(ANTENNA_BAD)/count.log; \
+	grep -qx "DECK MARKERS FAIL" $(ANTENNA_BAD)/count.log
+.PHONY: antenna-decks-bad
+antenna-decks-bad:
+	test -f $(ANTENNA_BUILD)/kit.lyrdb
+	rm -rf $(ANTENNA_BAD)
+	mkdir -p $(ANTENNA_BAD)
+	sed 's|^ <items>.*|&\n  <item><category>Ant.b_Metal2</category><cell>sarp_slice</cell><values><value>box: (1,1;2,2)</value></values></item>|' \
+	  $(ANTENNA_BUILD)/kit.lyrdb > $(ANTENNA_BAD)/marker.lyrdb
+	! cmp -s $(ANTENNA_BUILD)/kit.lyrdb $(ANTENNA_BAD)/marker.lyrdb
+	grep -v "Executing rule Ant.i" $(ANTENNA_BUILD)/kit.log > $(ANTENNA_BAD)/stopped.log
+	$(call deck_markers_bad,$(ANTENNA_BAD)/marker.lyrdb:$(ANTENNA_BUILD)/kit.log)
+	$(call deck_markers_bad,$(ANTENNA_BUILD)/kit.lyrdb:$(ANTENNA_BAD)/stopped.log)
+
+# the kit's whole DRC deck, extra rules included, on one revision's GDS
+# It runs outside make signoff, because the extra rules take about two hours
+# on this die. FULL_DECK_VARIANT is the flow variant (base, eco, eco133).
+SIGNOFF ?= signoff
+FULL_DECK_VARIANT ?= base
+full-deck:
+	test -f build/flow/work/results/ihp-sg13g2/sarp_slice/$(FULL_DECK_VARIANT)/6_final.gds
+	$(SIGNOFF) run signoff/sarp_slice_full_deck.toml --only drc -j 6 -D variant=$(FULL_DECK_VARIANT) \
+	  --out build/signoff/full-deck-$(FULL_DECK_VARIANT)
+.PHONY: full-deck
