@@ -27,12 +27,21 @@ ci-signoff:
 
 ci: check-model bank-schedule ci-signoff eco-lock ci-place
 
-# full sign-off of both revisions from a clean checkout, outside CI
+# full sign-off of every revision from a clean checkout, outside CI
 # Every step runs, and the target fails when any of them failed. The base's
-# sign-off runs beside the ECO rounds, which start from its routed database.
+# sign-off runs beside the ECO rounds, which start from its routed database,
+# and the 119 MHz revision's beside the 133 MHz rounds.
 SIGNOFF_OUT ?= build/signoff/sarp_slice
 SIGNOFF_ECO_OUT ?= build/signoff/sarp_slice_eco
+SIGNOFF_ECO133_OUT ?= build/signoff/sarp_slice_eco133
 ECO_CONFIG := signoff/sarp_slice_eco.toml
+ECO133_CONFIG := signoff/sarp_slice_eco133.toml
+eco_checks = \
+	$(MAKE) --no-print-directory $(1)-count || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(2)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report FLOW_REPORT_ODB=$(2)/6_final.odb FLOW_REPORT_SPEF=$(2)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory power-sources-check FLOW_REPORT_ODB=$(2)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views-$(1) || status=1
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
@@ -43,13 +52,14 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) -j 6 -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(FLOW_BUILD)/signoff-base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory eco-count || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory clock-report FLOW_REPORT_ODB=$(ECO_RESULTS)/6_final.odb \
-	  FLOW_REPORT_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory power-sources-check FLOW_REPORT_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory views-eco || status=1; \
+	$(call eco_checks,eco,$(ECO_RESULTS)); \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 2 -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) \
+	  > $(FLOW_BUILD)/signoff-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco133 || status=1; \
+	$(call eco_checks,eco133,$(eco133_RESULTS)); \
 	wait $$base || status=1; \
 	cat $(FLOW_BUILD)/signoff-base.log; \
-	$(SIGNOFF) run $(ECO_CONFIG) -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
+	wait $$eco || status=1; \
+	cat $(FLOW_BUILD)/signoff-eco.log; \
+	$(SIGNOFF) run $(ECO133_CONFIG) -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_ECO133_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -9,8 +9,8 @@ west to east.
 Revisions
 ---------
 
-The block is delivered in two revisions with the same pins, outline, RTL and netlist function. They differ in the
-core clock that they are timed for, and therefore in the port budgets of the core clock's interfaces. Both are
+The block is delivered in three revisions with the same pins, outline, RTL and netlist function. They differ in the
+core clock that they are timed for, and therefore in the port budgets of the core clock's interfaces. All three are
 shipped side by side, and a chip takes the revision that matches its receiver front end.
 
 .. list-table::
@@ -34,9 +34,16 @@ shipped side by side, and a chip takes the revision that matches its receiver fr
      - ``eco``
      - ``signoff/sarp_slice_eco.toml``
      - ``build/flow/views/eco``
+   * - 133 MHz grade
+     - 133 MHz (7.518 ns)
+     - a front end that samples at up to 133 MHz
+     - ``eco133``
+     - ``signoff/sarp_slice_eco133.toml``
+     - ``build/flow/views/eco133``
 
-The ECO revision is made by timing-ECO rounds on a copy of the routed base database, as described in the Timing ECO
-manual. The rounds resize, buffer, swap or move at most 4% of the instances and add no flop. Its sign-off holds the
+The ECO revision and the 133 MHz grade are each made by timing-ECO rounds on a copy of the routed base database, as
+described in the Timing ECO manual. A revision also serves every front end slower than its own core clock, with the
+port budgets of its own period. The rounds resize, buffer, swap or move at most 4% of the instances and add no flop. Its sign-off holds the
 ports, logic, clock tree, pins, pin order and outline to the routed base database and proves its netlist equivalent
 to the base's final netlist, scan chains included. Each revision is timed and signed off at its own core period
 only. Both read the same ID register value (0x5341_5250_0000_0001), so the revision cannot be told apart over the
@@ -367,27 +374,32 @@ picosecond.
      - budget
      - base (8.695 ns)
      - ECO (8.403 ns)
+     - 133 MHz grade (7.518 ns)
    * - ``smp_valid``, ``smp_start``, ``smp_i``, ``smp_q``
      - in
      - ``clk_core``
      - 40.46%
      - 3.518 ns
      - 3.400 ns
+     - 3.042 ns
    * - ``img_ready``
      - in
      - ``clk_core``
      - 49.98%
      - 4.346 ns
      - 4.200 ns
+     - 3.758 ns
    * - ``img_valid``, ``img_data``, ``img_last``, ``img_exponent``, ``evt_pulse_done``, ``evt_error``
      - out
      - ``clk_core``
      - 49.98%
      - 4.346 ns
      - 4.200 ns
+     - 3.758 ns
    * - ``pt_in``
      - in
      - ``clk_fabric``
+     - 3.6 ns
      - 3.6 ns
      - 3.6 ns
      - 3.6 ns
@@ -397,9 +409,11 @@ picosecond.
      - 3.0 ns
      - 3.0 ns
      - 3.0 ns
+     - 3.0 ns
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
      - in, out
      - ``clk_ring``
+     - 16 ns
      - 16 ns
      - 16 ns
      - 16 ns
@@ -409,10 +423,12 @@ picosecond.
      - 40%
      - 3.478 ns
      - 3.3612 ns
+     - 3.0072 ns
    * - ``scan_in[6]``, ``scan_out[6]``
      - in, out
      - ``clk_fabric``
      - 40%
+     - 2.6664 ns
      - 2.6664 ns
      - 2.6664 ns
    * - ``scan_in[7]``, ``scan_out[7]``
@@ -421,21 +437,24 @@ picosecond.
      - 40%
      - 16 ns
      - 16 ns
+     - 16 ns
    * - ``rst_core_n``, ``rst_ring_n``
      - in
      - none
      - one core period to the synchronizers
      - 8.695 ns
      - 8.403 ns
+     - 7.518 ns
    * - ``rst_fabric_n``
      - in
      - none
      - one fabric period to the synchronizer
      - 6.666 ns
      - 6.666 ns
+     - 6.666 ns
 
-At 119 MHz the samples keep 3.4 ns and the image link 4.2 ns, and the base keeps the same fractions of its own
-period. Every budget on ``clk_fabric`` and ``clk_ring`` is the same in both revisions. ``rst_ring_n`` has the core
+At 119 MHz the samples keep 3.4 ns and the image link 4.2 ns, and the base and the 133 MHz grade keep the same
+fractions of their own periods. Every budget on ``clk_fabric`` and ``clk_ring`` is the same in every revision. ``rst_ring_n`` has the core
 period, because it also reaches a synchronizer on ``clk_core`` that resets the IDLE_LIMIT register. The resets have
 no hold check, since every reset input is asynchronous and enters through two-flop synchronizers. ``scan_mode`` and
 ``scan_en`` must be low in functional operation, and sign-off holds both low in that mode.

@@ -8,6 +8,14 @@
 # repeated at the end and its slack logged.
 namespace eval ::sarp {}
 
+# Rounds set these to time each mode in sessions of their own before and
+# after, and to keep the wires of the nets that they did not change.
+foreach setting {::sarp_mode_timing ::sarp_hold_wires} {
+  if {![info exists $setting]} {
+    set $setting 0
+  }
+}
+
 proc ::sarp::log {message} {
   puts "route repair: $message"
 }
@@ -46,11 +54,56 @@ proc ::sarp::extract {stem} {
   }
 }
 
+# sign-off's view of a round: each mode at the slow and the fast corner, in
+# sessions of their own on the round's extraction, with the modes' SDC as
+# sign-off reads it
+# In-session figures are no substitute. The session holds both corners, the
+# flow's SDC leaves scan_en free, and report_check_types prints the hold
+# groups above the setup groups without a label, so that the slow corner's
+# hold slack was once read as its setup slack.
+proc ::sarp::mode_timing {stem} {
+  set odb $::env(RESULTS_DIR)/$stem.odb
+  set spef $::env(RESULTS_DIR)/$stem.spef
+  write_db $odb
+  set sessions {}
+  set script "status=0"
+  foreach mode {func shift} {
+    foreach {corner libs scale} [list slow $::env(SLOW_LIB_FILES) 1.12 fast $::env(FAST_LIB_FILES) 0.88] {
+      set out $::env(RESULTS_DIR)/${stem}_${mode}_$corner
+      set command [list env SIGNOFF_MODE=$mode SIGNOFF_CORNER=$corner ECO_TIMING_LIBS=$libs ECO_TIMING_ODB=$odb \
+        ECO_TIMING_SPEF=$spef ECO_TIMING_SCALE=$scale ECO_TIMING_OUT=$out \
+        ECO_TIMING_SDC=$::env(PROJECT_DIR)/constraints/sarp_slice_$mode.sdc \
+        $::env(OPENROAD_EXE) -no_init -exit -threads 1 $::env(PROJECT_DIR)/flow/eco_timing.tcl]
+      set quoted [lmap word $command {format '%s' [string map {' '\\''} $word]}]
+      append script "\n[join $quoted] > '$out.log' 2>&1 & job[llength $sessions]=\$!"
+      lappend sessions $out
+    }
+  }
+  for {set index 0} {$index < [llength $sessions]} {incr index} {
+    append script "\nwait \$job$index || status=1"
+  }
+  append script "\nexit \$status"
+  exec sh -c $script
+  file delete $odb
+
+  set figures [dict create]
+  foreach out $sessions {
+    set file [open $out.log]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^eco timing: (\S+) (\S+) (.*)$} $text -> mode corner values]} {
+      error "no timing line in $out.log"
+    }
+    ::sarp::log "$stem, $mode mode, $corner corner: $values"
+    dict set figures $mode $corner $values
+  }
+  return $figures
+}
+
 proc ::sarp::report {label} {
-  ::sarp::log "$label:"
   foreach scene [sta::scenes] {
-    ::sarp::log "$label, corner $scene:"
-    report_check_types -scenes $scene -max_delay -min_delay -format slack_only -digits 3
+    ::sarp::log [format "%s, corner %s: worst setup %.3f ns, worst hold %.3f ns" $label $scene \
+      [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
   }
   report_tns -max -digits 3
   report_tns -min -digits 3
@@ -79,6 +132,105 @@ proc ::sarp::snapshot {} {
     dict set nets [$net getName] [lsort $pins]
   }
   return [list $insts $nets]
+}
+
+# wires that the detailed router must leave as they are
+# Once started, the router rips up and routes again every net in each of its
+# first windows, so a round that rerouted 39 nets rewired about a hundred
+# others. Each net that the round did not change keeps a copy of its wire in
+# the net's global wire, which the router neither reads nor writes.
+proc ::sarp::hold_wires {touched} {
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getGlobalWire] ne "NULL"} {
+      continue
+    }
+    set copy [odb::dbWire_create $net 1]
+    $copy append $wire
+    incr held
+  }
+  ::sarp::log "$held wires held"
+}
+
+# Every held net gets its own wire back, since the router writes each net
+# anew. The router's wire is kept on a scratch net until the checker has
+# passed the result, and a net that a marker then names takes the router's
+# wire again, because the router moved it to make room for a changed net.
+# Returns the number of those nets.
+proc ::sarp::restore_wires {stem} {
+  set block [ord::get_db_block]
+  set restored [dict create]
+  set index 0
+  foreach net [$block getNets] {
+    set held [$net getGlobalWire]
+    if {$held eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    while {[$block findNet sarp_scratch_$index] ne "NULL"} {
+      incr index
+    }
+    set scratch [odb::dbNet_create $block sarp_scratch_$index]
+    if {$wire ne "NULL"} {
+      [odb::dbWire_create $scratch 1] append $wire
+      odb::dbWire_destroy $wire
+    }
+    [odb::dbWire_create $net] append $held
+    odb::dbWire_destroy $held
+    dict set restored [$net getName] $scratch
+  }
+
+  # a marked net that still has its own wire takes the router's, until the
+  # markers name none
+  set report $::env(REPORTS_DIR)/${stem}_restored_drc.rpt
+  set kept {}
+  for {set pass 1} {1} {incr pass} {
+    drt::check_drc -output_file $report
+    set marked [::sarp::marked_nets $report]
+    set taken 0
+    foreach name $marked {
+      if {![dict exists $restored $name] || $name in $kept} {
+        continue
+      }
+      set net [$block findNet $name]
+      odb::dbWire_destroy [$net getWire]
+      set routed [[dict get $restored $name] getGlobalWire]
+      if {$routed ne "NULL"} {
+        [odb::dbWire_create $net] append $routed
+      }
+      lappend kept $name
+      incr taken
+    }
+    ::sarp::log "wire check $pass: [llength $marked] nets marked, $taken of them given the router's wire"
+    if {!$taken} {
+      break
+    }
+  }
+  if {[llength $marked]} {
+    error "checker markers remain on [llength $marked] nets that no held wire explains; see $report"
+  }
+  dict for {name scratch} $restored {
+    odb::dbNet_destroy $scratch
+  }
+  ::sarp::log "[dict size $restored] held nets given their own wires back, [llength $kept] of them then the router's"
+  return [llength $kept]
+}
+
+# nets that the detailed router's checker names in its report
+proc ::sarp::marked_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # antenna violations that the router's diodes leave
@@ -169,6 +321,9 @@ proc ::sarp::routed_repair {stem repairs} {
   set_propagated_clock [all_clocks]
   ::sarp::extract ${stem}_before
   ::sarp::report "before repair"
+  if {$::sarp_mode_timing} {
+    set ::sarp_figures_before [::sarp::mode_timing ${stem}_before]
+  }
 
   lassign [::sarp::snapshot] insts nets
   check_antennas -verbose
@@ -250,17 +405,35 @@ proc ::sarp::routed_repair {stem repairs} {
   ::sarp::log "$added cells added, $resized resized, $moved moved, $removed removed; $rerouted nets to route again"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-  detailed_route {*}$::sarp_route_args
-  # antenna repair for what the repair's own nets and the splits added
-  set round 0
-  while {[check_antennas] > $antennas && $round < 3} {
-    repair_antennas
+
+  # The detailed router, once started, searches the whole die and rewires
+  # about a hundred nets of an unchanged design, so it runs only when some
+  # net has lost its wires.
+  if {$rerouted} {
+    if {$::sarp_hold_wires} {
+      ::sarp::hold_wires $touched
+    }
     detailed_route {*}$::sarp_route_args
-    incr round
+    # antenna repair for what the repair's own nets and the splits added
+    set round 0
+    while {[check_antennas] > $antennas && $round < 3} {
+      repair_antennas
+      detailed_route {*}$::sarp_route_args
+      incr round
+    }
+    if {$::sarp_hold_wires} {
+      set beside [::sarp::restore_wires $stem]
+      ::sarp::log "[expr {$rerouted + $beside}] nets with new wires: $rerouted routed again and $beside moved beside them"
+    }
+  } else {
+    ::sarp::log "no net to route again, so the detailed router is not run"
   }
 
   ::sarp::extract ${stem}_after
   ::sarp::report "after repair"
+  if {$::sarp_mode_timing} {
+    set ::sarp_figures_after [::sarp::mode_timing ${stem}_after]
+  }
 }
 
 # the flow's own repair after detailed routing

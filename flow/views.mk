@@ -1,12 +1,14 @@
 # hand-off views
 # Each revision's views are written from its finished database and checked
-# by reading them back. The targets build no database, so final (and eco for
-# the ECO revision) must have run first.
+# by reading them back. The targets build no database, so final (and eco or
+# eco133 for an ECO revision) must have run first.
 VIEWS = $(FLOW_BUILD)/views
 VIEWS_WORK = $(VIEWS)/work
 VIEWS_BASE_ENV = PERIOD=8.695
 VIEWS_ECO_ENV = PERIOD=$(ECO_PERIOD)
 VIEWS_ECO_RESULTS = $(FLOW_BUILD)/work/results/ihp-sg13g2/sarp_slice/eco
+VIEWS_ECO133_ENV = PERIOD=$(eco133_PERIOD)
+VIEWS_ECO133_RESULTS = $(eco133_RESULTS)
 
 views-base views-check-bad: VIEWS_REVISION = base
 views-base views-check-bad: VIEWS_RESULTS = $(FLOW_RESULTS)
@@ -14,6 +16,9 @@ views-base views-check-bad: VIEWS_ENV = $(VIEWS_BASE_ENV)
 views-eco: VIEWS_REVISION = eco
 views-eco: VIEWS_RESULTS = $(VIEWS_ECO_RESULTS)
 views-eco: VIEWS_ENV = $(VIEWS_ECO_ENV)
+views-eco133: VIEWS_REVISION = eco133
+views-eco133: VIEWS_RESULTS = $(VIEWS_ECO133_RESULTS)
+views-eco133: VIEWS_ENV = $(VIEWS_ECO133_ENV)
 
 VIEWS_OUT = $(abspath $(VIEWS)/$(VIEWS_REVISION))
 VIEWS_LOGS = $(abspath $(VIEWS_WORK)/$(VIEWS_REVISION))
@@ -54,12 +59,13 @@ views_sdc = $(VIEWS_RUN) SIGNOFF_MODE=$(1) VIEWS_LIBS_slow="$(VIEWS_LIBS_slow)" 
 views_check = $(VIEWS_RUN) VIEWS_DIR=$(1) VIEWS_CORNER=slow VIEWS_LIBS="$(VIEWS_LIBS_slow)" \
   VIEWS_CAP_SCALE="$(VIEWS_CAP_SCALE)" $(FLOW_OPENROAD) $(abspath scripts/check_views.tcl)
 
-.PHONY: views views-base views-eco views-check-bad
+.PHONY: views views-base views-eco views-eco133 views-check-bad
 views:
 	$(MAKE) --no-print-directory views-base
 	$(MAKE) --no-print-directory views-eco
+	$(MAKE) --no-print-directory views-eco133
 
-views-base views-eco: $(FLOW_SRAM_LIBS)
+views-base views-eco views-eco133: $(FLOW_SRAM_LIBS)
 	test -f $(VIEWS_ODB)
 	rm -rf $(VIEWS_OUT) $(VIEWS_LOGS)
 	mkdir -p $(VIEWS_OUT) $(VIEWS_LOGS)

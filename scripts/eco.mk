@@ -4,20 +4,23 @@ ECO_THREADS ?= 4
 ECO_LIMIT_PCT = 4
 ECO_OPENROAD = openroad -no_init -exit -threads $(ECO_THREADS)
 
-.PHONY: eco-lock eco-count eco-count-bad
+.PHONY: eco-lock eco-count eco133-count eco-count-bad
 
-# locked limits of the ECO revision
+# locked limits of the ECO revisions
 # With no lock beside the checkout the lock check is not applicable, and a run
-# of it alone then judges nothing and fails, so the configuration's design
+# of it alone then judges nothing and fails, so each configuration's design
 # check runs with it.
 eco-lock:
 	$(SIGNOFF) run signoff/sarp_slice_eco.toml --only lock,design --out build/signoff/eco-lock
+	$(SIGNOFF) run signoff/sarp_slice_eco133.toml --only lock,design --out build/signoff/eco133-lock
 
-# changed instances of the ECO database against the routed base
-eco-count:
+# changed instances of an ECO database against the routed base
+eco-count: ECO_COUNT_RESULTS = $(ECO_RESULTS)
+eco133-count: ECO_COUNT_RESULTS = $(eco133_RESULTS)
+eco-count eco133-count:
 	test -f $(FLOW_RESULTS)/6_final.odb
-	test -f $(ECO_RESULTS)/6_final.odb
-	ECO_BASE_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) \
+	test -f $(ECO_COUNT_RESULTS)/6_final.odb
+	ECO_BASE_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_ODB=$(abspath $(ECO_COUNT_RESULTS)/6_final.odb) \
 	  ECO_LIMIT_PCT=$(ECO_LIMIT_PCT) $(ECO_OPENROAD) scripts/eco_count.tcl
 
 # count of a damaged copy of the base, which must fail
