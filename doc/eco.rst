@@ -1,59 +1,134 @@
 Timing ECO
 ==========
 
-The ECO revision runs ``clk_core`` at 119 MHz (8.403 ns), where the base
-revision runs it at 115 MHz (8.695 ns). It is made by timing-ECO rounds on a
-copy of the routed base database, run as the flow variant ``eco``, whose
-results are in ``build/flow/work/results/ihp-sg13g2/sarp_slice/eco``. The RTL,
-the netlist function, the floorplan, the macros, the pins and the clock tree
-structure stay as the base revision has them. At most 4% of the instances may
+Two revisions of the block are made by timing-ECO rounds on a copy of the routed base database. The ECO revision
+runs ``clk_core`` at 119 MHz (8.403 ns) and the 133 MHz speed grade at 7.518 ns, where the base revision runs it
+at 115 MHz (8.695 ns). Each is a flow variant of its own, ``eco`` with its rounds in ``eco/`` and ``eco133`` with
+its rounds in ``eco133/``, whose results are in ``build/flow/work/results/ihp-sg13g2/sarp_slice/VARIANT``. The
+rounds of a variant run in order, each on the previous round's database, and the last round's database goes
+through the flow's final report and GDS steps (``flow/eco.mk``). The RTL, the netlist function, the floorplan, the
+macros, the pins and the clock tree structure stay as the base revision has them. At most 4% of the instances may
 be resized, buffered, pin-swapped or moved, and no flop is added.
 
 Constraints
 -----------
 
-The ECO revision reads the base revision's two SDC files with ``PERIOD`` set
-to 8.403. The locked limits hold the ``clk_core`` setup uncertainty at
-0.261 ns or more, which is 3% of the base period rounded up to the picosecond.
-At 8.403 ns, 3% comes to only 0.253 ns, so the functional SDC must keep 0.261 ns on
-``clk_core`` at the ECO period, or the ECO's ``sdc`` check fails.
+Both revisions read the base revision's two SDC files with ``PERIOD`` set to their own period. The locked limits
+hold the ``clk_core`` setup uncertainty at 0.261 ns or more, which is 3% of the base period rounded up to the
+picosecond. At 8.403 ns 3% comes to only 0.253 ns, and at 7.518 ns to 0.226 ns, so the functional SDC keeps
+0.261 ns on ``clk_core`` at every period, or the revision's ``sdc`` check fails. The sample and image link budgets
+follow the period (3.042 and 3.758 ns at 7.518 ns), and the pass-through and ring budgets stay as they are.
+
+Round procedure
+---------------
+
+A round is a plain script that names its input and output databases, sources ``flow/eco_open.tcl``, calls
+``::sarp::routed_repair`` of ``flow/repair_procs.tcl`` with its repair commands, and sources
+``flow/eco_close.tcl``. The opening loads the previous round's database with the functional SDC at the variant's
+period, takes off the flow's extra 0.5 ns of setup uncertainty on the clock gate enables, sets the clock tree's
+drivers ``dont_touch`` and removes the fill. The closing places fill again, writes the database and prints the
+round's before and after figures.
+
+The repair runs in the round's own session, with both corners loaded and the flow's SDC, whose ``scan_en`` is
+free. The figures that judge the round come from sessions of their own (``flow/eco_timing.tcl``). Each session
+reads one corner's libraries, the round's extraction scaled to that corner's RC (1.12 and 0.88 times the nominal
+capacitance) and one mode's SDC with ``SIGNOFF_MODE`` set, as sign-off reads it. Both modes are timed at the slow
+and the fast corner, before and after the repair. Each session prints one line with the worst setup and hold
+slack, the TNS of both, the failing endpoints, and the pins over a slew, capacitance or fanout limit. Antenna
+diodes are not counted as fanout there, as sign-off does not count them.
+
+In the 119 MHz round of release 1.0 the log printed ``report_check_types`` with the hold groups above the setup
+groups and no label, and the slow corner's hold slack (+0.082 ns) was read as its setup slack, against sign-off's
++0.631 ns. The round's own setup figure was +0.639 ns. The log now labels every figure. On the routed base the
+round's sessions and sign-off agree within 1 ps in both modes at both corners:
+
+.. list-table:: Round timer and sign-off on the routed base at 7.518 ns (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, round
+     - setup, sign-off
+     - hold, round
+     - hold, sign-off
+   * - func
+     - slow
+     - -0.208
+     - -0.2082
+     - +0.082
+     - +0.0822
+   * - func
+     - fast
+     - +2.216
+     - +2.2158
+     - +0.029
+     - +0.0293
+   * - shift
+     - slow
+     - +5.152
+     - +5.1518
+     - +0.082
+     - +0.0822
+   * - shift
+     - fast
+     - +8.945
+     - +8.9453
+     - +0.029
+     - +0.0293
+
+Only the nets whose pins changed or moved lose their wires before routing. The detailed router, once started,
+rips up and routes again every net in each window of its first passes, and it rewired 103 nets of an unchanged
+database in the 119 MHz round of release 1.0. It is therefore not started when no net lost its wires. When it is,
+every other signal net keeps a copy of its wire in the net's global wire, which the router does not use. After
+routing, each such net gets its own wire back, and the router's checker (``check_drc``) then runs on the whole die.
+A net that a marker names takes the router's wire again, because the router moved it to make room for a changed
+net, and the check repeats until no marker names a net that can change. A marker that remains stops the round.
+The round's log gives the nets with new wires, which sign-off's ``frozen`` check counts as ``nets_rerouted``.
 
 Sign-off
 --------
 
-``signoff/sarp_slice_eco.toml`` includes the same locked limits and the same
-grid feed points as the base configuration. Its other entries are the base's,
-except for those in the table.
+``signoff/sarp_slice_eco.toml`` and ``signoff/sarp_slice_eco133.toml`` include the same locked limits and the
+same grid feed points as the base configuration. Their other entries are the base's, except for those in the
+table. The locked ``clk_core`` entry binds both.
 
-.. list-table:: ECO sign-off configuration against the base
+.. list-table:: ECO sign-off configurations against the base
    :header-rows: 1
 
    * - entry
      - base revision
      - ECO revision
+     - 133 MHz grade
    * - ``files.synth``
      - synthesized netlist (``1_2_yosys.v``)
      - the base revision's final netlist (``6_final.v``)
+     - the same
    * - ``files.odb``, ``files.gds``
      - variant ``base``
      - variant ``eco``
+     - variant ``eco133``
    * - ``[frozen]``
      - none
      - start at the base's ``6_final.odb``, keeping ports, logic,
        clock_tree, pins, pin_order and outline
+     - the same
    * - mode variables
      - none (``PERIOD`` defaults to 8.695)
      - ``PERIOD=8.403``
+     - ``PERIOD=7.518``
    * - ``[[inserted]]`` stage
      - ``layout``
      - ``synthesis``, since the base's final netlist holds the scan chains,
        so equivalence compares them too
+     - the same
    * - ``power.workload``
      - the ``test=workload`` run at 8.695 ns
      - ``test=workload +period_ns=8.403``
+     - ``test=workload +period_ns=7.518``
    * - goals
      - those of the limits
      - also ``period_ns`` at most 8.403 and ``eco_changed_pct`` at most 4
+     - also ``period_ns`` at most 7.518 and ``eco_changed_pct`` at most 4
 
 The goal ``eco_changed_pct`` is computed from the frozen check's figures as
 100 (``cells_added`` + ``cells_removed`` + ``cells_resized`` +

@@ -111,3 +111,17 @@ full-deck:
 	$(SIGNOFF) run signoff/sarp_slice_full_deck.toml --only drc -j 6 -D variant=$(FULL_DECK_VARIANT) \
 	  --out build/signoff/full-deck-$(FULL_DECK_VARIANT)
 .PHONY: full-deck
+
+# The 119 MHz revision's GDS against the base's
+# With no instance changed, its round starts no router, so one run of the
+# extra DRC rules and of the antenna decks on the base GDS covers both.
+# gds-equal-bad compares the base with the 133 MHz grade, which must differ.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+GDS_RESULTS = build/flow/work/results/ihp-sg13g2/sarp_slice
+.PHONY: gds-equal gds-equal-bad
+gds-equal:
+	$(PYTHON_KLAYOUT) scripts/gds_equal.py $(GDS_RESULTS)/base/6_final.gds $(GDS_RESULTS)/eco/6_final.gds
+gds-equal-bad:
+	if $(PYTHON_KLAYOUT) scripts/gds_equal.py $(GDS_RESULTS)/base/6_final.gds $(GDS_RESULTS)/eco133/6_final.gds; then \
+	  echo "gds_equal.py passed two different layouts"; exit 1; \
+	fi
