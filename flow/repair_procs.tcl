@@ -186,8 +186,7 @@ proc ::sarp::restore_wires {stem} {
   set report $::env(REPORTS_DIR)/${stem}_restored_drc.rpt
   set kept {}
   for {set pass 1} {1} {incr pass} {
-    drt::check_drc -output_file $report
-    set marked [::sarp::marked_nets $report]
+    set marked [::sarp::check_wires $stem $report]
     set taken 0
     foreach name $marked {
       if {![dict exists $restored $name] || $name in $kept} {
@@ -215,6 +214,28 @@ proc ::sarp::restore_wires {stem} {
   }
   ::sarp::log "[dict size $restored] held nets given their own wires back, [llength $kept] of them then the router's"
   return [llength $kept]
+}
+
+# the router's checker on the database as it now stands
+# In the session that routed, check_drc reads the router's own copy of the
+# wiring, which still holds the router's wires, and it passed restored wires
+# that shorted a changed net (12 Metal2 shorts at sign-off in the release 1.1
+# run). It therefore runs on a written copy in a process of its own.
+proc ::sarp::check_wires {stem report} {
+  set copy $::env(RESULTS_DIR)/${stem}_check.odb
+  set script $::env(RESULTS_DIR)/${stem}_check.tcl
+  write_db $copy
+  set file [open $script w]
+  puts $file "read_db $copy"
+  puts $file "drt::check_drc -output_file $report"
+  close $file
+  file delete $report
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >& $::env(RESULTS_DIR)/${stem}_check.log
+  file delete $copy $script
+  if {![file exists $report]} {
+    error "the router's checker wrote no report; see $::env(RESULTS_DIR)/${stem}_check.log"
+  }
+  return [::sarp::marked_nets $report]
 }
 
 # nets that the detailed router's checker names in its report

@@ -41,12 +41,38 @@ sarp_slice_eco,die_aspect,1.49875
 sarp_slice_eco,eco_changed_pct,0
 sarp_slice_eco,excepted_endpoints,644
 sarp_slice_eco,exceptions,16
-sarp_slice_eco,hold_slack_ns,0.029513
+sarp_slice_eco,hold_slack_ns,0.029284
 sarp_slice_eco,max_delays_ns,35.069
 sarp_slice_eco,period_ns,8.403
-sarp_slice_eco,power_mw,57.2032
+sarp_slice_eco,power_mw,57.2031
 sarp_slice_eco,range_budget_used,0.81625
-sarp_slice_eco,setup_slack_ns,0.631426
+sarp_slice_eco,setup_slack_ns,0.63134
 sarp_slice_eco,synth_cells,52764
 sarp_slice_eco,timed_endpoints,32697
-sarp_slice_eco,wire_length_um,4.3273e+06
+sarp_slice_eco,wire_length_um,4.32727e+06
+sarp_slice_eco133,azimuth_budget_used,0.81275
+sarp_slice_eco133,bench_azimuth_cycles,19506
+sarp_slice_eco133,bench_gap1_cycles,16200
+sarp_slice_eco133,bench_gap1_ready_low,0
+sarp_slice_eco133,bench_gap2_cycles,16240
+sarp_slice_eco133,bench_gap2_ready_low,40
+sarp_slice_eco133,bench_multipliers,3
+sarp_slice_eco133,bench_range_cycles,653
+sarp_slice_eco133,bench_readout_pulses,8
+sarp_slice_eco133,bench_readout_range_cycles,653
+sarp_slice_eco133,cell_area_um2,826708
+sarp_slice_eco133,core_area_um2,4.36e+06
+sarp_slice_eco133,die_area_um2,4.45289e+06
+sarp_slice_eco133,die_aspect,1.49875
+sarp_slice_eco133,eco_changed_pct,0.0416951
+sarp_slice_eco133,excepted_endpoints,644
+sarp_slice_eco133,exceptions,16
+sarp_slice_eco133,hold_slack_ns,0.029286
+sarp_slice_eco133,max_delays_ns,34.184
+sarp_slice_eco133,period_ns,7.518
+sarp_slice_eco133,power_mw,61.5319
+sarp_slice_eco133,range_budget_used,0.81625
+sarp_slice_eco133,setup_slack_ns,0.063054
+sarp_slice_eco133,synth_cells,52764
+sarp_slice_eco133,timed_endpoints,32697
+sarp_slice_eco133,wire_length_um,4.32737e+06

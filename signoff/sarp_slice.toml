@@ -67,8 +67,9 @@ from = ["rst_core_n", "rst_fabric_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers and the tester holds the resets inactive"
 
-# The kit's extra DRC rules ran for over 100 minutes on one core without
-# finishing on this 4.4 mm2 die (first full pass). The release bars leave them
-# out above 10,000 cells, and every run here does the same.
+# The kit's extra DRC rules take over two hours on this 4.4 mm2 die, and
+# their latch-up rules LU.c and LU.c1 had not finished after four, so they are
+# left out here as the release bars leave them out above 10,000 cells. make
+# full-deck runs them on their own.
 [decks]
 extra_rules = false

@@ -67,8 +67,8 @@ from = ["rst_core_n", "rst_fabric_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers and the tester holds the resets inactive"
 
-# The kit's extra DRC rules ran for over 100 minutes on one core without
-# finishing on this 4.4 mm2 die (first full pass). The release bars leave them
-# out above 10,000 cells, and every run here does the same.
+# The whole deck: the kit's extra DRC rules run too, which take hours on this
+# die, so each tool's time-out is stretched. This configuration differs from
+# sarp_slice.toml in nothing else.
 [decks]
 extra_rules = true
