@@ -80,9 +80,12 @@ Only the nets whose pins changed or moved lose their wires before routing. The d
 rips up and routes again every net in each window of its first passes, and it rewired 103 nets of an unchanged
 database in the 119 MHz round of release 1.0. It is therefore not started when no net lost its wires. When it is,
 every other signal net keeps a copy of its wire in the net's global wire, which the router does not use. After
-routing, each such net gets its own wire back, and the router's checker (``check_drc``) then runs on the whole die.
-A net that a marker names takes the router's wire again, because the router moved it to make room for a changed
-net, and the check repeats until no marker names a net that can change. A marker that remains stops the round.
+routing, each such net gets its own wire back, and the router's checker (``check_drc``) then runs on the whole die,
+on a written copy of the database in a process of its own. In the routing session the checker reads the router's
+own copy of the wiring, which still holds the router's wires, and there it passed the release 1.1 database of the
+133 MHz grade, in which restored wires shorted six changed nets. A net that a marker names takes the router's wire
+again, because the router moved it to make room for a changed net, and the check repeats until no marker names a
+net that can change. A marker that remains stops the round.
 The round's log gives the nets with new wires, which sign-off's ``frozen`` check counts as ``nets_rerouted``.
 
 Sign-off
@@ -229,14 +232,14 @@ Two more runs of the configuration on the unchanged base database
 final netlist equal to the base's, gave ``period_ns`` = 8.403 and ran the
 power workload with ``clk_core`` at 8.403 ns (56.58 mW).
 
-Round 1 in the release run
---------------------------
+Rounds in release 1.1
+---------------------
 
-In the release run (commit 737b0fd) the base database met 8.403 ns at
-sign-off's corners with setup +0.631 ns and hold +0.029 ns, and no pin was
-over a slew, capacitance or fanout limit. Round 1 found no setup or hold
-violation and changed no instance (``make eco-count``: 0 of 52,773). The ECO
-revision's whole sign-off passed with 30 checks, and its ``--release`` run
-with 31. The round's detailed route, run with no net changed, still rewired
-103 nets, which the frozen check counts as ``nets_rerouted`` and which moved
-hold by less than 5 ps. The record is runs/2026-12-24-eco-round1.rst.
+In the release run of release 1.1 (commit e88152f, runs/2026-12-24-release-1.1.rst) the 119 MHz round found no
+setup or hold violation, changed no instance and started no router. Its database holds the base's layout, and its
+sign-off passed with ``nets_rerouted`` 0, where release 1.0's round had rewired 103 nets.
+
+The 133 MHz grade's round 1 sized up 12 cells and swapped like pins on 5, which took the slow corner's setup slack
+from -0.208 ns to +0.063 ns with hold at +0.029 ns (runs/2026-12-24-eco133-round1.rst). Its sign-off passed timing,
+equivalence, the frozen check and the goals, and failed routing, DRC and LVS on wires that the round had restored
+next to changed nets, which the wire check of that commit could not see. The grade is not signed off.

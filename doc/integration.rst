@@ -46,18 +46,20 @@ described in the Timing ECO manual. A revision also serves every front end slowe
 port budgets of its own period. The rounds resize, buffer, swap or move at most 4% of the instances and add no flop. Its sign-off holds the
 ports, logic, clock tree, pins, pin order and outline to the routed base database and proves its netlist equivalent
 to the base's final netlist, scan chains included. Each revision is timed and signed off at its own core period
-only. Both read the same ID register value (0x5341_5250_0000_0001), so the revision cannot be told apart over the
-ring.
+only. All three read the same ID register value (0x5341_5250_0000_0001), so the revision cannot be told apart over
+the ring.
 
-The measured figures in this manual come from the release run (commit 737b0fd, runs/2026-12-24-release.rst), which
-was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are taken from its flow reports, from
-``make clock-report`` on both final databases, from the views that ``make views-base`` and ``make views-eco`` wrote,
-and from the sign-off reports of both revisions. Where only one revision is given, it is the base.
+Unless a section says otherwise, the measured figures in this manual come from the release 1.0 run (commit 737b0fd,
+runs/2026-12-24-release.rst), which was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are taken from
+its flow reports, from ``make clock-report`` on both final databases, from the views that ``make views-base`` and
+``make views-eco`` wrote, and from the sign-off reports of both revisions. Where only one revision is given, it is
+the base. The release 1.1 run rebuilt the base with the same layout and figures, and the 119 MHz revision with the
+base's layout. The 133 MHz grade's figures come from the release 1.1 run (runs/2026-12-24-release-1.1.rst).
 
-In the release run the ECO round changed no instance (0 of 52,773 in ``make eco-count``). The routed base database
-already met 8.403 ns with the flow's margins, and the round's repair found no setup or hold violation. The ECO
-revision's database is therefore the base's, routed again by the ECO variant, and the ECO figures in this manual are
-those of that database.
+The 119 MHz round changed no instance (0 of 52,773 in ``make eco-count``). The routed base database already met
+8.403 ns with the flow's margins, and the round's repair found no setup or hold violation. The 119 MHz revision's
+database therefore holds the base's layout, and its figures in this manual are those of that database. The 133 MHz
+grade's round changed 17 instances (Sign-off state).
 
 Outline and pins
 ----------------
@@ -767,61 +769,50 @@ views of the release run, both copies failed as required (the moved arc read a d
 Sign-off state
 --------------
 
-Both revisions pass sign-off in the release run. The two ``signoff`` runs end with these lines:
+The base and the 119 MHz revision pass sign-off in the release run of release 1.1 (commit e88152f,
+runs/2026-12-24-release-1.1.rst), and so do their ``--release`` runs. The 133 MHz grade is not signed off: its
+timing passes at 7.518 ns, but its routed database has shorts, so its views are not for hand-off.
 
 .. code-block:: text
 
    SIGNOFF PASS sarp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS sarp_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-
-No check failed and none is open, and ``signoff/pending`` is empty. DRC, LVS, equivalence, static IR drop and the
-ECO's frozen check (ports, logic, clock tree, pins, pin order and outline unchanged) are among the passed checks.
+   SIGNOFF FAIL sarp_slice_eco133 (not signed off): 27 passed; failed: routing, drc, lvs; not applicable: rebuilt,
+     levels, faults, record
 
 .. list-table:: Sign-off figures of the release run
    :header-rows: 1
 
    * - figure
      - base
-     - ECO
+     - 119 MHz
+     - 133 MHz grade
    * - ``clk_core`` period
      - 8.695 ns
      - 8.403 ns
+     - 7.518 ns
    * - setup slack, worst of both modes and three corners
      - +0.777 ns
      - +0.631 ns
+     - +0.063 ns
    * - hold slack, worst of both modes and three corners
      - +0.029 ns
-     - +0.030 ns
-   * - changed instances
+     - +0.029 ns
+     - +0.029 ns
+   * - changed instances (``make eco-count``)
      -
      - 0 (limit 4%)
+     - 17, 0.032% (limit 4%)
+   * - routing, DRC, LVS
+     - clean
+     - clean
+     - 15 faults, 2 markers, 6 shorts
 
-.. list-table:: Checks not applicable in the release run
-   :header-rows: 1
-
-   * - check
-     - revision
-     - reason given by ``signoff``
-   * - ``frozen``
-     - base
-     - the configuration freezes nothing
-   * - ``rebuilt``
-     - both
-     - no ``[[rebuilt]]`` view is listed
-   * - ``levels``
-     - both
-     - no macro is a hardened block with a GDS and no netlist
-   * - ``faults``
-     - both
-     - no ``[[fault]]`` is listed for this run
-   * - ``record``
-     - both
-     - the figures were written to ``runs/signoff.csv`` (25 for the base, 26 for the ECO) and not compared
-
-The project's own checks in the same run passed as well: the scan shift simulation and the clock tree report at both
-corners on both databases, the four-state reset simulation, the feed point check on both databases, the read-back
-check of both sets of views and the changed-instance count. The verdicts of the ``--release`` runs of both
-configurations are given in runs/2026-12-24-release.rst.
+What the grade's round changed against the base: 12 cells sized up (two buffers on the long wire from the writer's
+queue head to the bank 5 and bank 6 clock gate enables from ``_4`` and ``_2`` to ``_8``, and ten ``_1`` gates and
+buffers to ``_2``) and like pins swapped on 5 cells, all in the logic column between x = 904 and 1,240 um and
+y = 378 and 594 um. No flop, clock tree cell or pin changed. Its timing models, written by ``make views-eco133``,
+give the budgets of the Port budgets section at 7.518 ns.
 
 Checks left out
 ---------------
@@ -834,10 +825,16 @@ Checks left out
      - left out
      - reason
    * - DRC
-     - the kit's extra rules (``[decks] extra_rules = false`` in both sign-off configurations), while the main rules
-       (front end, back end, wells) run and are clean
-     - they ran for over 100 minutes on one core without finishing on this 4.4 mm\ :sup:`2` die, in the first full
-       pass and in the frozen-RTL trial, and the release bars leave them out above 10,000 cells
+     - the kit's extra rules in every sign-off run (``[decks] extra_rules = false``), while the main rules (front
+       end, back end, wells) run and are clean. ``make full-deck`` ran them on the base and 133 MHz GDS: every extra
+       rule but LU.c and LU.c1 finished with 0 markers, and those two had not finished after 4.5 hours (base) and
+       3 hours (133 MHz grade) on one core each
+     - the extra rules take hours on this 4.4 mm\ :sup:`2` die (runs/2026-12-24-full-deck.rst), and the release
+       bars leave them out above 10,000 cells. The 119 MHz GDS holds the base's layout, so the base's run covers it
+   * - antenna decks
+     - none: the kit's ``antenna.drc`` as installed and in its stricter form reported 0 markers on the base and
+       133 MHz GDS
+     - sign-off's own antenna check is the one that signs off
    * - four-state reset simulation
      - runs on the RTL only, not on either netlist, so it is the same check for both revisions
      - the ECO changes no RTL, and the equivalence checks carry the RTL's function to each netlist

@@ -169,12 +169,15 @@ other cell moved.
    ECO COUNT PASS: 0.032% of 52773 instances changed, within the 4% limit
 
 The detailed router rewrote every net, as it always does, and every net that the round did not change then got its
-own wire back. The router's checker found no marker on the result, so 39 nets have new wires, all of them nets of
-the resized or swapped cells. Sign-off's ``frozen`` check passed in the release run, with ``nets_rerouted`` given
-in runs/2026-12-24-release-1.1.rst beside the round's 39.
+own wire back. The router's checker, run in the routing session, found no marker on the result, so 39 nets have new
+wires, all of them nets of the resized or swapped cells. Sign-off's ``frozen`` check agrees (``nets_rerouted`` 39
+in the release run). That checker, though, read the router's own copy of the wiring, and sign-off's routing, DRC
+and LVS checks found that six restored neighbours short the new wires (runs/2026-12-24-release-1.1.rst). The round
+as committed here is therefore not signed off; the wire check now runs in a process of its own.
 
 Equivalence with the base's final netlist passed (``equiv``, 6 of 6 items). The frozen check passed on ports,
-logic, clock tree, pins, pin order and outline.
+logic, clock tree, pins, pin order and outline, and ``eco_changed_pct`` was 0.042 (12 resized and 10 of them moved,
+counted apart).
 
 Before and after
 ----------------

@@ -137,3 +137,43 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0
      - 826,652
      - 2026-12-24-release.rst, 2026-12-24-eco-round1.rst
+   * - base at 7.518 ns, sign-off timing only
+     - 737b0fd flow
+     - timing report
+     - -0.208 (12 endpoints)
+     - -1.508
+     - +0.029
+     - 0
+     - not run
+     - 826,652
+     - 2026-12-24-eco133-round1.rst
+   * - 133 MHz grade, round 1 (development build)
+     - e88152f
+     - ECO round and sign-off timing
+     - +0.063
+     - 0
+     - +0.029
+     - 0
+     - 0 (router); its restored wires were not checked, see the release 1.1 row
+     - 826,708
+     - 2026-12-24-eco133-round1.rst
+   * - whole DRC deck and antenna decks, base and 133 MHz GDS
+     - 737b0fd flow, e88152f round
+     - DRC only
+     - 
+     - 
+     - 
+     - 
+     - 0 markers in every finished group; LU.c and LU.c1 unfinished
+     - 
+     - 2026-12-24-full-deck.rst
+   * - release 1.1, three revisions, ``make signoff``
+     - e88152f
+     - sign-off of three revisions, ``--release`` of two
+     - +0.777 (base), +0.631 (119 MHz), +0.063 (133 MHz)
+     - 0
+     - +0.029 (all three)
+     - 0
+     - 0 (base, 119 MHz); 15 faults, 2 M2.b markers, 6 LVS shorts (133 MHz, not signed off)
+     - 826,652 (base, 119 MHz), 826,708 (133 MHz)
+     - 2026-12-24-release-1.1.rst

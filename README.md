@@ -10,78 +10,98 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/2026-12-24-release.png)
 
-Routed layout of the release run: patch banks 0 to 3 in the west column and 4 to 7 in the east, the reference SRAM
-at the centre of the north edge, the logic in the centre column, TopMetal1 straps over the whole die, signal wiring
-on Metal5 drawn in blue.
+Routed layout of the release 1.0 run: patch banks 0 to 3 in the west column and 4 to 7 in the east, the reference
+SRAM at the centre of the north edge, the logic in the centre column, TopMetal1 straps over the whole die, signal
+wiring on Metal5 drawn in blue. Release 1.1 rebuilt the same layout for the base revision.
 
 ## Status
 
-Release 1.0. Both revisions are signed off. The base revision runs `clk_core` at 115 MHz for the current receiver
-front end, and the ECO revision at 119 MHz for the next stepping. `make signoff SIGNOFF_ARGS=--record` built commit
-737b0fd from an empty build folder, ran the project's own checks on both databases, and gave SIGNOFF PASS for
-`sarp_slice` (29 checks) and for `sarp_slice_eco` (30 checks). `signoff run ... --release` on the same build then
-gave SIGNOFF PASS for both (30 and 31 checks). `signoff/pending` is empty. Every figure below comes from that run
-(runs/2026-12-24-release.rst) unless the source says otherwise.
+Release 1.1. The base revision runs `clk_core` at 115 MHz for the current receiver front end and the ECO revision at
+119 MHz for the next stepping, and both are signed off. The 133 MHz speed grade (7.518 ns), for a front end that
+samples at up to 133 MHz, meets timing but is **not signed off**: its routed database has shorts. `make signoff
+SIGNOFF_ARGS=--record FLOW_CORES=8` built commit e88152f from an empty build folder in a clean checkout, ran the
+project's own checks on all three databases (all passed), and gave SIGNOFF PASS for `sarp_slice` (29 checks) and
+`sarp_slice_eco` (30 checks), and SIGNOFF FAIL for `sarp_slice_eco133` on routing, DRC and LVS, so the target failed.
+`signoff run ... --release` on the same build gave SIGNOFF PASS for the base (30 checks) and the 119 MHz revision
+(31 checks). The grade's faults and the two unfinished extra DRC rules stand in `tb/pending`. Every figure below
+comes from that run (runs/2026-12-24-release-1.1.rst) unless the source says otherwise.
 
-| target | specification | base, 115 MHz | ECO, 119 MHz | source |
-|---|---|---|---|---|
-| core clock | 8.695 ns base, 8.403 ns ECO | setup +0.777 ns, hold +0.029 ns (slow, typical and fast corners, both modes, extracted at maximum and minimum RC, 5% derates) | setup +0.631 ns, hold +0.030 ns | `signoff` slack, 737b0fd |
-| slew, capacitance, fanout | library and SRAM limits | no pin over; worst SRAM data pin 0.100 ns against 0.595 ns | no pin over | `signoff` electrical, `scripts/sram_pin_slew.tcl`, 737b0fd |
-| range compression | 800 cycles from a pulse's last sample | 653 cycles, also with readout overlapping | same RTL | `test=workload`, `test=gap` |
-| azimuth pass and readout | 24,000 cycles | 19,506 cycles | same RTL | `test=workload` |
-| smallest gap before a patch | 16,200 cycles plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | same RTL | `test=gap` |
-| twiddle multipliers | 2 or 3 | 3 | 3 | runs/2026-12-23-multiplier-count.rst |
-| cells | about 31,000 planned, 62,000 ceiling | 49,496 synthesized (with ABC buffers), 40,734 in the scan netlist, 53,082 placed, 826,652 um² | 0 of 52,773 instances changed | `signoff` size, `make eco-count`, 737b0fd |
-| outline | 1.5:1, die 4.43 to 4.47 mm² | 2,583.36 x 1,723.68 um (1.4987:1, 4.453 mm²), 49.9% placed and routed | same | `signoff` goals |
-| static IR drop | 3% per rail | 0.156% (VSS), 0.137% (VDD) at the assumed TopMetal2 feed points | 0.162%, 0.137% | `signoff` ir, 737b0fd |
-| power | | 55.95 mW at the workload's activity, typical corner | 57.20 mW at 8.403 ns | `signoff` power, 737b0fd |
-| DRC, LVS, antenna | clean | clean, clean, 0 nets (kit's main rules; the extra rules are left out, see below) | clean, clean, 0 | `signoff` drc, lvs, antenna, 737b0fd |
-| testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
-| coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | `signoff` coverage |
-| mutants | 85% and 70% | 100% (30 of 30), control 95% (19 of 20, survivor 92) | same RTL | `signoff` mutants, doc/verification.rst |
-| scan | eight chains by clock | 767 x 5, 764, 290, 402 flops; a shift through every chain passes | passes | `make scan-shift` |
-| four-state reset | no control output unknown after reset | passes | same RTL | `make xcheck` |
-| clock tree | fanout 8, every sink on a built tree | passes at slow and fast; `clk_core` skew 0.299 ns, SRAM clock 0.81 ns ahead | passes | `make clock-report` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per revision | 48 of 48 read-back items pass | 48 of 48 | `make views` |
+| target | specification | base, 115 MHz | ECO, 119 MHz | 133 MHz grade | source |
+|---|---|---|---|---|---|
+| core clock | 8.695, 8.403 and 7.518 ns | setup +0.777 ns, hold +0.029 ns (slow, typical and fast corners, both modes, extracted at maximum and minimum RC, 5% derates) | setup +0.631 ns, hold +0.029 ns | setup +0.063 ns, hold +0.029 ns | `signoff` slack |
+| slew, capacitance, fanout | library and SRAM limits | no pin over; worst SRAM data pin 0.100 ns against 0.595 ns | no pin over | no pin over | `signoff` electrical, `scripts/sram_pin_slew.tcl` (base, release 1.0) |
+| range compression | 800 cycles from a pulse's last sample | 653 cycles, also with readout overlapping | same RTL | same RTL | `test=workload`, `test=gap` |
+| azimuth pass and readout | 24,000 cycles | 19,506 cycles | same RTL | same RTL | `test=workload` |
+| smallest gap before a patch | 16,200 cycles plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | same RTL | same RTL | `test=gap` |
+| twiddle multipliers | 2 or 3 | 3 | 3 | 3 | runs/2026-12-23-multiplier-count.rst |
+| cells | about 31,000 planned, 62,000 ceiling | 49,496 synthesized (with ABC buffers), 40,734 in the scan netlist, 53,082 placed, 826,652 um² | 0 of 52,773 instances changed | 17 of 52,773 changed (0.032%): 12 resized, 5 pin swaps | `signoff` size, `make eco-count`, `make eco133-count` |
+| outline | 1.5:1, die 4.43 to 4.47 mm² | 2,583.36 x 1,723.68 um (1.4987:1, 4.453 mm²), 49.9% placed and routed | same | same | `signoff` goals |
+| static IR drop | 3% per rail | 0.156% (VSS), 0.137% (VDD) at the assumed TopMetal2 feed points | 0.162%, 0.137% | 0.181% (worst rail) | `signoff` ir |
+| power | | 55.95 mW at the workload's activity, typical corner | 57.20 mW at 8.403 ns | 61.53 mW at 7.518 ns | `signoff` power |
+| DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | **2 M2.b markers, 6 shorts**, 0 (13 shorts and 2 spacing faults in `signoff` routing) | `signoff` drc, lvs, antenna (kit's main rules), routing |
+| whole DRC deck | clean | every extra rule but LU.c and LU.c1: 0 markers; those two unfinished after 4.5 hours | same layout as the base | the same, unfinished after 3 hours (on the round's GDS before the fix) | `make full-deck`, runs/2026-12-24-full-deck.rst |
+| antenna decks | clean | installed and stricter deck: 0 markers each | same layout as the base | 0 markers each (GDS before the fix) | `make antenna-decks` |
+| testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
+| coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | same RTL | `signoff` coverage |
+| mutants | 85% and 70% | 100% (30 of 30), control 95% (19 of 20, survivor 92) | same RTL | same RTL | `signoff` mutants, doc/verification.rst |
+| scan | eight chains by clock | 767 x 5, 764, 290, 402 flops; a shift through every chain passes | passes | passes | `make scan-shift` |
+| four-state reset | no control output unknown after reset | passes | same RTL | same RTL | `make xcheck` |
+| clock tree | fanout 8, every sink on a built tree | passes at slow and fast; `clk_core` skew 0.299 ns, SRAM clock 0.81 ns ahead | passes | passes | `make clock-report` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per revision | 48 of 48 read-back items pass | 48 of 48 | 48 of 48 | `make views` |
 
 ## ECO rounds
 
-One round, `eco/round1.tcl`, runs on a copy of the routed base database as the flow variant `eco`
-(doc/eco.rst). Timed at 8.403 ns with sign-off's corners, the base failed no class: setup +0.631 ns, hold
-+0.029 ns and no pin over a slew, capacitance or fanout limit. The round therefore changed nothing.
+Each ECO revision is a flow variant whose rounds run on a copy of the routed base database (doc/eco.rst): `eco`
+with `eco/round1.tcl` at 8.403 ns, and `eco133` with `eco133/round1.tcl` at 7.518 ns. A round times each mode at
+the slow and fast corner in sessions of its own, which agree with sign-off within 1 ps. Its detailed router runs
+only when a net lost its wires, and every net that the round did not change gets its own wire back.
 
-| round | instances changed | WNS before | WNS after | TNS before and after | hold before | hold after |
-|---|---|---|---|---|---|---|
-| 1 | 0 of 52,773 (0.000%) | +0.631 ns | +0.631 ns | 0 | +0.029 ns | +0.030 ns |
+| revision, round | instances changed | nets with new wires (round, sign-off) | WNS before | WNS after | TNS before | TNS after | hold before | hold after |
+|---|---|---|---|---|---|---|---|---|
+| 119 MHz, 1 | 0 of 52,773 (0.000%) | 0, 0 | +0.631 ns | +0.631 ns | 0 | 0 | +0.029 ns | +0.029 ns |
+| 133 MHz, 1 | 17 of 52,773 (0.032%): 12 resized, 5 pin swaps | 39, 39 | -0.208 ns | +0.063 ns | -1.508 ns | 0 | +0.029 ns | +0.029 ns |
 
-WNS is the slow corner in functional mode, hold the fast corner. The round's detailed route rewired 103 nets
-although no net was changed. The record is runs/2026-12-24-eco-round1.rst.
+WNS and TNS are the slow corner in functional mode, hold the fast corner, all from sign-off. At 7.518 ns the routed
+base failed 12 register paths, two of them into the bank 5 and bank 6 clock gate enables, all from the writer's queue
+head and the sequencer's pass counter. The round sized up the drivers on those paths, among them the two buffers on
+the long wire to the bank ports, and swapped like pins. The records are runs/2026-12-24-eco-round1.rst (release 1.0)
+and runs/2026-12-24-eco133-round1.rst.
 
 ## Closed and open
 
-Closed: timing of both revisions in both modes at every corner, the SRAM input slew and the hold margin at
-sign-off's RC corners, the SRAM buffers' supply pins, clock net fanout, the last antenna net, mutant 109, and the
-hand-off views of both revisions (runs/2026-12-24-release.rst).
+Closed: timing of all three revisions in both modes at every corner, the 133 MHz grade's changes within 4% (0.032%,
+or 0.042% by sign-off's formula) and proved equivalent to the base's final netlist, the round timer's agreement
+with sign-off (within 1 ps), no router run in a round that changes nothing (`nets_rerouted` 0 for the 119 MHz
+revision), the kit's antenna deck in both forms on the base and 133 MHz GDS, and every extra DRC rule but LU.c and
+LU.c1 on both (runs/2026-12-24-release-1.1.rst, runs/2026-12-24-full-deck.rst, runs/2026-12-24-eco133-round1.rst).
 
 Open or left out:
-- The kit's extra DRC rules did not finish in over 100 minutes on this die and are left out of every run
-  (`[decks] extra_rules = false` in both sign-off configurations), as the release bars leave them out above 10,000
-  cells.
+- The 133 MHz grade is not signed off. Its round gave each unchanged net its own wire back after routing and checked
+  the result with the router's checker in the routing session, which read the router's stale copy of the wiring and
+  passed wires that short 6 changed nets (13 shorts, 2 spacing faults, 2 M2.b markers). The round now runs the
+  checker on a written copy in a process of its own, which finds all 20 faults on the released database; a net that
+  a fault names then keeps the router's wire. The fixed round was started on a development build as this release landed. The grade's whole sign-off has not run since, so the rows
+  stay in `tb/pending`, and the grade's views are not for hand-off.
+- The extra DRC rules LU.c and LU.c1 had not finished on the base GDS after 4.5 hours on one core, nor on the
+  133 MHz GDS after 3 hours. The sign-off configurations keep `[decks] extra_rules = false` with that measured time
+  as their reason, and `make full-deck` runs the whole deck outside `make signoff` and CI.
 - Mutant 92 (the ring bridge's status request) survives as a control mutant, with its argument in
   doc/verification.rst.
-- The flow's own hold figure after its last repair (0.053 ns) is 24 ps better than sign-off's (0.029 ns). The
-  0.05 ns margin covers the gap in this run.
-- The stricter antenna deck that counts only diodes wired below the checked layer was not run on the GDS.
-- `make views-check-bad` is not part of `make signoff`. It was run by hand on the base views of the release run and
-  failed both bad copies as required.
+- The flow's own hold figure after its last repair (0.053 ns) is 24 ps better than sign-off's (0.029 ns) on the
+  base. The 0.05 ns margin covers the gap.
+- `make views-check-bad`, `make antenna-decks-bad`, `make eco-count-bad` and `make gds-equal-bad` are not part of
+  `make signoff`. Each was run by hand and failed its bad inputs as required.
+- OpenROAD crashed once (segmentation fault in the timer's arrival search) in a development run of the 119 MHz round,
+  on its first timing after extraction; the same round ran clean on a second start and in the release run.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 737b0fd: every figure of the release comes from its `make signoff` and `--release` runs. The
-commits after it change only the documents, the run records, `runs/signoff.csv` with that run's figures, a
-comment in `flow/views_model.tcl`, the class names of `scripts/area_breakdown.tcl`, two reporting scripts
-(`scripts/timing_table.py`, `scripts/sram_pin_slew.tcl`) and the CI target `eco-lock`, so `make signoff` on the
-latest commit builds the same databases.
+Release 1.1 is commit e88152f for the base and the 119 MHz revision: their figures come from its `make signoff`
+and `--release` runs, and equal release 1.0's within 0.1% but for the 119 MHz revision's `nets_rerouted` (103 to 0).
+Later commits change the ECO round's wire check, which only a round that routes uses (the 133 MHz grade), the
+documents, the run records, `runs/signoff.csv` and checks outside `make signoff`, so `make signoff` on the latest
+commit builds the same base and 119 MHz databases. The 133 MHz grade is not part of the release. Release 1.0 was
+commit 737b0fd.
 
 ## Layout of the repository
 
@@ -94,7 +114,8 @@ latest commit builds the same databases.
 | `tests/cases/` | test cases generated by `model/make_cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration, hook scripts, ECO variant and views |
-| `eco/` | one script per timing-ECO round |
+| `eco/` | one script per timing-ECO round of the 119 MHz revision |
+| `eco133/` | one script per timing-ECO round of the 133 MHz grade |
 | `scripts/` | the project's own checks (placement, scan shift, four-state reset, clock tree, IR feed points, views, ECO count) and reporting scripts |
 | `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, interface, engine, physical design, verification, design review |
@@ -113,17 +134,23 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model check, the bank-schedule check, `signoff run signoff/sarp_slice.toml --only
-lock,design,bench,coverage,mutants`, the ECO configuration's lock and design checks, and the flow through global placement with the placement checks and
-`signoff run --early` on the placed database.
+lock,design,bench,coverage,mutants`, both ECO configurations' lock and design checks, and the flow through global
+placement with the placement checks and `signoff run --early` on the placed database.
 
 `make signoff` builds the base flow to GDS from a clean checkout, runs the project's own checks (`make scan-shift`,
 `make xcheck`, `make clock-report`, `make power-sources-check`) and the base's hand-off views, and starts the base's
-`signoff` run. Meanwhile it builds the ECO revision (`make eco`), counts its changed instances (`make eco-count`),
-runs the scan shift, clock tree report and feed point check on the ECO database and writes its views, and then
-runs the ECO revision's `signoff`. It fails if any step fails. It takes about an hour and a half with 8 threads and
-runs outside CI. The views of each revision (`make views`) are the GDS, LEF, Liberty at the slow, typical and fast
+`signoff` run. Meanwhile it builds the 119 MHz revision (`make eco`), counts its changed instances (`make
+eco-count`), runs the scan shift, clock tree report and feed point check on its database, writes its views and
+starts its `signoff` run, and then does the same for the 133 MHz grade (`make eco133`, `make eco133-count`). It ends
+with the grade's `signoff` run and fails if any step fails. It takes about three hours with 8 threads and runs
+outside CI. The views of each revision (`make views`) are the GDS, LEF, Liberty at the slow, typical and fast
 corners, netlist, SPEF at each corner and the SDC of each mode, under `build/flow/views/`.
 
+`make full-deck FULL_DECK_VARIANT=base` (or `eco133`) runs the kit's whole DRC deck, extra rules included, on one
+revision's GDS, and `make antenna-decks ANTENNA_GDS=...` the kit's antenna deck as installed and in its stricter
+form. Both run outside `make signoff` and CI, because the extra rules take hours on this die.
+
 Other targets: `make model` (Murphi models, outside CI), `make cases`, `make synth`, `make floorplan`,
-`make place`, `make cts`, `make route`, `make final`, `make eco`, `make views`, `make eco-count-bad` and
-`make views-check-bad` (the two checks on bad inputs).
+`make place`, `make cts`, `make route`, `make final`, `make eco`, `make eco133`, `make views`, `make gds-equal`,
+and the checks on bad inputs `make eco-count-bad`, `make views-check-bad`, `make antenna-decks-bad` and
+`make gds-equal-bad`.
