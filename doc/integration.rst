@@ -827,8 +827,8 @@ Checks left out
    * - DRC
      - the kit's extra rules in every sign-off run (``[decks] extra_rules = false``), while the main rules (front
        end, back end, wells) run and are clean. ``make full-deck`` ran them on the base and 133 MHz GDS: every extra
-       rule but LU.c and LU.c1 finished with 0 markers, and those two had not finished after 4.5 hours (base) and
-       3 hours (133 MHz grade) on one core each
+       rule but LU.c and LU.c1 finished with 0 markers, and those two had not finished after 4.8 hours (base) and
+       3.4 hours (133 MHz grade) on one core each, when they were stopped
      - the extra rules take hours on this 4.4 mm\ :sup:`2` die (runs/2026-12-24-full-deck.rst), and the release
        bars leave them out above 10,000 cells. The 119 MHz GDS holds the base's layout, so the base's run covers it
    * - antenna decks

@@ -70,8 +70,8 @@ end, back end and well runs, four at a time. Times and results of each run:
      - 0
      - 0
    * - extra rules, LU.c and LU.c1
-     - over 4.5 h
-     - over 3 h
+     - stopped after 4 h 48 min
+     - stopped after 3 h 22 min
      - not finished
      - not finished
 
@@ -87,9 +87,10 @@ and nothing else:
 
 The run of LU.c and LU.c1 had not ended on either GDS when this record was written. About 21:05 the machine ran out
 of memory while both deck runs, two sign-off runs of the release run and an ECO round were in flight, and the
-kernel ended the two ``signoff`` processes of the deck runs, which had the lowest priority. Their KLayout runs of
-LU.c and LU.c1 went on without them (4.5 hours on the base GDS and 3 hours on the 133 MHz GDS at the time of
-writing), so no verdict of ``signoff`` exists for either deck run. Every other run finished and its report holds no
+kernel ended the two ``signoff`` processes of the deck runs, which had been given the lowest priority. Their KLayout runs of
+LU.c and LU.c1 went on without them until they were stopped at 21:37, after 4 hours 48 minutes on the base GDS and
+3 hours 22 minutes on the 133 MHz GDS, with no report written. No verdict of ``signoff`` exists for either deck
+run. Every other run finished and its report holds no
 marker. The base's main deck took 23 minutes, as in sign-off, and the rest of the extra rules 142 minutes on one
 core, so the extra rules take at least 2.5 hours on this die, which ``make signoff`` cannot carry. The sign-off
 configurations therefore keep ``extra_rules = false`` with that time as their reason, and ``make full-deck`` runs the

@@ -39,7 +39,7 @@ comes from that run (runs/2026-12-24-release-1.1.rst) unless the source says oth
 | static IR drop | 3% per rail | 0.156% (VSS), 0.137% (VDD) at the assumed TopMetal2 feed points | 0.162%, 0.137% | 0.181% (worst rail) | `signoff` ir |
 | power | | 55.95 mW at the workload's activity, typical corner | 57.20 mW at 8.403 ns | 61.53 mW at 7.518 ns | `signoff` power |
 | DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | **2 M2.b markers, 6 shorts**, 0 (13 shorts and 2 spacing faults in `signoff` routing) | `signoff` drc, lvs, antenna (kit's main rules), routing |
-| whole DRC deck | clean | every extra rule but LU.c and LU.c1: 0 markers; those two unfinished after 4.5 hours | same layout as the base | the same, unfinished after 3 hours (on the round's GDS before the fix) | `make full-deck`, runs/2026-12-24-full-deck.rst |
+| whole DRC deck | clean | every extra rule but LU.c and LU.c1: 0 markers; those two stopped unfinished after 4.8 hours | same layout as the base | the same, unfinished after 3 hours (on the round's GDS before the fix) | `make full-deck`, runs/2026-12-24-full-deck.rst |
 | antenna decks | clean | installed and stricter deck: 0 markers each | same layout as the base | 0 markers each (GDS before the fix) | `make antenna-decks` |
 | testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
 | coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | same RTL | `signoff` coverage |
@@ -82,8 +82,8 @@ Open or left out:
   checker on a written copy in a process of its own, which finds all 20 faults on the released database; a net that
   a fault names then keeps the router's wire. The fixed round was started on a development build as this release landed. The grade's whole sign-off has not run since, so the rows
   stay in `tb/pending`, and the grade's views are not for hand-off.
-- The extra DRC rules LU.c and LU.c1 had not finished on the base GDS after 4.5 hours on one core, nor on the
-  133 MHz GDS after 3 hours. The sign-off configurations keep `[decks] extra_rules = false` with that measured time
+- The extra DRC rules LU.c and LU.c1 had not finished on the base GDS after 4.8 hours on one core, nor on the
+  133 MHz GDS after 3.4 hours, when they were stopped. The sign-off configurations keep `[decks] extra_rules = false` with that measured time
   as their reason, and `make full-deck` runs the whole deck outside `make signoff` and CI.
 - Mutant 92 (the ring bridge's status request) survives as a control mutant, with its argument in
   doc/verification.rst.
