@@ -242,4 +242,7 @@ sign-off passed with ``nets_rerouted`` 0, where release 1.0's round had rewired 
 The 133 MHz grade's round 1 sized up 12 cells and swapped like pins on 5, which took the slow corner's setup slack
 from -0.208 ns to +0.063 ns with hold at +0.029 ns (runs/2026-12-24-eco133-round1.rst). Its sign-off passed timing,
 equivalence, the frozen check and the goals, and failed routing, DRC and LVS on wires that the round had restored
-next to changed nets, which the wire check of that commit could not see. The grade is not signed off.
+next to changed nets, which the wire check of that commit could not see. With the wire check in a process of its
+own, the round gave 6 of those neighbours the router's wires again (45 nets with new wires, as ``nets_rerouted``
+gives), and routing, DRC and LVS passed on a development build. The grade's whole sign-off has not run since, so it
+is not signed off.

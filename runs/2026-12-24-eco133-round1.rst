@@ -172,8 +172,10 @@ The detailed router rewrote every net, as it always does, and every net that the
 own wire back. The router's checker, run in the routing session, found no marker on the result, so 39 nets have new
 wires, all of them nets of the resized or swapped cells. Sign-off's ``frozen`` check agrees (``nets_rerouted`` 39
 in the release run). That checker, though, read the router's own copy of the wiring, and sign-off's routing, DRC
-and LVS checks found that six restored neighbours short the new wires (runs/2026-12-24-release-1.1.rst). The round
-as committed here is therefore not signed off; the wire check now runs in a process of its own.
+and LVS checks found that six restored neighbours short the new wires (runs/2026-12-24-release-1.1.rst). The wire
+check now runs in a process of its own. With it the round marked 13 nets, gave 6 restored neighbours the router's
+wires again, and left 45 nets with new wires, which sign-off's ``nets_rerouted`` also gives; routing, DRC and LVS
+then passed on a development build. The grade's whole sign-off has not been run since.
 
 Equivalence with the base's final netlist passed (``equiv``, 6 of 6 items). The frozen check passed on ports,
 logic, clock tree, pins, pin order and outline, and ``eco_changed_pct`` was 0.042 (12 resized and 10 of them moved,

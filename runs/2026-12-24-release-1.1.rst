@@ -101,7 +101,18 @@ router's wires, so it never saw the restored ones. The router had moved those ne
 changed nets, and the restored wires cross the new ones. The timing of the grade passed (setup +0.063 ns, hold
 +0.029 ns), as did equivalence, the frozen check and the changed-instance goal.
 
-The fix (commit after e88152f) runs the checker on a written copy of the database in a process of its own. It was started on a development build as this record was written.
+The fix (commit 1b95872) runs the checker on a written copy of the database in a process of its own. On the
+database of this run that checker names all 20 faults. On a development build the fixed round gave:
+
+.. code-block:: text
+
+   route repair: wire check 1: 13 nets marked, 6 of them given the router's wire
+   route repair: wire check 2: 0 nets marked, 0 of them given the router's wire
+   route repair: 45 nets with new wires: 39 routed again and 6 moved beside them
+   PASS  routing, drc, lvs, antenna, frozen, equiv, parasitics, slack, electrical  (only the stale pending rows failed)
+   figures: setup_slack_ns=0.063029 hold_slack_ns=0.029286, nets_rerouted 45
+
+The grade's whole sign-off and its ``--release`` run have not been run on the fixed round, so the grade stays open.
 
 Not run
 -------

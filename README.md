@@ -23,7 +23,7 @@ SIGNOFF_ARGS=--record FLOW_CORES=8` built commit e88152f from an empty build fol
 project's own checks on all three databases (all passed), and gave SIGNOFF PASS for `sarp_slice` (29 checks) and
 `sarp_slice_eco` (30 checks), and SIGNOFF FAIL for `sarp_slice_eco133` on routing, DRC and LVS, so the target failed.
 `signoff run ... --release` on the same build gave SIGNOFF PASS for the base (30 checks) and the 119 MHz revision
-(31 checks). The grade's faults and the two unfinished extra DRC rules stand in `tb/pending`. Every figure below
+(31 checks). The grade, whose fix has passed only part of sign-off, and the two unfinished extra DRC rules stand in `tb/pending`. Every figure below
 comes from that run (runs/2026-12-24-release-1.1.rst) unless the source says otherwise.
 
 | target | specification | base, 115 MHz | ECO, 119 MHz | 133 MHz grade | source |
@@ -59,7 +59,7 @@ only when a net lost its wires, and every net that the round did not change gets
 | revision, round | instances changed | nets with new wires (round, sign-off) | WNS before | WNS after | TNS before | TNS after | hold before | hold after |
 |---|---|---|---|---|---|---|---|---|
 | 119 MHz, 1 | 0 of 52,773 (0.000%) | 0, 0 | +0.631 ns | +0.631 ns | 0 | 0 | +0.029 ns | +0.029 ns |
-| 133 MHz, 1 | 17 of 52,773 (0.032%): 12 resized, 5 pin swaps | 39, 39 | -0.208 ns | +0.063 ns | -1.508 ns | 0 | +0.029 ns | +0.029 ns |
+| 133 MHz, 1 | 17 of 52,773 (0.032%): 12 resized, 5 pin swaps | 39, 39 in the release run; 45, 45 with the fixed wire check | -0.208 ns | +0.063 ns | -1.508 ns | 0 | +0.029 ns | +0.029 ns |
 
 WNS and TNS are the slow corner in functional mode, hold the fast corner, all from sign-off. At 7.518 ns the routed
 base failed 12 register paths, two of them into the bank 5 and bank 6 clock gate enables, all from the writer's queue
@@ -78,10 +78,13 @@ LU.c1 on both (runs/2026-12-24-release-1.1.rst, runs/2026-12-24-full-deck.rst, r
 Open or left out:
 - The 133 MHz grade is not signed off. Its round gave each unchanged net its own wire back after routing and checked
   the result with the router's checker in the routing session, which read the router's stale copy of the wiring and
-  passed wires that short 6 changed nets (13 shorts, 2 spacing faults, 2 M2.b markers). The round now runs the
-  checker on a written copy in a process of its own, which finds all 20 faults on the released database; a net that
-  a fault names then keeps the router's wire. The fixed round was started on a development build as this release landed. The grade's whole sign-off has not run since, so the rows
-  stay in `tb/pending`, and the grade's views are not for hand-off.
+  passed wires that short 6 changed nets (13 shorts, 2 spacing faults, 2 M2.b markers in the release run). The round
+  now runs the checker on a written copy in a process of its own (commit 1b95872). On a development build that
+  check marked 13 nets, 6 restored neighbours took the router's wires, and 45 nets have new wires, as sign-off's
+  `nets_rerouted` also gives. `signoff --only routing,drc,lvs,antenna,frozen,equiv,parasitics,slack,electrical` then
+  passed every item on that database (setup +0.063 ns, hold +0.029 ns). The grade's whole sign-off from a clean
+  checkout and its `--release` run have not been run since, so it stays in `tb/pending` and its views are not for
+  hand-off.
 - The extra DRC rules LU.c and LU.c1 had not finished on the base GDS after 4.8 hours on one core, nor on the
   133 MHz GDS after 3.4 hours, when they were stopped. The sign-off configurations keep `[decks] extra_rules = false` with that measured time
   as their reason, and `make full-deck` runs the whole deck outside `make signoff` and CI.
