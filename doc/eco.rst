@@ -235,14 +235,14 @@ power workload with ``clk_core`` at 8.403 ns (56.58 mW).
 Rounds in release 1.1
 ---------------------
 
-In the release run of release 1.1 (commit e88152f, runs/2026-12-24-release-1.1.rst) the 119 MHz round found no
+In the release run of release 1.1 (commit d30179c, runs/2026-12-25-release-1.1.rst) the 119 MHz round found no
 setup or hold violation, changed no instance and started no router. Its database holds the base's layout, and its
 sign-off passed with ``nets_rerouted`` 0, where release 1.0's round had rewired 103 nets.
 
 The 133 MHz grade's round 1 sized up 12 cells and swapped like pins on 5, which took the slow corner's setup slack
-from -0.208 ns to +0.063 ns with hold at +0.029 ns (runs/2026-12-24-eco133-round1.rst). Its sign-off passed timing,
-equivalence, the frozen check and the goals, and failed routing, DRC and LVS on wires that the round had restored
-next to changed nets, which the wire check of that commit could not see. With the wire check in a process of its
-own, the round gave 6 of those neighbours the router's wires again (45 nets with new wires, as ``nets_rerouted``
-gives), and routing, DRC and LVS passed on a development build. The grade's whole sign-off has not run since, so it
-is not signed off.
+from -0.208 ns to +0.063 ns with hold at +0.029 ns (runs/2026-12-24-eco133-round1.rst). The router routed the 39
+nets of those cells again; the wire check then marked 13 nets, and the 6 restored neighbours among them, which the
+router had moved to make room, took the router's wires. 45 nets have new wires, as sign-off's ``nets_rerouted``
+also gives, and every other net has its own. The grade's sign-off and its ``--release`` run passed. In the first run
+of release 1.1 (commit e88152f, runs/2026-12-24-release-1.1.rst) the wire check still ran in the routing session,
+passed restored wires that shorted six changed nets, and the grade failed routing, DRC and LVS.

@@ -54,7 +54,8 @@ runs/2026-12-24-release.rst), which was ``make signoff SIGNOFF_ARGS=--record FLO
 its flow reports, from ``make clock-report`` on both final databases, from the views that ``make views-base`` and
 ``make views-eco`` wrote, and from the sign-off reports of both revisions. Where only one revision is given, it is
 the base. The release 1.1 run rebuilt the base with the same layout and figures, and the 119 MHz revision with the
-base's layout. The 133 MHz grade's figures come from the release 1.1 run (runs/2026-12-24-release-1.1.rst).
+base's layout. The 133 MHz grade's figures come from the release 1.1 run (commit d30179c,
+runs/2026-12-25-release-1.1.rst).
 
 The 119 MHz round changed no instance (0 of 52,773 in ``make eco-count``). The routed base database already met
 8.403 ns with the flow's margins, and the round's repair found no setup or hold violation. The 119 MHz revision's
@@ -769,16 +770,15 @@ views of the release run, both copies failed as required (the moved arc read a d
 Sign-off state
 --------------
 
-The base and the 119 MHz revision pass sign-off in the release run of release 1.1 (commit e88152f,
-runs/2026-12-24-release-1.1.rst), and so do their ``--release`` runs. The 133 MHz grade is not signed off: its
-timing passes at 7.518 ns, but its routed database has shorts, so its views are not for hand-off.
+All three revisions pass sign-off in the release run of release 1.1 (commit d30179c,
+runs/2026-12-25-release-1.1.rst), and so do their ``--release`` runs. Their views, written by ``make views`` in the
+same run, are the ones for hand-off.
 
 .. code-block:: text
 
    SIGNOFF PASS sarp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS sarp_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-   SIGNOFF FAIL sarp_slice_eco133 (not signed off): 27 passed; failed: routing, drc, lvs; not applicable: rebuilt,
-     levels, faults, record
+   SIGNOFF PASS sarp_slice_eco133: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table:: Sign-off figures of the release run
    :header-rows: 1
@@ -806,13 +806,18 @@ timing passes at 7.518 ns, but its routed database has shorts, so its views are 
    * - routing, DRC, LVS
      - clean
      - clean
-     - 15 faults, 2 markers, 6 shorts
+     - clean
+   * - nets with new wires (``nets_rerouted``)
+     -
+     - 0
+     - 45
 
 What the grade's round changed against the base: 12 cells sized up (two buffers on the long wire from the writer's
 queue head to the bank 5 and bank 6 clock gate enables from ``_4`` and ``_2`` to ``_8``, and ten ``_1`` gates and
 buffers to ``_2``) and like pins swapped on 5 cells, all in the logic column between x = 904 and 1,240 um and
-y = 378 and 594 um. No flop, clock tree cell or pin changed. Its timing models, written by ``make views-eco133``,
-give the budgets of the Port budgets section at 7.518 ns.
+y = 378 and 594 um. No flop, clock tree cell or pin changed. 45 nets have new wires: the 39 nets of those cells and
+6 neighbours that the router moved beside them; every other net keeps the base's wire. Its timing models, written
+by ``make views-eco133``, give the budgets of the Port budgets section at 7.518 ns.
 
 Checks left out
 ---------------
@@ -826,14 +831,15 @@ Checks left out
      - reason
    * - DRC
      - the kit's extra rules in every sign-off run (``[decks] extra_rules = false``), while the main rules (front
-       end, back end, wells) run and are clean. ``make full-deck`` ran them on the base and 133 MHz GDS: every extra
-       rule but LU.c and LU.c1 finished with 0 markers, and those two had not finished after 4.8 hours (base) and
-       3.4 hours (133 MHz grade) on one core each, when they were stopped
+       end, back end, wells) run and are clean. ``make full-deck`` ran them on the base GDS and on the signed-off
+       133 MHz GDS: every extra rule but LU.c and LU.c1 finished with 0 markers. Those two have no result: a first
+       run was stopped after 4.8 hours (base) and 3.4 hours (133 MHz grade) on one core each, and a second was still
+       running after 3.9 and 3.3 hours when this table was written
      - the extra rules take hours on this 4.4 mm\ :sup:`2` die (runs/2026-12-24-full-deck.rst), and the release
        bars leave them out above 10,000 cells. The 119 MHz GDS holds the base's layout, so the base's run covers it
    * - antenna decks
-     - none: the kit's ``antenna.drc`` as installed and in its stricter form reported 0 markers on the base and
-       133 MHz GDS
+     - none: the kit's ``antenna.drc`` as installed and in its stricter form reported 0 markers on the base GDS
+       and on the signed-off 133 MHz GDS
      - sign-off's own antenna check is the one that signs off
    * - four-state reset simulation
      - runs on the RTL only, not on either netlist, so it is the same check for both revisions

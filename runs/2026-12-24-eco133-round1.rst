@@ -175,7 +175,8 @@ in the release run). That checker, though, read the router's own copy of the wir
 and LVS checks found that six restored neighbours short the new wires (runs/2026-12-24-release-1.1.rst). The wire
 check now runs in a process of its own. With it the round marked 13 nets, gave 6 restored neighbours the router's
 wires again, and left 45 nets with new wires, which sign-off's ``nets_rerouted`` also gives; routing, DRC and LVS
-then passed on a development build. The grade's whole sign-off has not been run since.
+then passed on a development build. The release run of commit d30179c rebuilt the round from a clean checkout with
+the same 45 nets, and the grade's whole sign-off and its ``--release`` run passed (runs/2026-12-25-release-1.1.rst).
 
 Equivalence with the base's final netlist passed (``equiv``, 6 of 6 items). The frozen check passed on ports,
 logic, clock tree, pins, pin order and outline, and ``eco_changed_pct`` was 0.042 (12 resized and 10 of them moved,

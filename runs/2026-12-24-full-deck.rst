@@ -104,6 +104,77 @@ One run covers the 119 MHz revision. With the routing fix of release 1.1 its rou
 router, and its GDS holds the same layout as the base's (``LayoutDiff`` on both files of the release run finds no
 difference; the files differ only in their time stamps).
 
+Second runs
+-----------
+
+Both deck runs were started again at the beginning of the next session, each with ``make full-deck`` as above, on
+the development build: on the base GDS at 22:38 and on the 133 MHz GDS of the fixed round (which holds the same
+layout as the GDS of the release run of commit d30179c, ``scripts/gds_equal.py``) at 23:21. The release run of
+release 1.1 and its ``--release`` runs went on beside them, with no other deck run, and the kernel ended no process
+this time. Times and markers of each KLayout run (the tool's ``completed in`` line; markers are the report's items):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time, base
+     - time, 133 MHz grade (fixed round)
+     - markers, base
+     - markers, 133 MHz grade
+   * - main deck, front end (tiled)
+     - 6.7 min
+     - 7.2 min
+     - 0
+     - 0
+   * - main deck, back end (tiled)
+     - 5.8 min
+     - 6.2 min
+     - 0
+     - 0
+   * - main deck, wells
+     - 7.4 min
+     - 8.2 min
+     - 0
+     - 0
+   * - extra rules, LU.a
+     - 17.6 min
+     - 19.0 min
+     - 0
+     - 0
+   * - extra rules, LU.d
+     - 13.5 min
+     - 13.7 min
+     - 0
+     - 0
+   * - extra rules, LU.d1
+     - 12.3 min
+     - 14.0 min
+     - 0
+     - 0
+   * - extra rules, metal and via rules (93 rules)
+     - 6.2 min
+     - 7.2 min
+     - 0
+     - 0
+   * - extra rules, the rest (194 rules)
+     - 140 min
+     - 146 min
+     - 0
+     - 0
+   * - extra rules, LU.c and LU.c1
+     - running, 3 h 55 min at 02:37
+     - running, 3 h 16 min at 02:37
+     - not yet reported
+     - not yet reported
+
+Every finished run of both GDS reports every rule of its deck with 0 markers, so on the fixed 133 MHz GDS, too,
+the extra rules but LU.c and LU.c1 are clean. The KLayout runs of LU.c and LU.c1 had not ended when this section was
+written (02:37 on 2026-12-25), each on one core, and ``signoff`` splits the two rules into one run of their own, so
+no result of theirs is known yet and they stay in ``tb/pending``. The deck's LU.c and LU.c1 grow each contact of an
+abutted well or substrate tie by 0.21 um steps inside the active area, 29 times up to 6 um, each step a Boolean
+operation over the whole die's active area in flat mode; a trial of the same rules in KLayout's deep mode on one
+core had not ended after 2 hours either and was stopped.
+
 Antenna decks
 -------------
 
@@ -137,6 +208,16 @@ where it is wired at or below the layer being counted. Both read the GDS as the 
    * - 133 MHz grade
      - stricter
      - 19 min
+     - 31
+     - 0
+   * - 133 MHz grade, fixed round (release run of d30179c)
+     - installed
+     - 22 min
+     - 31
+     - 0
+   * - 133 MHz grade, fixed round (release run of d30179c)
+     - stricter
+     - 20 min
      - 31
      - 0
 

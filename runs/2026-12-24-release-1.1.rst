@@ -112,7 +112,8 @@ database of this run that checker names all 20 faults. On a development build th
    PASS  routing, drc, lvs, antenna, frozen, equiv, parasitics, slack, electrical  (only the stale pending rows failed)
    figures: setup_slack_ns=0.063029 hold_slack_ns=0.029286, nets_rerouted 45
 
-The grade's whole sign-off and its ``--release`` run have not been run on the fixed round, so the grade stays open.
+The grade's whole sign-off and its ``--release`` run were not run on the fixed round in this record. The release run
+of commit d30179c ran both and passed (runs/2026-12-25-release-1.1.rst).
 
 Not run
 -------

@@ -177,3 +177,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0 (base, 119 MHz); 15 faults, 2 M2.b markers, 6 LVS shorts (133 MHz, not signed off)
      - 826,652 (base, 119 MHz), 826,708 (133 MHz)
      - 2026-12-24-release-1.1.rst
+   * - release 1.1, three revisions, ``make signoff``
+     - d30179c
+     - sign-off and ``--release`` of three revisions
+     - +0.777 (base), +0.631 (119 MHz), +0.063 (133 MHz)
+     - 0
+     - +0.029 (all three)
+     - 0
+     - 0 (all three; 45 nets with new wires in the 133 MHz round)
+     - 826,652 (base, 119 MHz), 826,708 (133 MHz)
+     - 2026-12-25-release-1.1.rst

@@ -70,9 +70,9 @@ sarp_slice_eco133,exceptions,16
 sarp_slice_eco133,hold_slack_ns,0.029286
 sarp_slice_eco133,max_delays_ns,34.184
 sarp_slice_eco133,period_ns,7.518
-sarp_slice_eco133,power_mw,61.5319
+sarp_slice_eco133,power_mw,61.532
 sarp_slice_eco133,range_budget_used,0.81625
-sarp_slice_eco133,setup_slack_ns,0.063054
+sarp_slice_eco133,setup_slack_ns,0.063029
 sarp_slice_eco133,synth_cells,52764
 sarp_slice_eco133,timed_endpoints,32697
-sarp_slice_eco133,wire_length_um,4.32737e+06
+sarp_slice_eco133,wire_length_um,4.32736e+06

@@ -16,15 +16,14 @@ wiring on Metal5 drawn in blue. Release 1.1 rebuilt the same layout for the base
 
 ## Status
 
-Release 1.1. The base revision runs `clk_core` at 115 MHz for the current receiver front end and the ECO revision at
-119 MHz for the next stepping, and both are signed off. The 133 MHz speed grade (7.518 ns), for a front end that
-samples at up to 133 MHz, meets timing but is **not signed off**: its routed database has shorts. `make signoff
-SIGNOFF_ARGS=--record FLOW_CORES=8` built commit e88152f from an empty build folder in a clean checkout, ran the
-project's own checks on all three databases (all passed), and gave SIGNOFF PASS for `sarp_slice` (29 checks) and
-`sarp_slice_eco` (30 checks), and SIGNOFF FAIL for `sarp_slice_eco133` on routing, DRC and LVS, so the target failed.
-`signoff run ... --release` on the same build gave SIGNOFF PASS for the base (30 checks) and the 119 MHz revision
-(31 checks). The grade, whose fix has passed only part of sign-off, and the two unfinished extra DRC rules stand in `tb/pending`. Every figure below
-comes from that run (runs/2026-12-24-release-1.1.rst) unless the source says otherwise.
+Release 1.1. The base revision runs `clk_core` at 115 MHz for the current receiver front end, the ECO revision at
+119 MHz for the next stepping, and the 133 MHz speed grade (7.518 ns) serves a front end that samples at up to
+133 MHz; all three are signed off. `make signoff SIGNOFF_ARGS=--record FLOW_CORES=8` built commit d30179c from an
+empty build folder in a clean checkout in 2 hours 45 minutes, ran the project's own checks on all three databases
+(all passed), and gave SIGNOFF PASS for `sarp_slice` (29 checks), `sarp_slice_eco` (30 checks) and
+`sarp_slice_eco133` (30 checks). `signoff run ... --release` on the same build gave SIGNOFF PASS for all three (30,
+31 and 31 checks). Every figure below comes from that run (runs/2026-12-25-release-1.1.rst) unless
+the source says otherwise. The two extra DRC rules LU.c and LU.c1 stand in `tb/pending` (Closed and open).
 
 | target | specification | base, 115 MHz | ECO, 119 MHz | 133 MHz grade | source |
 |---|---|---|---|---|---|
@@ -34,13 +33,13 @@ comes from that run (runs/2026-12-24-release-1.1.rst) unless the source says oth
 | azimuth pass and readout | 24,000 cycles | 19,506 cycles | same RTL | same RTL | `test=workload` |
 | smallest gap before a patch | 16,200 cycles plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | same RTL | same RTL | `test=gap` |
 | twiddle multipliers | 2 or 3 | 3 | 3 | 3 | runs/2026-12-23-multiplier-count.rst |
-| cells | about 31,000 planned, 62,000 ceiling | 49,496 synthesized (with ABC buffers), 40,734 in the scan netlist, 53,082 placed, 826,652 um² | 0 of 52,773 instances changed | 17 of 52,773 changed (0.032%): 12 resized, 5 pin swaps | `signoff` size, `make eco-count`, `make eco133-count` |
+| cells | about 31,000 planned, 62,000 ceiling | 49,496 synthesized (with ABC buffers), 40,734 in the scan netlist, 53,082 placed, 826,652 um² | 0 of 52,773 instances changed | 17 of 52,773 changed (0.032%): 12 resized, 5 pin swaps; 45 nets with new wires | `signoff` size, `make eco-count`, `make eco133-count` |
 | outline | 1.5:1, die 4.43 to 4.47 mm² | 2,583.36 x 1,723.68 um (1.4987:1, 4.453 mm²), 49.9% placed and routed | same | same | `signoff` goals |
 | static IR drop | 3% per rail | 0.156% (VSS), 0.137% (VDD) at the assumed TopMetal2 feed points | 0.162%, 0.137% | 0.181% (worst rail) | `signoff` ir |
 | power | | 55.95 mW at the workload's activity, typical corner | 57.20 mW at 8.403 ns | 61.53 mW at 7.518 ns | `signoff` power |
-| DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | **2 M2.b markers, 6 shorts**, 0 (13 shorts and 2 spacing faults in `signoff` routing) | `signoff` drc, lvs, antenna (kit's main rules), routing |
-| whole DRC deck | clean | every extra rule but LU.c and LU.c1: 0 markers; those two stopped unfinished after 4.8 hours | same layout as the base | the same, unfinished after 3 hours (on the round's GDS before the fix) | `make full-deck`, runs/2026-12-24-full-deck.rst |
-| antenna decks | clean | installed and stricter deck: 0 markers each | same layout as the base | 0 markers each (GDS before the fix) | `make antenna-decks` |
+| DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | clean, clean, 0 | `signoff` drc, lvs, antenna (kit's main rules), routing |
+| whole DRC deck | clean | every extra rule but LU.c and LU.c1: 0 markers; those two without a result (still running after 3.9 hours) | same layout as the base | every extra rule but LU.c and LU.c1: 0 markers; those two still running after 3.3 hours | `make full-deck` on GDS equal to the release run's, runs/2026-12-24-full-deck.rst |
+| antenna decks | clean | installed and stricter deck: 0 markers each | same layout as the base | 0 markers each | `make antenna-decks` |
 | testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
 | coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | same RTL | `signoff` coverage |
 | mutants | 85% and 70% | 100% (30 of 30), control 95% (19 of 20, survivor 92) | same RTL | same RTL | `signoff` mutants, doc/verification.rst |
@@ -59,52 +58,51 @@ only when a net lost its wires, and every net that the round did not change gets
 | revision, round | instances changed | nets with new wires (round, sign-off) | WNS before | WNS after | TNS before | TNS after | hold before | hold after |
 |---|---|---|---|---|---|---|---|---|
 | 119 MHz, 1 | 0 of 52,773 (0.000%) | 0, 0 | +0.631 ns | +0.631 ns | 0 | 0 | +0.029 ns | +0.029 ns |
-| 133 MHz, 1 | 17 of 52,773 (0.032%): 12 resized, 5 pin swaps | 39, 39 in the release run; 45, 45 with the fixed wire check | -0.208 ns | +0.063 ns | -1.508 ns | 0 | +0.029 ns | +0.029 ns |
+| 133 MHz, 1 | 17 of 52,773 (0.032%): 12 resized, 5 pin swaps | 45, 45 | -0.208 ns | +0.063 ns | -1.508 ns | 0 | +0.029 ns | +0.029 ns |
 
 WNS and TNS are the slow corner in functional mode, hold the fast corner, all from sign-off. At 7.518 ns the routed
 base failed 12 register paths, two of them into the bank 5 and bank 6 clock gate enables, all from the writer's queue
 head and the sequencer's pass counter. The round sized up the drivers on those paths, among them the two buffers on
-the long wire to the bank ports, and swapped like pins. The records are runs/2026-12-24-eco-round1.rst (release 1.0)
-and runs/2026-12-24-eco133-round1.rst.
+the long wire to the bank ports, and swapped like pins. The router rewired those 39 nets and 6 neighbours that it
+had moved to make room for them; every other net kept its wire. The records are runs/2026-12-24-eco-round1.rst
+(release 1.0), runs/2026-12-24-eco133-round1.rst and runs/2026-12-25-release-1.1.rst.
 
 ## Closed and open
 
-Closed: timing of all three revisions in both modes at every corner, the 133 MHz grade's changes within 4% (0.032%,
-or 0.042% by sign-off's formula) and proved equivalent to the base's final netlist, the round timer's agreement
-with sign-off (within 1 ps), no router run in a round that changes nothing (`nets_rerouted` 0 for the 119 MHz
-revision), the kit's antenna deck in both forms on the base and 133 MHz GDS, and every extra DRC rule but LU.c and
-LU.c1 on both (runs/2026-12-24-release-1.1.rst, runs/2026-12-24-full-deck.rst, runs/2026-12-24-eco133-round1.rst).
+Closed: sign-off of all three revisions from one clean `make signoff` and their `--release` runs (commit d30179c,
+runs/2026-12-25-release-1.1.rst); timing in both modes at every corner; the 133 MHz grade's changes within 4%
+(0.032%, or 0.042% by sign-off's formula) and proved equivalent to the base's final netlist; the round timer's
+agreement with sign-off (within 1 ps); no router run in a round that changes nothing (`nets_rerouted` 0 for the
+119 MHz revision) and only the changed nets and the neighbours that the router moved rewired in one that does (45
+for the 133 MHz grade); the kit's antenna deck in both forms on the base GDS and on the signed-off 133 MHz GDS; every
+extra DRC rule but LU.c and LU.c1 on both (runs/2026-12-24-full-deck.rst). The 119 MHz GDS holds the base's layout
+(`make gds-equal`), so the base's deck runs cover it.
 
 Open or left out:
-- The 133 MHz grade is not signed off. Its round gave each unchanged net its own wire back after routing and checked
-  the result with the router's checker in the routing session, which read the router's stale copy of the wiring and
-  passed wires that short 6 changed nets (13 shorts, 2 spacing faults, 2 M2.b markers in the release run). The round
-  now runs the checker on a written copy in a process of its own (commit 1b95872). On a development build that
-  check marked 13 nets, 6 restored neighbours took the router's wires, and 45 nets have new wires, as sign-off's
-  `nets_rerouted` also gives. `signoff --only routing,drc,lvs,antenna,frozen,equiv,parasitics,slack,electrical` then
-  passed every item on that database (setup +0.063 ns, hold +0.029 ns). The grade's whole sign-off from a clean
-  checkout and its `--release` run have not been run since, so it stays in `tb/pending` and its views are not for
-  hand-off.
-- The extra DRC rules LU.c and LU.c1 had not finished on the base GDS after 4.8 hours on one core, nor on the
-  133 MHz GDS after 3.4 hours, when they were stopped. The sign-off configurations keep `[decks] extra_rules = false` with that measured time
-  as their reason, and `make full-deck` runs the whole deck outside `make signoff` and CI.
+- The extra DRC rules LU.c and LU.c1 have no result yet. A first run was stopped unfinished after 4.8 hours on the
+  base GDS and 3.4 hours on the 133 MHz GDS; a second, started at 22:38 and 23:21 on 2026-12-24 on the base GDS and
+  the signed-off 133 MHz GDS, was still running after 3.9 and 3.3 hours on one core each when this was written. Every
+  other extra rule finished with 0 markers on both. The sign-off configurations keep `[decks] extra_rules = false`
+  with the measured time as their reason, and `make full-deck` runs the whole deck outside `make signoff` and CI
+  (runs/2026-12-24-full-deck.rst). The item stands in `tb/pending`.
 - Mutant 92 (the ring bridge's status request) survives as a control mutant, with its argument in
   doc/verification.rst.
 - The flow's own hold figure after its last repair (0.053 ns) is 24 ps better than sign-off's (0.029 ns) on the
   base. The 0.05 ns margin covers the gap.
 - `make views-check-bad`, `make antenna-decks-bad`, `make eco-count-bad` and `make gds-equal-bad` are not part of
-  `make signoff`. Each was run by hand and failed its bad inputs as required.
+  `make signoff`. Each was run by hand on an earlier build and failed its bad inputs as required.
 - OpenROAD crashed once (segmentation fault in the timer's arrival search) in a development run of the 119 MHz round,
-  on its first timing after extraction; the same round ran clean on a second start and in the release run.
+  on its first timing after extraction; the same round ran clean on a second start and in the release runs.
 
 ## Release 1.1
 
-Release 1.1 is commit e88152f for the base and the 119 MHz revision: their figures come from its `make signoff`
-and `--release` runs, and equal release 1.0's within 0.1% but for the 119 MHz revision's `nets_rerouted` (103 to 0).
-Later commits change the ECO round's wire check, which only a round that routes uses (the 133 MHz grade), the
-documents, the run records, `runs/signoff.csv` and checks outside `make signoff`, so `make signoff` on the latest
-commit builds the same base and 119 MHz databases. The 133 MHz grade is not part of the release. Release 1.0 was
-commit 737b0fd.
+Release 1.1 is commit d30179c: its `make signoff` and `--release` runs (runs/2026-12-25-release-1.1.rst) sign off
+the base at 115 MHz, the ECO revision at 119 MHz and the 133 MHz speed grade. The base's and the 119 MHz revision's
+figures equal release 1.0's within 0.1%, but for the 119 MHz revision's `nets_rerouted` (103 to 0). A first run of
+release 1.1 (commit e88152f, runs/2026-12-24-release-1.1.rst) signed off the base and the 119 MHz revision and
+failed the grade on routing, DRC and LVS, which the round's wire check in a process of its own (commit 1b95872)
+fixed. Later commits change only documents, run records and `runs/signoff.csv`, so `make signoff` on the latest
+commit builds the same three databases. Release 1.0 was commit 737b0fd.
 
 ## Layout of the repository
 
