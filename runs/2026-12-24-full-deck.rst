@@ -162,18 +162,28 @@ this time. Times and markers of each KLayout run (the tool's ``completed in`` li
      - 0
      - 0
    * - extra rules, LU.c and LU.c1
-     - running, 3 h 55 min at 02:37
-     - running, 3 h 16 min at 02:37
+     - running, 5 h 15 min at 03:57
+     - running, 4 h 32 min at 03:57
      - not yet reported
      - not yet reported
 
 Every finished run of both GDS reports every rule of its deck with 0 markers, so on the fixed 133 MHz GDS, too,
 the extra rules but LU.c and LU.c1 are clean. The KLayout runs of LU.c and LU.c1 had not ended when this section was
-written (02:37 on 2026-12-25), each on one core, and ``signoff`` splits the two rules into one run of their own, so
-no result of theirs is known yet and they stay in ``tb/pending``. The deck's LU.c and LU.c1 grow each contact of an
-abutted well or substrate tie by 0.21 um steps inside the active area, 29 times up to 6 um, each step a Boolean
-operation over the whole die's active area in flat mode; a trial of the same rules in KLayout's deep mode on one
-core had not ended after 2 hours either and was stopped.
+last written (03:57 on 2026-12-25), after 5 hours 15 minutes on the base GDS and 4 hours 32 minutes on the 133 MHz
+GDS, each on one core, with its memory steady at 2.2 GB. ``signoff`` splits the two rules into one run of their
+own, flat and on one thread, so no result of theirs is known and they stay in ``tb/pending``.
+
+The deck builds LU.c and LU.c1 from the abutted well and substrate ties: it grows each of their contacts by 0.21 um
+steps inside the active area, 29 times up to 6 um, and selects shapes with its ``ext_interacting`` helper, a
+compound ``if_any``/``if_none`` operation. A backtrace of each run (``gdb -batch -ex bt``) at 03:55 showed both
+inside that kind of operation, in KLayout's flat local processor (``AsIfFlatRegion::cop_to_region``,
+``local_processor::run_flat``, ``CompoundRegionLogicalBoolOperationNode``): the base run was copying an intruder
+polygon of 74 kB for one shape, and the 133 MHz run was cutting a polygon's edges with a region. Each standard cell
+of the kit has its tie Activ as a strip along its bottom and top edge from one side to the other (read from the
+kit's cell layouts, e.g. ``sg13g2_inv_1``: Activ from x = 0 to 1.44 um at y = -0.15 to 0.15 and 3.63 to 3.93 um),
+so abutted cells join them into polygons as long as a row, and such an operation handles them for every shape that
+touches them. That this is where the time goes is an inference from the two backtraces, not a measurement. A
+trial of the same split deck in KLayout's deep mode on one core had not ended after 2 hours either and was stopped.
 
 Antenna decks
 -------------

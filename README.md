@@ -38,7 +38,7 @@ the source says otherwise. The two extra DRC rules LU.c and LU.c1 stand in `tb/p
 | static IR drop | 3% per rail | 0.156% (VSS), 0.137% (VDD) at the assumed TopMetal2 feed points | 0.162%, 0.137% | 0.181% (worst rail) | `signoff` ir |
 | power | | 55.95 mW at the workload's activity, typical corner | 57.20 mW at 8.403 ns | 61.53 mW at 7.518 ns | `signoff` power |
 | DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | clean, clean, 0 | `signoff` drc, lvs, antenna (kit's main rules), routing |
-| whole DRC deck | clean | every extra rule but LU.c and LU.c1: 0 markers; those two without a result (still running after 3.9 hours) | same layout as the base | every extra rule but LU.c and LU.c1: 0 markers; those two still running after 3.3 hours | `make full-deck` on GDS equal to the release run's, runs/2026-12-24-full-deck.rst |
+| whole DRC deck | clean | every extra rule but LU.c and LU.c1: 0 markers; those two without a result (still running after 5.3 hours) | same layout as the base | every extra rule but LU.c and LU.c1: 0 markers; those two still running after 4.5 hours | `make full-deck` on GDS equal to the release run's, runs/2026-12-24-full-deck.rst |
 | antenna decks | clean | installed and stricter deck: 0 markers each | same layout as the base | 0 markers each | `make antenna-decks` |
 | testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
 | coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | same RTL | `signoff` coverage |
@@ -81,7 +81,7 @@ extra DRC rule but LU.c and LU.c1 on both (runs/2026-12-24-full-deck.rst). The 1
 Open or left out:
 - The extra DRC rules LU.c and LU.c1 have no result yet. A first run was stopped unfinished after 4.8 hours on the
   base GDS and 3.4 hours on the 133 MHz GDS; a second, started at 22:38 and 23:21 on 2026-12-24 on the base GDS and
-  the signed-off 133 MHz GDS, was still running after 3.9 and 3.3 hours on one core each when this was written. Every
+  the signed-off 133 MHz GDS, was still running after 5.3 and 4.5 hours on one core each when this was written. Every
   other extra rule finished with 0 markers on both. The sign-off configurations keep `[decks] extra_rules = false`
   with the measured time as their reason, and `make full-deck` runs the whole deck outside `make signoff` and CI
   (runs/2026-12-24-full-deck.rst). The item stands in `tb/pending`.
