@@ -162,20 +162,37 @@ this time. Times and markers of each KLayout run (the tool's ``completed in`` li
      - 0
      - 0
    * - extra rules, LU.c and LU.c1
-     - running, 5 h 15 min at 03:57
-     - running, 4 h 32 min at 03:57
-     - not yet reported
+     - 5 h 41 min
+     - running, 5 h 3 min at 04:28
+     - 0
      - not yet reported
 
-Every finished run of both GDS reports every rule of its deck with 0 markers, so on the fixed 133 MHz GDS, too,
-the extra rules but LU.c and LU.c1 are clean. The KLayout runs of LU.c and LU.c1 had not ended when this section was
-last written (03:57 on 2026-12-25), after 5 hours 15 minutes on the base GDS and 4 hours 32 minutes on the 133 MHz
-GDS, each on one core, with its memory steady at 2.2 GB. ``signoff`` splits the two rules into one run of their
-own, flat and on one thread, so no result of theirs is known and they stay in ``tb/pending``.
+On the base GDS the run of LU.c and LU.c1 ended after 5 hours 41 minutes on one core, with no marker, and the
+deck run gave ``signoff``'s verdict on it:
+
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 20441.22 seconds
+   PASS  drc          3 of 3 items passed, 20727 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL sarp_slice_full_deck (not signed off): 1 passed; not run: lock, design, ... (every check but drc)
+
+So the whole deck, every extra rule included, is clean on the base GDS, and on the 119 MHz GDS, which holds the same
+layout. It took 5 hours 45 minutes, longer than ``make signoff`` itself, so the sign-off configurations keep
+``extra_rules = false`` with that time as their reason. ``PARTIAL`` is ``signoff``'s verdict on a run of one check.
+
+Every finished run on the fixed 133 MHz GDS reports every rule of its deck with 0 markers. Its run of LU.c and LU.c1
+had not ended when this section was last written (04:28 on 2026-12-25), after 5 hours 3 minutes on one core, so
+its result is not known and it stays in ``tb/pending``. ``signoff`` splits the two rules into one run of their own,
+flat and on one thread.
 
 The deck builds LU.c and LU.c1 from the abutted well and substrate ties: it grows each of their contacts by 0.21 um
 steps inside the active area, 29 times up to 6 um, and selects shapes with its ``ext_interacting`` helper, a
-compound ``if_any``/``if_none`` operation. A backtrace of each run (``gdb -batch -ex bt``) at 03:55 showed both
+compound ``if_any``/``if_none`` operation. A backtrace of each run (``gdb -batch -ex bt``) at 03:55, while both still ran, showed both
 inside that kind of operation, in KLayout's flat local processor (``AsIfFlatRegion::cop_to_region``,
 ``local_processor::run_flat``, ``CompoundRegionLogicalBoolOperationNode``): the base run was copying an intruder
 polygon of 74 kB for one shape, and the 133 MHz run was cutting a polygon's edges with a region. Each standard cell

@@ -86,9 +86,10 @@ reason = "scan_mode bypasses the reset synchronisers and the tester holds the re
 [power]
 workload = "test=workload +period_ns=8.403"
 
-# The kit's extra DRC rules take over two hours on this 4.4 mm2 die, and
-# their latch-up rules LU.c and LU.c1 had not finished after four, so they are
-# left out here as the release bars leave them out above 10,000 cells. make
+# The kit's extra DRC rules take 5 h 45 min on this 4.4 mm2 die (make
+# full-deck on the base GDS: the latch-up rules LU.c and LU.c1 alone took
+# 5 h 41 min on one core), longer than make signoff itself, so they are left
+# out here as the release bars leave them out above 10,000 cells. make
 # full-deck runs them on their own.
 [decks]
 extra_rules = false
