@@ -831,12 +831,15 @@ Checks left out
      - reason
    * - DRC
      - the kit's extra rules in every sign-off run (``[decks] extra_rules = false``), while the main rules (front
-       end, back end, wells) run and are clean. ``make full-deck`` ran them on the base GDS, where every rule finished
-       with 0 markers in 5 hours 45 minutes (LU.c and LU.c1 alone 5 hours 41 minutes on one core), and on the
-       signed-off 133 MHz GDS, where every extra rule but LU.c and LU.c1 finished with 0 markers and those two were
-       still running after 5.0 hours when this table was written
+       end, back end, wells) run and are clean. ``make full-deck`` ran the whole deck on the base GDS and on the
+       signed-off 133 MHz GDS, and every rule finished with 0 markers on both, in 5 hours 45 and 5 hours 30
+       minutes (LU.c and LU.c1 alone 5 hours 41 and 5 hours 25 minutes on one core)
      - the extra rules take longer than ``make signoff`` on this 4.4 mm\ :sup:`2` die
-       (runs/2026-12-24-full-deck.rst), and the release bars leave them out above 10,000 cells. The 119 MHz GDS holds the base's layout, so the base's run covers it
+       (runs/2026-12-24-full-deck.rst), and the release bars leave them out above 10,000 cells. The 119 MHz GDS
+       holds the base's layout, so the base's run covers it
+   * - density
+     - ``signoff`` checks no density, and the block's GDS holds no fill shapes
+     - fill and its density checks are left to the chip, whose fill covers the block
    * - antenna decks
      - none: the kit's ``antenna.drc`` as installed and in its stricter form reported 0 markers on the base GDS
        and on the signed-off 133 MHz GDS

@@ -163,9 +163,9 @@ this time. Times and markers of each KLayout run (the tool's ``completed in`` li
      - 0
    * - extra rules, LU.c and LU.c1
      - 5 h 41 min
-     - running, 5 h 3 min at 04:28
+     - 5 h 25 min
      - 0
-     - not yet reported
+     - 0
 
 On the base GDS the run of LU.c and LU.c1 ended after 5 hours 41 minutes on one core, with no marker, and the
 deck run gave ``signoff``'s verdict on it:
@@ -185,15 +185,26 @@ So the whole deck, every extra rule included, is clean on the base GDS, and on t
 layout. It took 5 hours 45 minutes, longer than ``make signoff`` itself, so the sign-off configurations keep
 ``extra_rules = false`` with that time as their reason. ``PARTIAL`` is ``signoff``'s verdict on a run of one check.
 
-Every finished run on the fixed 133 MHz GDS reports every rule of its deck with 0 markers. Its run of LU.c and LU.c1
-had not ended when this section was last written (04:28 on 2026-12-25), after 5 hours 3 minutes on one core, so
-its result is not known and it stays in ``tb/pending``. ``signoff`` splits the two rules into one run of their own,
-flat and on one thread.
+On the fixed 133 MHz GDS the run of LU.c and LU.c1 ended after 5 hours 25 minutes, also with no marker:
+
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 19519.5 seconds
+   PASS  drc          3 of 3 items passed, 19778 s
+   SIGNOFF PARTIAL sarp_slice_full_deck (not signed off): 1 passed; not run: lock, design, ... (every check but drc)
+
+The whole deck, every extra rule included, is therefore clean on the GDS of every revision: the base's, the
+133 MHz grade's of the signed-off round, and the 119 MHz revision's, which holds the base's layout. Both runs note
+that ``signoff`` does not check density: the block's GDS holds no fill shapes (no shape on datatype 22, the kit's
+filler datatype, in the base or the 133 MHz GDS), and fill and its density checks are left to the chip.
 
 The deck builds LU.c and LU.c1 from the abutted well and substrate ties: it grows each of their contacts by 0.21 um
 steps inside the active area, 29 times up to 6 um, and selects shapes with its ``ext_interacting`` helper, a
-compound ``if_any``/``if_none`` operation. A backtrace of each run (``gdb -batch -ex bt``) at 03:55, while both still ran, showed both
-inside that kind of operation, in KLayout's flat local processor (``AsIfFlatRegion::cop_to_region``,
+compound ``if_any``/``if_none`` operation. A backtrace of each run (``gdb -batch -ex bt``) at 03:55, while both
+still ran, showed both inside that kind of operation, in KLayout's flat local processor (``AsIfFlatRegion::cop_to_region``,
 ``local_processor::run_flat``, ``CompoundRegionLogicalBoolOperationNode``): the base run was copying an intruder
 polygon of 74 kB for one shape, and the 133 MHz run was cutting a polygon's edges with a region. Each standard cell
 of the kit has its tie Activ as a strip along its bottom and top edge from one side to the other (read from the

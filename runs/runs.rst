@@ -187,3 +187,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0 (all three; 45 nets with new wires in the 133 MHz round)
      - 826,652 (base, 119 MHz), 826,708 (133 MHz)
      - 2026-12-25-release-1.1.rst
+   * - whole DRC deck, second runs, base and signed-off 133 MHz GDS
+     - d30179c (equal GDS)
+     - DRC only
+     - 
+     - 
+     - 
+     - 
+     - 0 markers in every rule of the deck, LU.c and LU.c1 included (5 h 45 min and 5 h 30 min)
+     - 
+     - 2026-12-24-full-deck.rst

@@ -102,7 +102,7 @@ antenna-decks-bad:
 	$(call deck_markers_bad,$(ANTENNA_BUILD)/kit.lyrdb:$(ANTENNA_BAD)/stopped.log)
 
 # the kit's whole DRC deck, extra rules included, on one revision's GDS
-# It runs outside make signoff, because the extra rules take about two hours
+# It runs outside make signoff, because the extra rules take almost six hours
 # on this die. FULL_DECK_VARIANT is the flow variant (base, eco, eco133).
 SIGNOFF ?= signoff
 FULL_DECK_VARIANT ?= base

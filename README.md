@@ -23,7 +23,7 @@ empty build folder in a clean checkout in 2 hours 45 minutes, ran the project's 
 (all passed), and gave SIGNOFF PASS for `sarp_slice` (29 checks), `sarp_slice_eco` (30 checks) and
 `sarp_slice_eco133` (30 checks). `signoff run ... --release` on the same build gave SIGNOFF PASS for all three (30,
 31 and 31 checks). Every figure below comes from that run (runs/2026-12-25-release-1.1.rst) unless
-the source says otherwise. The extra DRC rules LU.c and LU.c1 on the 133 MHz GDS stand in `tb/pending` (Closed and open).
+the source says otherwise. `tb/pending` lists no open item.
 
 | target | specification | base, 115 MHz | ECO, 119 MHz | 133 MHz grade | source |
 |---|---|---|---|---|---|
@@ -38,7 +38,7 @@ the source says otherwise. The extra DRC rules LU.c and LU.c1 on the 133 MHz GDS
 | static IR drop | 3% per rail | 0.156% (VSS), 0.137% (VDD) at the assumed TopMetal2 feed points | 0.162%, 0.137% | 0.181% (worst rail) | `signoff` ir |
 | power | | 55.95 mW at the workload's activity, typical corner | 57.20 mW at 8.403 ns | 61.53 mW at 7.518 ns | `signoff` power |
 | DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | clean, clean, 0 | `signoff` drc, lvs, antenna (kit's main rules), routing |
-| whole DRC deck | clean | 0 markers, every extra rule included (5 h 45 min) | same layout as the base | every extra rule but LU.c and LU.c1: 0 markers; those two still running after 5.0 hours | `make full-deck` on GDS equal to the release run's, runs/2026-12-24-full-deck.rst |
+| whole DRC deck | clean | 0 markers, every extra rule included (5 h 45 min) | same layout as the base | 0 markers, every extra rule included (5 h 30 min) | `make full-deck` on GDS equal to the release run's, runs/2026-12-24-full-deck.rst |
 | antenna decks | clean | installed and stricter deck: 0 markers each | same layout as the base | 0 markers each | `make antenna-decks` |
 | testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
 | coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | same RTL | `signoff` coverage |
@@ -75,17 +75,16 @@ runs/2026-12-25-release-1.1.rst); timing in both modes at every corner; the 133 
 agreement with sign-off (within 1 ps); no router run in a round that changes nothing (`nets_rerouted` 0 for the
 119 MHz revision) and only the changed nets and the neighbours that the router moved rewired in one that does (45
 for the 133 MHz grade); the kit's antenna deck in both forms on the base GDS and on the signed-off 133 MHz GDS; every
-extra DRC rule on the base GDS, and every one but LU.c and LU.c1 on the 133 MHz GDS (runs/2026-12-24-full-deck.rst).
-The 119 MHz GDS holds the base's layout (`make gds-equal`), so the base's deck runs cover it.
+extra DRC rule, LU.c and LU.c1 included, on the base GDS and the signed-off 133 MHz GDS, with 0 markers
+(runs/2026-12-24-full-deck.rst). The 119 MHz GDS holds the base's layout (`make gds-equal`), so the base's deck runs
+cover it.
 
 Open or left out:
-- The extra DRC rules LU.c and LU.c1 have no result on the 133 MHz GDS yet: a first run was stopped unfinished after
-  3.4 hours, and a second, started at 23:21 on 2026-12-24 on the signed-off GDS, was still running after 5.0 hours
-  on one core when this was written. Every other extra rule finished with 0 markers on it. On the base GDS the whole
-  deck, LU.c and LU.c1 included, finished with 0 markers in 5 hours 45 minutes (`signoff --only drc`: PASS, 3 of 3
-  items), which covers the 119 MHz GDS too. That is longer than `make signoff`, so the sign-off configurations keep
-  `[decks] extra_rules = false` with that time as their reason, and `make full-deck` runs the whole deck outside
-  `make signoff` and CI (runs/2026-12-24-full-deck.rst). The 133 MHz item stands in `tb/pending`.
+- The kit's extra DRC rules take 5 hours 45 minutes on this die, longer than `make signoff`, so the sign-off
+  configurations keep `[decks] extra_rules = false` with that time as their reason, and `make full-deck` runs the
+  whole deck outside `make signoff` and CI. Its last runs are clean on every GDS (runs/2026-12-24-full-deck.rst).
+- `signoff` does not check density, and the block's GDS holds no fill: fill and its density checks are left to the
+  chip.
 - Mutant 92 (the ring bridge's status request) survives as a control mutant, with its argument in
   doc/verification.rst.
 - The flow's own hold figure after its last repair (0.053 ns) is 24 ps better than sign-off's (0.029 ns) on the
@@ -102,9 +101,9 @@ the base at 115 MHz, the ECO revision at 119 MHz and the 133 MHz speed grade. Th
 figures equal release 1.0's within 0.1%, but for the 119 MHz revision's `nets_rerouted` (103 to 0). A first run of
 release 1.1 (commit e88152f, runs/2026-12-24-release-1.1.rst) signed off the base and the 119 MHz revision and
 failed the grade on routing, DRC and LVS, which the round's wire check in a process of its own (commit 1b95872)
-fixed. Later commits change only documents, run records, `runs/signoff.csv` and comments in the sign-off
-configurations, so `make signoff` on the latest
-commit builds the same three databases. Release 1.0 was commit 737b0fd.
+fixed. Later commits change only documents, run records, `runs/signoff.csv`, `tb/pending` and comments in the
+sign-off configurations and `scripts/checks.mk`, so `make signoff` on the latest commit builds the same three
+databases. Release 1.0 was commit 737b0fd.
 
 ## Layout of the repository
 
