@@ -10,6 +10,7 @@ all: ci
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/eco.mk
+-include scripts/pins.mk
 
 # reference model and bank schedule
 check-model:
@@ -41,7 +42,8 @@ eco_checks = \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(2)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_REPORT_ODB=$(2)/6_final.odb FLOW_REPORT_SPEF=$(2)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory power-sources-check FLOW_REPORT_ODB=$(2)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory views-$(1) || status=1
+	$(MAKE) --no-print-directory views-$(1) || status=1; \
+	$(MAKE) --no-print-directory pins-check PINS_LEF=$(FLOW_BUILD)/views/$(1)/sarp_slice.lef || status=1
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
@@ -49,6 +51,7 @@ signoff: final
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory power-sources-check || status=1; \
 	$(MAKE) --no-print-directory views-base || status=1; \
+	$(MAKE) --no-print-directory pins-check PINS_LEF=$(FLOW_BUILD)/views/base/sarp_slice.lef || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 6 -D work=$(FLOW_BUILD)/work --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(FLOW_BUILD)/signoff-base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco || status=1; \

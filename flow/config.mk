@@ -53,13 +53,22 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_connect.tcl
 
 # clock tree
-# CTS_ARGS replaces the flow's own arguments, so the cluster size and buffer
-# distance are repeated here. Clusters of clock gates are held to 200 um,
-# because gates clustered four to a buffer across the die had slow clock pins.
+# The buffer list, root buffer and buffer distance are derived in the
+# physical design manual (Clocks). Sink buffers drive a cluster of at most
+# 8 flops, tree buffers a 200 um segment, and the H-tree's ends up to 8
+# cluster buffers, each the smallest buffer that keeps the slew. CTS_ARGS
+# replaces the flow's own arguments, so the cluster size and buffer distance
+# are repeated here. Clusters of clock gates are held to 200 um, because
+# gates clustered four to a buffer across the die had slow clock pins.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_8
+export CTS_TREE_BUF = sg13g2_buf_4
+export CTS_SINK_BUF = sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -macro_clustering_max_diameter 200
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -macro_clustering_max_diameter 200 \
+  -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUF) -tree_buf $(CTS_TREE_BUF) -sink_clustering_buffer $(CTS_SINK_BUF)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export SARP_SDC = $(SDC_FILE)
@@ -67,13 +76,16 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # repair margins
 # Setup read 0.4 ns worse after detailed routing and extraction than at global
-# route on the clock gates' enables, and slew and capacitance on the long
-# nets to the SRAMs came out over their limits, so every repair overfixes.
-# A 20% slew margin still left 19 SRAM data pins over their limit, and 40%
-# one. Sign-off's maximum RC put paths 0.1 to 0.4 ns below the flow's slack.
+# route on the clock gates' enables, and sign-off's maximum RC put paths 0.1
+# to 0.4 ns below the flow's slack, so the setup margin stays at 0.25 ns for
+# the 133 MHz grade. The slew and capacitance margins were set while long
+# nets reached the SRAM pins. Each driven SRAM input now has a buffer at its
+# pin, and release 1.1's worst slew and load came to 49% and 25% of their
+# limits at sign-off, so 20% and 10% are kept (physical design manual,
+# Repair margins).
 export SETUP_SLACK_MARGIN = 0.25
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -16,7 +16,7 @@ FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/sarp_slice_func.sdc
   flow/synth_canonicalize.tcl flow/clock_gate.v
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/setRC.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/setRC.tcl flow/pins.tcl flow/global_place.tcl flow/capture.tcl flow/scan_stitch.tcl \
+FLOW_PLACE_INPUTS = flow/config.mk flow/setRC.tcl flow/pins.tcl flow/pins_table.tcl flow/global_place.tcl flow/capture.tcl flow/scan_stitch.tcl \
   flow/sram_inputs.tcl flow/place_connect.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/setRC.tcl flow/cts.tcl flow/clock_fanout.tcl constraints/sarp_slice_func.sdc
 FLOW_ROUTE_INPUTS = flow/config.mk flow/setRC.tcl flow/route.mk flow/antennas.tcl flow/route_repair.tcl flow/repair_procs.tcl

@@ -1,67 +1,72 @@
+# Every pin stays where release 1.1 put it, because chip integration holds
+# that release's views. flow/pins_table.tcl is generated from its LEF view
+# by scripts/pins_table.py.
+source $::env(PROJECT_DIR)/flow/pins_table.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set keepout $::env(MACRO_KEEPOUT)
 
-proc microns {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+proc dbu_box {layer coordinates} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list $layer {*}[lmap value $coordinates {expr {round($value * $dbu)}}]]
 }
 
-# macro edges
-# The column edges, the north channel of each column and the reference SRAM
-# are read back from the placed SRAMs.
-set west_column {}
-set east_column {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[string match *u_ref_store* [$inst getName]]} {
-    set reference $box
-  } elseif {[$box xMin] == [$core xMin]} {
-    lappend west_column [list [$box yMin] [$box yMax] [$box xMax]]
-  } else {
-    lappend east_column [list [$box yMin] [$box yMax] [$box xMin]]
-  }
-}
-set west_column [lsort -integer -decreasing -index 0 $west_column]
-set east_column [lsort -integer -decreasing -index 0 $east_column]
-set centre_west [expr {[microns [lindex $west_column 0 2]] + $keepout}]
-set centre_east [expr {[microns [lindex $east_column 0 2]] - $keepout}]
-set channel_top [expr {[microns [lindex $west_column 0 0]] - $keepout}]
-set channel_bottom [expr {[microns [lindex $west_column 1 1]] + $keepout}]
-
-# north: samples west of the reference SRAM, clock, reset and test east of it
-set reference_west [expr {[microns [$reference xMin]] - $keepout}]
-set reference_east [expr {[microns [$reference xMax]] + $keepout}]
-if {[$reference yMin] != [lindex $west_column 0 0]} {
-  set reference_west [expr {($centre_west + $centre_east) / 2}]
-  set reference_east $reference_west
-}
-set_io_pin_constraint -region top:$centre_west-$reference_west \
-  -pin_names [get_ports {smp_valid smp_start smp_i[*] smp_q[*]}]
-set_io_pin_constraint -region top:$reference_east-$centre_east \
-  -pin_names [get_ports {clk_core rst_core_n scan_en scan_mode scan_in[*] scan_out[*]}]
-
-# south: image link, events and ring across the centre column
-set_io_pin_constraint -region bottom:$centre_west-$centre_east \
-  -pin_names [get_ports {img_* evt_* ring_* clk_ring rst_ring_n}]
-
-# west and east: pass-through bus in the north channels
-# Bit i of pt_out leaves at the height where bit i of pt_in enters, three
-# Metal3 tracks above bit i-1, so that neighbouring slices abut.
+# die outline
 set die [$block getDieArea]
-set track [expr {0.42 * $dbu}]
-set pitch [expr {3 * $track}]
-set channel_middle [expr {($channel_bottom + $channel_top) / 2 * $dbu}]
-set first [expr {round(($channel_middle - 71.5 * $pitch) / $track) * $track}]
-for {set bit 0} {$bit < 144} {incr bit} {
-  set y [microns [expr {round($first + $bit * $pitch)}]]
-  place_pin -pin_name "pt_in\[$bit\]" -layer Metal3 -pin_size {0.8 0.2} -force_to_die_boundary \
-    -location [list [microns [$die xMin]] $y]
-  place_pin -pin_name "pt_out\[$bit\]" -layer Metal3 -pin_size {0.8 0.2} -force_to_die_boundary \
-    -location [list [microns [$die xMax]] $y]
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {[lrange [dbu_box die $pins_die] 1 end] ne $outline} {
+  error "die area $outline (dbu) is not the pin table's $pins_die (um)"
 }
-set_io_pin_constraint -region left:$channel_bottom-$channel_top \
-  -pin_names [get_ports {clk_fabric rst_fabric_n}]
+
+# ports against rows
+set rows [dict create]
+foreach row [concat $pins_table $pins_supply] {
+  dict lappend rows [lindex $row 0] [dbu_box [lindex $row 1] [lrange $row 2 5]]
+}
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  if {![dict exists $rows [$bterm getName]]} {
+    lappend unlisted [$bterm getName]
+  }
+}
+set unknown {}
+foreach name [dict keys $rows] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend unknown $name
+  }
+}
+if {[llength $unlisted] || [llength $unknown]} {
+  error "[llength $unlisted] ports without a row in the pin table ([lrange $unlisted 0 9]),\
+    [llength $unknown] rows without a port ([lrange $unknown 0 9])"
+}
+
+# signal pins
+# The location is the centre of the rectangle and the size its width and
+# height. The centres lie on the layer's tracks and the rectangles end at the
+# die edge, so -force_to_die_boundary leaves them where they are.
+foreach row $pins_table {
+  lassign [dbu_box [lindex $row 1] [lrange $row 2 5]] layer x0 y0 x1 y1
+  place_pin -pin_name [lindex $row 0] -layer $layer -force_to_die_boundary \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+}
+
+# read back
+# place_pin only reports a pin that it moved off its location, so every
+# port's shapes are compared with its rows. The supply pins are the power
+# grid's TopMetal1 straps.
+set moved {}
+foreach bterm [$block getBTerms] {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[lsort $boxes] ne [lsort [dict get $rows [$bterm getName]]]} {
+    lappend moved [$bterm getName]
+  }
+}
+if {[llength $moved]} {
+  error "[llength $moved] ports differ from the pin table: [lrange $moved 0 9]"
+}

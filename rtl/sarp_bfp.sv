@@ -249,10 +249,19 @@ module sarp_bfp (
           take = take && place && (BUFFERS == 1 || place_buffer == (n == 1));
         end
 
-        always_ff @(posedge write_gclk or negedge rst_n) begin
+        logic        point_gclk;
+
+        sarp_clock_gate u_clock_gate (
+          .clk     (clk),
+          .enable  (take | ~rst_n),
+          .test_en (test_en),
+          .gclk    (point_gclk)
+        );
+
+        always_ff @(posedge point_gclk or negedge rst_n) begin
           if (!rst_n) begin
             held <= '0;
-          end else if (take) begin
+          end else begin
             held <= value;
           end
         end

@@ -610,13 +610,22 @@ module sarp_engine (
       .negate_q (table_negate_q)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic coeff_gclk;
+
+    sarp_clock_gate u_coeff_clock_gate (
+      .clk     (clk),
+      .enable  ((plan.execute.placement.valid & plan.execute.used[k]) | ~rst_n),
+      .test_en (test_en),
+      .gclk    (coeff_gclk)
+    );
+
+    always_ff @(posedge coeff_gclk or negedge rst_n) begin
       if (!rst_n) begin
         coeff_i[k] <= '0;
         coeff_q[k] <= '0;
         coeff_negate_i[k] <= 1'b0;
         coeff_negate_q[k] <= 1'b0;
-      end else if (plan.execute.placement.valid && plan.execute.used[k]) begin
+      end else begin
         if (plan.from_store) begin
           coeff_i[k] <= reference_data[24 * (k % 2) +: 12];
           coeff_q[k] <= reference_data[24 * (k % 2) + 12 +: 12];
@@ -658,20 +667,39 @@ module sarp_engine (
   end
 
   // outputs that skip the multipliers wait two cycles beside them
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic bypass_1_gclk;
+  logic bypass_2_gclk;
+
+  sarp_clock_gate u_bypass_1_clock_gate (
+    .clk     (clk),
+    .enable  (execute.placement.valid | ~rst_n),
+    .test_en (test_en),
+    .gclk    (bypass_1_gclk)
+  );
+
+  sarp_clock_gate u_bypass_2_clock_gate (
+    .clk     (clk),
+    .enable  (multiply.valid | ~rst_n),
+    .test_en (test_en),
+    .gclk    (bypass_2_gclk)
+  );
+
+  always_ff @(posedge bypass_1_gclk or negedge rst_n) begin
     if (!rst_n) begin
       bypass_1 <= '0;
+    end else begin
+      bypass_1[0] <= {butterfly_out_q[0], butterfly_out_i[0]};
+      if (MULTIPLIERS == 2) begin
+        bypass_1[1] <= {butterfly_out_q[2], butterfly_out_i[2]};
+      end
+    end
+  end
+
+  always_ff @(posedge bypass_2_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       bypass_2 <= '0;
     end else begin
-      if (execute.placement.valid) begin
-        bypass_1[0] <= {butterfly_out_q[0], butterfly_out_i[0]};
-        if (MULTIPLIERS == 2) begin
-          bypass_1[1] <= {butterfly_out_q[2], butterfly_out_i[2]};
-        end
-      end
-      if (multiply.valid) begin
-        bypass_2 <= bypass_1;
-      end
+      bypass_2 <= bypass_1;
     end
   end
 

@@ -35,17 +35,40 @@ module sarp_ref_store (
   assign accept = ref_push & ~ref_full;
   assign drain = (count != 3'd0) & ~read & ~hold;
 
+  // queue entries, each behind its own clock gate
+  for (genvar entry = 0; entry < 4; entry++) begin : queue_entry
+    logic        entry_gclk;
+    logic [8:0]  entry_address;
+    logic [47:0] entry_data;
+
+    sarp_clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  ((accept & (tail == 2'(entry))) | ~rst_n),
+      .test_en (test_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_address <= '0;
+        entry_data <= '0;
+      end else begin
+        entry_address <= ref_addr;
+        entry_data <= ref_data;
+      end
+    end
+
+    assign queue_address[entry] = entry_address;
+    assign queue_data[entry] = entry_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_address <= '0;
-      queue_data <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
     end else begin
       if (accept) begin
-        queue_address[tail] <= ref_addr;
-        queue_data[tail] <= ref_data;
         tail <= tail + 2'd1;
       end
       if (drain) begin

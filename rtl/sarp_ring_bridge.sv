@@ -6,6 +6,7 @@ module sarp_ring_bridge (
   input  logic [63:0] reg_wdata,
   output logic [63:0] reg_rdata,
   input  logic        ring_error,
+  input  logic        test_en,
 
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -94,20 +95,45 @@ module sarp_ring_bridge (
   // ring side registers
   logic [63:0] scratch;
   logic [8:0]  next_ref_addr;
+  logic        write_scratch;
+  logic        write_ref_addr;
+  logic        write_ref_data;
+  logic        scratch_gclk;
+  logic        ref_addr_gclk;
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  assign write_scratch  = reg_write & (reg_addr == ADDR_SCRATCH);
+  assign write_ref_addr = reg_write & (reg_addr == ADDR_REF_ADDR);
+  assign write_ref_data = reg_write & (reg_addr == ADDR_REF_DATA);
+
+  sarp_clock_gate u_scratch_clock_gate (
+    .clk     (clk_ring),
+    .enable  (write_scratch | ~rst_ring_n),
+    .test_en (test_en),
+    .gclk    (scratch_gclk)
+  );
+
+  always_ff @(posedge scratch_gclk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
-      scratch       <= '0;
+      scratch <= '0;
+    end else begin
+      scratch <= reg_wdata;
+    end
+  end
+
+  sarp_clock_gate u_ref_addr_clock_gate (
+    .clk     (clk_ring),
+    .enable  (write_ref_addr | write_ref_data | ~rst_ring_n),
+    .test_en (test_en),
+    .gclk    (ref_addr_gclk)
+  );
+
+  always_ff @(posedge ref_addr_gclk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
       next_ref_addr <= '0;
-    end else if (reg_write) begin
-      if (reg_addr == ADDR_SCRATCH) begin
-        scratch <= reg_wdata;
-      end
-      if (reg_addr == ADDR_REF_ADDR) begin
-        next_ref_addr <= reg_wdata[8:0];
-      end else if (reg_addr == ADDR_REF_DATA) begin
-        next_ref_addr <= next_ref_addr + 9'd1;
-      end
+    end else if (write_ref_addr) begin
+      next_ref_addr <= reg_wdata[8:0];
+    end else begin
+      next_ref_addr <= next_ref_addr + 9'd1;
     end
   end
 
@@ -122,14 +148,12 @@ module sarp_ring_bridge (
   logic        launch;
   logic        carries_word;
   logic        write_clear;
-  logic        write_ref_data;
   logic        write_limit;
   logic        word_dropped;
   logic [3:0]  clear_bits;
   logic [19:0] limit_value;
 
   assign write_clear    = reg_write & (reg_addr == ADDR_ERROR_CLEAR);
-  assign write_ref_data = reg_write & (reg_addr == ADDR_REF_DATA);
   assign write_limit    = reg_write & (reg_addr == ADDR_IDLE_LIMIT);
   assign clear_bits     = write_clear ? reg_wdata[11:8] : 4'd0;
   assign limit_value    = (reg_wdata[19:0] < IDLE_LIMIT_MINIMUM) ? IDLE_LIMIT_MINIMUM : reg_wdata[19:0];
@@ -140,16 +164,13 @@ module sarp_ring_bridge (
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       wait_word        <= 1'b0;
-      wait_ref         <= '0;
       wait_clear       <= '0;
       wait_ring_error  <= 1'b0;
       wait_overflow    <= 1'b0;
       wait_limit_valid <= 1'b0;
-      wait_limit       <= '0;
     end else begin
       if (write_ref_data && !word_dropped) begin
         wait_word <= 1'b1;
-        wait_ref  <= {next_ref_addr, reg_wdata[47:0]};
       end else if (launch) begin
         wait_word <= 1'b0;
       end
@@ -158,10 +179,43 @@ module sarp_ring_bridge (
       wait_overflow   <= word_dropped | (wait_overflow & ~launch & ~clear_bits[1]);
       if (write_limit) begin
         wait_limit_valid <= 1'b1;
-        wait_limit       <= limit_value;
       end else if (launch) begin
         wait_limit_valid <= 1'b0;
       end
+    end
+  end
+
+  // waiting reference word and idle limit
+  logic wait_ref_gclk;
+  logic wait_limit_gclk;
+
+  sarp_clock_gate u_wait_ref_clock_gate (
+    .clk     (clk_ring),
+    .enable  ((write_ref_data & ~word_dropped) | ~rst_ring_n),
+    .test_en (test_en),
+    .gclk    (wait_ref_gclk)
+  );
+
+  always_ff @(posedge wait_ref_gclk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      wait_ref <= '0;
+    end else begin
+      wait_ref <= {next_ref_addr, reg_wdata[47:0]};
+    end
+  end
+
+  sarp_clock_gate u_wait_limit_clock_gate (
+    .clk     (clk_ring),
+    .enable  (write_limit | ~rst_ring_n),
+    .test_en (test_en),
+    .gclk    (wait_limit_gclk)
+  );
+
+  always_ff @(posedge wait_limit_gclk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      wait_limit <= '0;
+    end else begin
+      wait_limit <= limit_value;
     end
   end
 
@@ -181,10 +235,17 @@ module sarp_ring_bridge (
 
   // The held message has no reset. A ring reset during a transfer leaves it intact, so the core side still reads
   // a whole message if its synchronizer shows the request for a cycle after the reset.
-  always_ff @(posedge clk_ring) begin
-    if (launch) begin
-      message_hold <= {wait_word, wait_ref, wait_clear, wait_ring_error, wait_overflow, wait_limit_valid, wait_limit};
-    end
+  logic message_hold_gclk;
+
+  sarp_clock_gate u_message_hold_clock_gate (
+    .clk     (clk_ring),
+    .enable  (launch),
+    .test_en (test_en),
+    .gclk    (message_hold_gclk)
+  );
+
+  always_ff @(posedge message_hold_gclk) begin
+    message_hold <= {wait_word, wait_ref, wait_clear, wait_ring_error, wait_overflow, wait_limit_valid, wait_limit};
   end
 
   // status copy, ring side
@@ -195,15 +256,30 @@ module sarp_ring_bridge (
 
   assign status_take = status_req_ring & ~status_ack;
 
+  logic                   status_copy_gclk;
+
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
-      status_ack  <= 1'b0;
-      status_copy <= '0;
+      status_ack <= 1'b0;
     end else if (status_take) begin
-      status_ack  <= 1'b1;
-      status_copy <= status_hold;
+      status_ack <= 1'b1;
     end else if (!status_req_ring) begin
-      status_ack  <= 1'b0;
+      status_ack <= 1'b0;
+    end
+  end
+
+  sarp_clock_gate u_status_copy_clock_gate (
+    .clk     (clk_ring),
+    .enable  (status_take | ~rst_ring_n),
+    .test_en (test_en),
+    .gclk    (status_copy_gclk)
+  );
+
+  always_ff @(posedge status_copy_gclk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      status_copy <= '0;
+    end else begin
+      status_copy <= status_hold;
     end
   end
 
@@ -252,8 +328,29 @@ module sarp_ring_bridge (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      message_ack         <= 1'b0;
-      deliver             <= 1'b0;
+      message_ack <= 1'b0;
+      deliver     <= 1'b0;
+    end else begin
+      deliver <= message_take;
+      if (message_take) begin
+        message_ack <= 1'b1;
+      end else if (!message_req_core) begin
+        message_ack <= 1'b0;
+      end
+    end
+  end
+
+  logic message_gclk;
+
+  sarp_clock_gate u_message_clock_gate (
+    .clk     (clk_core),
+    .enable  (message_take | ~rst_core_n),
+    .test_en (test_en),
+    .gclk    (message_gclk)
+  );
+
+  always_ff @(posedge message_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       message_word        <= 1'b0;
       ref_addr            <= '0;
       ref_data            <= '0;
@@ -263,14 +360,8 @@ module sarp_ring_bridge (
       message_limit_valid <= 1'b0;
       message_limit       <= '0;
     end else begin
-      deliver <= message_take;
-      if (message_take) begin
-        message_ack <= 1'b1;
-        {message_word, ref_addr, ref_data, message_clear, message_ring_error, message_overflow, message_limit_valid,
-         message_limit} <= message_hold;
-      end else if (!message_req_core) begin
-        message_ack <= 1'b0;
-      end
+      {message_word, ref_addr, ref_data, message_clear, message_ring_error, message_overflow, message_limit_valid,
+       message_limit} <= message_hold;
     end
   end
 
@@ -294,10 +385,19 @@ module sarp_ring_bridge (
   end
 
   // IDLE_LIMIT, kept through a core reset
-  always_ff @(posedge clk_core or negedge rst_limit_n) begin
+  logic idle_limit_gclk;
+
+  sarp_clock_gate u_idle_limit_clock_gate (
+    .clk     (clk_core),
+    .enable  ((deliver & message_limit_valid) | ~rst_limit_n),
+    .test_en (test_en),
+    .gclk    (idle_limit_gclk)
+  );
+
+  always_ff @(posedge idle_limit_gclk or negedge rst_limit_n) begin
     if (!rst_limit_n) begin
       idle_limit <= IDLE_LIMIT_RESET;
-    end else if (deliver && message_limit_valid) begin
+    end else begin
       idle_limit <= message_limit;
     end
   end
@@ -354,11 +454,18 @@ module sarp_ring_bridge (
   end
 
   // held status, no reset for the same reason as the held message
-  always_ff @(posedge clk_core) begin
-    if (status_launch) begin
-      status_hold <= {idle_limit, pending_core | (deliver & message_word), evt_error, causes, pulses_done,
-                      patches_done};
-    end
+  logic status_hold_gclk;
+
+  sarp_clock_gate u_status_hold_clock_gate (
+    .clk     (clk_core),
+    .enable  (status_launch),
+    .test_en (test_en),
+    .gclk    (status_hold_gclk)
+  );
+
+  always_ff @(posedge status_hold_gclk) begin
+    status_hold <= {idle_limit, pending_core | (deliver & message_word), evt_error, causes, pulses_done,
+                    patches_done};
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module sarp_ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
@@ -79,10 +80,19 @@ module sarp_ring_node (
   assign data_source = (read_byte && position == 4'd2) ? reg_rdata : data_shift;
   assign reg_wdata   = data_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic data_gclk;
+
+  sarp_clock_gate u_data_clock_gate (
+    .clk     (clk),
+    .enable  (data_byte | ~rst_n),
+    .test_en (test_en),
+    .gclk    (data_gclk)
+  );
+
+  always_ff @(posedge data_gclk or negedge rst_n) begin
     if (!rst_n) begin
       data_shift <= '0;
-    end else if (data_byte) begin
+    end else begin
       data_shift <= {ring_in_data, data_source[63:8]};
     end
   end

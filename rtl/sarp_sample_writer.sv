@@ -1,6 +1,7 @@
 module sarp_sample_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        smp_valid,
   input  logic        smp_start,
@@ -162,10 +163,19 @@ module sarp_sample_writer (
   assign word_ready = (state == PULSE) & valid_in & ~valid_start & sample_count[0];
   assign new_entry  = {row, sample_count[7:1], sample_in, even_sample};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        even_gclk;
+
+  sarp_clock_gate u_even_clock_gate (
+    .clk     (clk),
+    .enable  ((take_sample & ~word_ready) | ~rst_n),
+    .test_en (test_en),
+    .gclk    (even_gclk)
+  );
+
+  always_ff @(posedge even_gclk or negedge rst_n) begin
     if (!rst_n) begin
       even_sample <= '0;
-    end else if (take_sample && !word_ready) begin
+    end else begin
       even_sample <= sample_in;
     end
   end

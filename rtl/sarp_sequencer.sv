@@ -89,6 +89,10 @@ module sarp_sequencer (
   logic [2:0]        grant_magnitude;
   logic [31:0][1:0]  writer_shift;
   logic [31:0][4:0]  row_exponent;
+  logic              row_done;
+  logic              land_gclk;
+  logic              writer_shift_gclk;
+  logic              row_exponent_gclk;
   logic [4:0]        exponent_row;
   logic [4:0]        exponent;
   logic [1:0]        row_shift;
@@ -291,11 +295,6 @@ module sarp_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       {write_azimuth, write_pass, write_block, write_group} <= '0;
-      land_last <= 1'b0;
-      land_azimuth <= 1'b0;
-      land_pass <= '0;
-      land_block <= '0;
-      land_buffer <= 1'b0;
     end else begin
       if (draining == 4'd1) begin
         {write_azimuth, write_pass, write_block, write_group} <= '0;
@@ -303,13 +302,30 @@ module sarp_sequencer (
         {write_azimuth, write_pass, write_block, write_group} <= next_position(write_azimuth, write_pass,
                                                                                write_block, write_group, write_last);
       end
-      if (write_load) begin
-        land_last <= write_last;
-        land_azimuth <= write_azimuth;
-        land_pass <= write_pass;
-        land_block <= write_block;
-        land_buffer <= write_buffer_toggle;
-      end
+    end
+  end
+
+  // landing position
+  sarp_clock_gate u_land_clock_gate (
+    .clk     (clk),
+    .enable  (write_load | ~rst_n),
+    .test_en (test_en),
+    .gclk    (land_gclk)
+  );
+
+  always_ff @(posedge land_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_last <= 1'b0;
+      land_azimuth <= 1'b0;
+      land_pass <= '0;
+      land_block <= '0;
+      land_buffer <= 1'b0;
+    end else begin
+      land_last <= write_last;
+      land_azimuth <= write_azimuth;
+      land_pass <= write_pass;
+      land_block <= write_block;
+      land_buffer <= write_buffer_toggle;
     end
   end
 
@@ -320,15 +336,11 @@ module sarp_sequencer (
     if (!rst_n) begin
       rows_written <= '0;
       writer_magnitude <= '0;
-      writer_shift <= '0;
     end else begin
       if (abort || row_written) begin
         writer_magnitude <= '0;
       end else begin
         writer_magnitude <= writer_magnitude | grant_magnitude;
-      end
-      if (row_written) begin
-        writer_shift[row_index] <= shift_of_magnitude(writer_magnitude | grant_magnitude);
       end
       if (abort) begin
         rows_written <= '0;
@@ -340,6 +352,24 @@ module sarp_sequencer (
     end
   end
 
+  // writer shift of each row
+  // The gate opens once a row is written, and the row index still selects the
+  // entry, so the other rows reload their own value in that cycle.
+  sarp_clock_gate u_writer_shift_clock_gate (
+    .clk     (clk),
+    .enable  (row_written | ~rst_n),
+    .test_en (test_en),
+    .gclk    (writer_shift_gclk)
+  );
+
+  always_ff @(posedge writer_shift_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_shift <= '0;
+    end else begin
+      writer_shift[row_index] <= shift_of_magnitude(writer_magnitude | grant_magnitude);
+    end
+  end
+
   // row exponents: F1 starts from the writer's shift, each range pass adds its own
   assign block_shift = shift_of_bits(block_bits);
 
@@ -348,7 +378,6 @@ module sarp_sequencer (
       exponent_row <= '0;
       exponent <= '0;
       row_shift <= '0;
-      row_exponent <= '0;
       exponent_max <= '0;
       exponent_bits_max <= '0;
     end else begin
@@ -361,8 +390,7 @@ module sarp_sequencer (
       if (events && block_done && !block_azimuth) begin
         row_shift <= block_shift;
       end
-      if (events && block_done && !block_azimuth && block_pass == 3'd7) begin
-        row_exponent[exponent_row] <= exponent;
+      if (row_done) begin
         if (exponent > exponent_max) begin
           exponent_max <= exponent;
         end
@@ -373,6 +401,23 @@ module sarp_sequencer (
         exponent_max <= '0;
         exponent_bits_max <= '0;
       end
+    end
+  end
+
+  assign row_done = events & block_done & ~block_azimuth & (block_pass == 3'd7);
+
+  sarp_clock_gate u_row_exponent_clock_gate (
+    .clk     (clk),
+    .enable  (row_done | ~rst_n),
+    .test_en (test_en),
+    .gclk    (row_exponent_gclk)
+  );
+
+  always_ff @(posedge row_exponent_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_exponent <= '0;
+    end else begin
+      row_exponent[exponent_row] <= exponent;
     end
   end
 

@@ -108,6 +108,7 @@ module sarp_slice (
   sarp_sample_writer u_writer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .smp_valid         (smp_valid),
     .smp_start         (smp_start),
     .smp_i             (smp_i),
@@ -187,6 +188,7 @@ module sarp_slice (
   sarp_ring_node u_ring_node (
     .clk            (clk_ring),
     .rst_n          (ring_rst_n),
+    .test_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -206,6 +208,7 @@ module sarp_slice (
     .reg_wdata         (reg_wdata),
     .reg_rdata         (reg_rdata),
     .ring_error        (ring_error),
+    .test_en           (scan_en),
     .clk_core          (clk_core),
     .rst_core_n        (core_rst_n),
     .rst_limit_n       (limit_rst_n),

@@ -67,6 +67,21 @@ from = ["rst_core_n", "rst_fabric_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers and the tester holds the resets inactive"
 
+# power recovery of release 1.2, at the workload's activity: clock network 40%
+# and total power 15% below release 1.1's signed-off base (20.93 and 55.95 mW),
+# with no more standard-cell area than its 826,652 um2
+[[goal]]
+figure = "clock_power_mw"
+max = 12.5
+
+[[goal]]
+figure = "power_mw"
+max = 47.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 826652
+
 # The kit's extra DRC rules take 5 h 45 min on this 4.4 mm2 die (make
 # full-deck on the base GDS: the latch-up rules LU.c and LU.c1 alone took
 # 5 h 41 min on one core), longer than make signoff itself, so they are left
