@@ -11,6 +11,7 @@ all: ci
 -include scripts/checks.mk
 -include scripts/eco.mk
 -include scripts/pins.mk
+-include scripts/power.mk
 
 # reference model and bank schedule
 check-model:

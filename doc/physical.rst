@@ -127,6 +127,15 @@ the reference SRAM in the middle of the north channel instead.
 Pins
 ----
 
+Every pin stands where release 1.1 placed it, because chip integration holds
+that release's views. ``flow/pins_table.tcl`` lists each pin's name, layer and
+rectangle and the die outline. ``scripts/pins_table.py`` generated it from
+release 1.1's LEF view, and ``flow/pins.tcl`` places every pin from it with
+``place_pin`` before the pin placer runs, fails on a port without a row or a
+row without a port, and reads every rectangle back. ``make pins-check``
+compares a revision's LEF view with the table, and ``make signoff`` runs it on
+each revision (``make pins-check-bad`` moves one pin by a track and must fail).
+
 .. list-table::
    :header-rows: 1
 
@@ -150,13 +159,14 @@ Pins
      - ``pt_out[143:0]``
      - in the north channel
 
-North and south pins are on Metal2, west and east pins on Metal3, at least two
-tracks apart. The two north groups lie in the gaps between the keep-outs of
-the reference SRAM and of the bank columns, and their outermost pins reach a
-few micrometres into a keep-out, which holds out cells but not wires. Bit i of ``pt_out`` leaves the east edge at exactly the height
-at which bit i of ``pt_in`` enters the west edge, three Metal3 tracks
-(1.26 um) above bit i-1, centred on the north channel, so that neighbouring
-slices abut.
+North and south pins are on Metal2 (0.2 x 0.72 um), west and east pins on
+Metal3 (0.8 x 0.2 um), at least two tracks apart. The two north groups lie in
+the gaps between the keep-outs of the reference SRAM and of the bank columns,
+and their outermost pins reach a few micrometres into a keep-out, which holds
+out cells but not wires. Bit i of ``pt_out`` leaves the east edge at exactly
+the height at which bit i of ``pt_in`` enters the west edge, three Metal3
+tracks (1.26 um) above bit i-1, centred on the north channel, so that
+neighbouring slices abut.
 
 Power grid
 ----------
@@ -211,8 +221,7 @@ Clocks
      - ring node and the ring side of the bridge
 
 The clocks are asynchronous. Every clock net has a fanout of at most 8, which
-the tree builder keeps with clusters of at most eight sinks and buffers every
-100 um. Port budgets count from each clock's mean arrival at its registers,
+the tree builder keeps with clusters of at most eight sinks. Port budgets count from each clock's mean arrival at its registers,
 so the constraints are read again once the tree is built, and timing repair
 runs after that. Each ``sarp_clock_gate`` is an ``sg13g2_slgcp_1`` with the
 enable on ``GATE`` and ``scan_en`` on ``SCE``. Clusters of clock gates are held
@@ -229,6 +238,74 @@ and 0.36 ns at the fast one (runs/2026-12-24-release.rst). The advance
 gives the read from ``A_CLK`` to the capture register that much more time, and
 takes it from the paths into the SRAM inputs, which have several nanoseconds to
 spare.
+
+Clock buffers
+~~~~~~~~~~~~~
+
+Each level of the tree is built from the smallest buffer that drives its load
+within the slew target. The target is 150 ps at a sink's clock pin at the
+typical corner, which sign-off sets, and the slow corner is about 1.5 times
+slower. The loads come from the typical Liberty view and the clock wire from
+``flow/setRC.tcl`` (2.49 ohm/um and 0.162 fF/um at the slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - input
+     - load at 105 ps output slew, typical
+     - area
+   * - ``sg13g2_buf_2``
+     - 2.62 fF
+     - 47 fF
+     - 9.1 um2
+   * - ``sg13g2_buf_4``
+     - 3.70 fF
+     - 94 fF
+     - 14.5 um2
+   * - ``sg13g2_buf_8``
+     - 8.57 fF
+     - 187 fF
+     - 23.6 um2
+   * - ``sg13g2_buf_16``
+     - 17.05 fF
+     - 374 fF
+     - 45.4 um2
+
+A flop's clock pin is 2.94 fF and a clock gate's 4.98 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - load
+     - buffer
+   * - sink cluster, at most 8 flops within 50 um
+     - 8 x 2.94 fF and about 100 um of wire, 40 fF
+     - ``sg13g2_buf_4`` (about 70 ps)
+   * - tree segment, 200 um
+     - two branches of 200 um and a buffer each, 72 fF
+     - ``sg13g2_buf_4`` (about 115 ps)
+   * - H-tree end and root
+     - up to 8 cluster buffers and their branches, up to 130 fF
+     - ``sg13g2_buf_8`` (about 80 ps)
+
+The buffer distance is set by the driver's load and not by the wire's own
+delay: 200 um of clock wire has an Elmore delay of 0.5 x 498 ohm x 32 fF =
+8 ps, and its 32 fF with the next buffer's input leaves a ``sg13g2_buf_4``
+within the target on both branches of a fork. Release 1.1 let the tree builder
+choose, and it took ``sg13g2_buf_16`` for all 1,391 clock buffers, whose 17 fF
+inputs loaded the tree more than the flops did. The tree builder adds dummy
+loads where a level's branches differ in load, which it needs for skew, and
+no others are added. The flow's settings are ``CTS_BUF_LIST``,
+``CTS_ROOT_BUF``, ``CTS_TREE_BUF``, ``CTS_SINK_BUF`` and ``CTS_BUF_DISTANCE``
+in ``flow/config.mk``.
+
+On release 1.1's placed database the same settings built 889 ``sg13g2_buf_4``
+and 366 ``sg13g2_buf_8`` with no ``sg13g2_buf_16``, about 21,500 um2 against
+60,300 um2 of ``sg13g2_buf_16``, and OpenSTA put the clock network at 11.9 mW
+against 25.8 mW (typical corner, placement parasitics, default activity, no
+gating). The figures of the release run are in its record.
 
 Clock tree report
 ~~~~~~~~~~~~~~~~~
@@ -370,6 +447,19 @@ LEF. Every estimate in the flow uses the same corners. ``flow/setRC.tcl``
 gives each corner the platform's per-layer values with its capacitance
 scaled, and 20 ohm on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2
 where the platform has 2 ohm on every cut.
+
+Placement repair keeps a setup margin of 0.25 ns, a slew margin of 20% and a
+capacitance margin of 10%. The setup margin covers the 0.4 ns by which the
+clock gates' enables read worse after routing and extraction than at global
+route, and it holds the slack from which the 133 MHz grade starts. The slew
+and capacitance margins were 50% and 20% while long nets reached the SRAM
+pins. With a buffer at every driven SRAM input, release 1.1's sign-off found
+the worst slew at 49% of its limit (an SRAM clock pin, which the tree drives)
+and the worst load at 25% of its limit (an SRAM data output), so placement
+repair needs to cover only the difference between its estimate and the
+extracted wires, which the slow corner's 1.12 times the nominal capacitance
+already holds. In release 1.1 placement repair added 9,049 cells
+(91,761 um2) under the old margins.
 
 Every SRAM input that logic drives (address, data, bit mask and the three
 enables, 668 pins over the nine SRAMs) has its own ``sg13g2_buf_2`` just

@@ -50,6 +50,189 @@ Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncer
 hold uncertainty of 50 ps. Hold is also signed off at the fast corner. Port budgets are given in the Interface
 specification.
 
+Clock gating
+------------
+
+Every ``sarp_clock_gate`` is an ``sg13g2_slgcp_1``. Its enable is latched while the clock is low, and ``scan_en``
+on ``SCE`` holds it open in shift mode. A gate whose registers have a reset is also open while that reset is
+asserted. Sixteen gates were placed at RTL freeze, in front of the bank ports' capture registers, the reference
+store's capture register, the three multipliers, the butterfly output, the block floating-point input and write
+registers, and the sequencer's column chain.
+
+A register group that shares one load enable, holds at least 8 flops and loads in fewer than half of the
+workload's cycles has its own gate, in place of the multiplexer that recirculated its value, where its enable
+keeps setup slack at the 133 MHz grade's period with the gate's clock arriving earlier than the registers'. The
+threshold of 8 flops is one leaf cluster of the clock tree. A gate (30.8 um2) and the ``sg13g2_buf_4`` that
+drives its registers (14.5 um2) are smaller than the eight multiplexers that they replace (8 x 18.1 um2), and a
+flop clocked at 115 MHz draws about 3.7 uW in its clock pin against 3.6 uW for the gate. The duty is the share of
+cycles of its clock in which the enable is asserted, from reset release to the end of the testbench's
+``test=workload`` run (``make enable-duty``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - gate
+     - registers
+     - flops
+     - enable
+     - duty
+   * - clk_core
+     - ``u_engine.u_ref_store.queue_entry[0..3].u_clock_gate``
+     - reference queue entry k (9-bit address, 48-bit data)
+     - 4 x 57
+     - ``accept`` and ``tail`` = k
+     - 0.05% each
+   * - clk_core
+     - ``u_engine.u_sequencer.u_row_exponent_clock_gate``
+     - ``row_exponent`` (32 rows of 5 bits)
+     - 160
+     - ``row_done`` (end of a row's last range pass)
+     - 0.03%
+   * - clk_core
+     - ``u_engine.u_sequencer.u_writer_shift_clock_gate``
+     - ``writer_shift`` (32 rows of 2 bits)
+     - 64
+     - ``row_written``
+     - 0.03%
+   * - clk_core
+     - ``u_engine.u_sequencer.u_land_clock_gate``
+     - ``land_last``, ``land_azimuth``, ``land_pass``, ``land_block``, ``land_buffer``
+     - 13
+     - ``write_load``
+     - 15.5%
+   * - clk_core
+     - ``u_engine.multiplier[k].u_coeff_clock_gate``
+     - ``coeff_i``, ``coeff_q``, ``coeff_negate_i``, ``coeff_negate_q`` of multiplier k
+     - 3 x 26
+     - execute stage valid and multiplier k used
+     - 31.0%, 23.3%, 31.0%
+   * - clk_core
+     - ``u_engine.u_bypass_1_clock_gate``
+     - ``bypass_1``
+     - 32
+     - execute stage valid
+     - 31.0%
+   * - clk_core
+     - ``u_engine.u_bypass_2_clock_gate``
+     - ``bypass_2``
+     - 32
+     - multiply stage valid
+     - 31.0%
+   * - clk_core
+     - ``u_engine.u_bfp.half[0].word[k].point[h].u_clock_gate``
+     - write register point (32 bits)
+     - 8 x 32
+     - ``take`` of the point
+     - 11.6% to 15.5%
+   * - clk_core
+     - ``u_writer.u_even_clock_gate``
+     - ``even_sample``
+     - 32
+     - ``take_sample`` and not ``word_ready``
+     - 3.9%
+   * - clk_core
+     - ``u_ring_bridge.u_message_clock_gate``
+     - message taken from the ring (``ref_addr``, ``ref_data``, ``message_*``)
+     - 85
+     - ``message_take``
+     - 0.18%
+   * - clk_core
+     - ``u_ring_bridge.u_status_hold_clock_gate``
+     - ``status_hold``
+     - 58
+     - ``status_launch``
+     - 3.6%
+   * - clk_core
+     - ``u_ring_bridge.u_idle_limit_clock_gate``
+     - ``idle_limit``
+     - 20
+     - ``deliver`` and ``message_limit_valid``
+     - 0%
+   * - clk_ring
+     - ``u_ring_bridge.u_message_hold_clock_gate``
+     - ``message_hold``
+     - 85
+     - ``launch``
+     - 0.8%
+   * - clk_ring
+     - ``u_ring_bridge.u_wait_ref_clock_gate``
+     - ``wait_ref``
+     - 57
+     - reference data write not dropped
+     - 0.8%
+   * - clk_ring
+     - ``u_ring_bridge.u_status_copy_clock_gate``
+     - ``status_copy``
+     - 58
+     - ``status_take``
+     - 16.7%
+   * - clk_ring
+     - ``u_ring_bridge.u_scratch_clock_gate``
+     - ``scratch``
+     - 64
+     - SCRATCH write
+     - 0%
+   * - clk_ring
+     - ``u_ring_bridge.u_wait_limit_clock_gate``
+     - ``wait_limit``
+     - 20
+     - IDLE_LIMIT write
+     - 0%
+   * - clk_ring
+     - ``u_ring_bridge.u_ref_addr_clock_gate``
+     - ``next_ref_addr``
+     - 9
+     - REF_ADDR or REF_DATA write
+     - 0.8%
+   * - clk_ring
+     - ``u_ring_node.u_data_clock_gate``
+     - ``data_shift``
+     - 64
+     - ``data_byte``
+     - 21.5%
+
+The row exponent and writer shift gates open once per row, and the row index still selects the entry that
+loads, so the other rows reload their own value in that cycle.
+
+Groups of at least 8 flops that load in a minority of cycles and stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - duty
+     - reason
+   * - issue registers (``issue_buffer``, ``issued_address``, ``token_shift``, ``token_coefficient``)
+     - 98
+     - 15.5%
+     - enable ``read_go`` is the bank conflict check, 0.65 ns of slack at 7.518 ns before the gate's advance
+   * - read candidate (``candidate*``)
+     - 62
+     - 15.5%
+     - enable ``read_load`` follows ``read_go``, -0.12 ns at 7.518 ns
+   * - crossbar read and write addresses
+     - 8 x 9 and 8 x 9
+     - 15.5% and 6.8%
+     - -0.17 and 0.40 ns at 7.518 ns, on the paths to the SRAM enables
+   * - writer queue tail (``tail_entry``)
+     - 76
+     - 0%
+     - enable follows the bank grant, 0.73 ns at 7.518 ns
+   * - image output register and skid queue
+     - 71 and 4 x 71
+     - 3.9% and 0%
+     - enable follows ``img_ready``, 0.19 and 0.30 ns at 7.518 ns
+   * - writer sample count
+     - 8
+     - 7.8%
+     - 0.02 ns at 7.518 ns
+
+The slack figures are setup slack at the flops' data pins in release 1.1's routed base timed at 7.518 ns, the
+grade's starting point. The enables in the ring domain have the ring clock's 40 ns. The writer's queue head and idle counter load in every cycle, and the block
+floating-point input pair already loads in every cycle in which its gate is open.
+
 Units
 -----
 
