@@ -94,6 +94,7 @@ set trees {}
 set arrivals {}
 set sink_clock {}
 set sink_time {}
+set tree_cells {}
 foreach clock $clocks {
   set object [get_clocks -quiet $clock]
   if {$object eq ""} {
@@ -103,7 +104,7 @@ foreach clock $clocks {
   set period [get_property $object period]
   set pending {}
   foreach source [get_property $object sources] {
-    lappend pending [list $source 0]
+    lappend pending [list $source 0 0]
   }
   set seen {}
   set buffers 0
@@ -119,7 +120,7 @@ foreach clock $clocks {
   }
   while {[llength $pending]} {
     set pending [lassign $pending item]
-    lassign $item driver inverted
+    lassign $item driver inverted level
     set name [get_full_name $driver]
     if {[dict exists $seen $name]} {
       continue
@@ -162,10 +163,12 @@ foreach clock $clocks {
         set next [output $inst]
         if {$next eq "" || ![llength [loads $next]]} {
           incr dummies
+          dict incr tree_cells [list $clock dummy $cell]
           continue
         }
         incr buffers
-        lappend pending [list $next [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]]
+        dict incr tree_cells [list $clock $level $cell]
+        lappend pending [list $next [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}] [expr {$level + 1}]]
         continue
       } else {
         lappend others [get_full_name $pin]
@@ -181,7 +184,8 @@ foreach clock $clocks {
         set slew_pin [get_full_name $pin]
       }
       if {$kind eq "clock gate"} {
-        lappend pending [list [output $inst] $inverted]
+        dict incr tree_cells [list $clock gate $cell]
+        lappend pending [list [output $inst] $inverted $level]
       }
     }
   }
@@ -298,6 +302,18 @@ foreach clock [dict keys $trees] {
     set distance [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
   }
   puts [format "%-11s %6d %7s %7s %7s %14s" $clock [llength $times] {*}[lmap value [spread $times] {ns $value}] [ns $distance]]
+}
+puts ""
+
+# tree cells by level
+# A buffer's level is the number of clock buffers between the clock port and
+# its input, clock gates passed through.
+puts [format "%-11s %-6s %-16s %6s %10s" clock level cell count "area um2"]
+foreach key [lsort -dictionary [dict keys $tree_cells]] {
+  lassign $key clock level cell
+  set count [dict get $tree_cells $key]
+  set area [expr {$count * [[[ord::get_db] findMaster $cell] getWidth] * [[[ord::get_db] findMaster $cell] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}]
+  puts [format "%-11s %-6s %-16s %6d %10.1f" $clock $level $cell $count $area]
 }
 puts ""
 
