@@ -130,3 +130,72 @@ concrete failing case. The table gives the fix now in the specification and the 
        the last beat of row 0.
      - Testbench runs with the next patch at exactly 16,200 cycles with the sink ready, and at 16,200 plus the
        cycles of a stall during row 0.
+
+Power recovery
+--------------
+
+The change plan of release 1.2 (clock gating of idle register groups, a clock buffer list by level, new repair
+margins and frozen pins) was reviewed in the same way, by a reviewer given only the requirements and the change
+plan. Findings P2 to P6 come from that review. P1 came from the review of the plan's power recovery section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The grade starts from the routed base's own slack, 1.142 ns lower at 7.518 ns. Release 1.1's round gained
+       about 0.27 ns within 4%. A base that closes at +0.30 ns after a smaller setup margin starts the grade near
+       -0.84 ns, which frozen RTL, gates and tree leave no way to recover.
+     - serious
+     - The placement repair's 0.25 ns setup margin stays, and only the slew and capacitance margins are derived
+       again. The 4% counts against the new base's own instances. The 133 MHz round runs on a trial of the new
+       base before it is signed off.
+     - The grade's round in the release 1.2 run and the grade's sign-off.
+   * - P2
+     - The 0.25 ns margin guarantees +0.25 ns, not the +0.87 ns that the grade needs at 115 MHz. Release 1.1 got
+       the rest from cells that its 50% slew margin added, and a path left at +0.25 ns would start the grade at
+       -0.89 ns.
+     - serious
+     - No change before the trial. The slack that the base keeps and what the round leaves are read from the
+       trial, and the base is repaired further only if the round cannot close the grade within 4%.
+     - The base's sign-off and the grade's round in the release 1.2 run, with the round's before-and-after
+       slack.
+   * - P3
+     - Trunks of ``sg13g2_buf_4`` every 200 um take about 1.0 ps/um, so the clock reaches the far side of the
+       die some 2.8 ns after its pin, and with the plan's own figures the ``pt_out`` budget keeps 0.11 ns and the
+       image link at 8.403 ns misses by 0.33 ns.
+     - serious
+     - None in the plan. Port budgets count from the mean clock arrival at each clock's registers, and the H-tree
+       balances every register of a clock to one insertion delay, so a longer tree moves the mean with the
+       registers. What stays is 5% OCV on the longer path that the launch and the mean do not share.
+     - Sign-off's port budgets, port skew and clock checks of all three revisions in the release 1.2 run.
+   * - P4
+     - A gate whose output drove its clusters directly would see 11 cluster buffers at 85 flops and 20 at
+       160 flops, over the fanout limit of 8 and with slews of 435 and 764 ps, and the gate's clock would arrive
+       0.59 to 0.67 ns ahead of its registers' rather than 0.38 ns.
+     - moderate
+     - The tree builder gives every gate's output a tree of its own from the same buffer list (the physical
+       design manual now says so), so a gate drives one root buffer or at most 8 sinks. The advance is what the
+       timed tree gives, and each gate's enable is judged by sign-off's clock gating check at every revision.
+     - Clock tree report (fanout and slew at every sink) and sign-off's gating and clock checks.
+   * - P5
+     - The enable of the ``idle_limit`` gate includes the inverted ``rst_limit_n``. If that reset came from the
+       ring domain unsynchronized, a release 50 ps before a ``clk_core`` edge could make the gate's latch resolve
+       late and load part of a word.
+     - none
+     - No fault. ``rst_limit_n`` is released by its own two-flop synchronizer on ``clk_core``
+       (``u_limit_reset``), and the flops and the gate take the same signal. The specification now says which
+       reset each gate takes.
+     - Crossing check (reset scheme) and the testbench's reset runs.
+   * - P6
+     - Release 1.1's clock buffers were counted as 1,352, 1,391 and 1,329 in different places, and the row
+       exponent and writer shift gates keep their row multiplexers, so the area argument of the threshold does
+       not hold for them.
+     - minor
+     - The documents give sign-off's count (1,352) and state that those two gates save power only.
+     - Documents.

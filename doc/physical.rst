@@ -294,16 +294,19 @@ The buffer distance is set by the driver's load and not by the wire's own
 delay: 200 um of clock wire has an Elmore delay of 0.5 x 498 ohm x 32 fF =
 8 ps, and its 32 fF with the next buffer's input leaves a ``sg13g2_buf_4``
 within the target on both branches of a fork. Release 1.1 let the tree builder
-choose, and it took ``sg13g2_buf_16`` for all 1,391 clock buffers, whose 17 fF
-inputs loaded the tree more than the flops did. The tree builder adds dummy
+choose, and it took ``sg13g2_buf_16`` for all 1,352 buffers of the clock
+network, whose 17 fF inputs loaded the tree more than the flops did. Every
+clock gate's output is the root of a tree of its own, built from the same
+list, so a gate drives one root buffer or at most 8 sinks. The tree builder adds dummy
 loads where a level's branches differ in load, which it needs for skew, and
 no others are added. The flow's settings are ``CTS_BUF_LIST``,
 ``CTS_ROOT_BUF``, ``CTS_TREE_BUF``, ``CTS_SINK_BUF`` and ``CTS_BUF_DISTANCE``
 in ``flow/config.mk``.
 
 On release 1.1's placed database the same settings built 889 ``sg13g2_buf_4``
-and 366 ``sg13g2_buf_8`` with no ``sg13g2_buf_16``, about 21,500 um2 against
-60,300 um2 of ``sg13g2_buf_16``, and OpenSTA put the clock network at 11.9 mW
+and 366 ``sg13g2_buf_8`` with no ``sg13g2_buf_16``, about 21,500 um2, where the
+tree builder's own choice had built 1,329 ``sg13g2_buf_16`` (60,300 um2) before
+the flow's later steps, and OpenSTA put the clock network at 11.9 mW
 against 25.8 mW (typical corner, placement parasitics, default activity, no
 gating). The figures of the release run are in its record.
 

@@ -55,7 +55,9 @@ Clock gating
 
 Every ``sarp_clock_gate`` is an ``sg13g2_slgcp_1``. Its enable is latched while the clock is low, and ``scan_en``
 on ``SCE`` holds it open in shift mode. A gate whose registers have a reset is also open while that reset is
-asserted. Sixteen gates were placed at RTL freeze, in front of the bank ports' capture registers, the reference
+asserted, and takes the same synchronized reset as its registers (``idle_limit``'s gate the IDLE_LIMIT reset,
+which a synchronizer on ``clk_core`` releases from ``rst_ring_n``). ``message_hold`` and ``status_hold`` have no
+reset, and their gates open only on their enables. Sixteen gates were placed at RTL freeze, in front of the bank ports' capture registers, the reference
 store's capture register, the three multipliers, the butterfly output, the block floating-point input and write
 registers, and the sequencer's column chain.
 
@@ -193,7 +195,8 @@ cycles of its clock in which the enable is asserted, from reset release to the e
      - 21.5%
 
 The row exponent and writer shift gates open once per row, and the row index still selects the entry that
-loads, so the other rows reload their own value in that cycle.
+loads, so the other rows reload their own value in that cycle. Their row multiplexers stay, so these two gates
+save power and no area.
 
 Groups of at least 8 flops that load in a minority of cycles and stay on the free clock:
 

@@ -257,6 +257,25 @@ gate latch of bank 4 stuck open, was set aside because it changes only that SRAM
        with the read position already in I1, so the queued word is written in the one cycle between the store
        reads of groups 62 and 63, and group 63 of row 14 reads the new word.
 
+The clock gating of release 1.2 changed the RTL text, and with it the draw. On commit 410b909,
+``signoff run signoff/sarp_slice.toml --only lock,design,bench,coverage,mutants -j 4`` caught 30 of 30 mutants of
+the draw over all modules and 18 of 20 of the draw in control logic, with survivors 92 (as above) and 98. Coverage
+stayed at 99.6% of lines and 99.1% of branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - 98, execute stage valid stuck at 1 (``u_engine.execute[21]``, which is ``execute.placement.valid``)
+     - not caught, and listed here as a weakness of the testbench. The bit enables the ``bypass_1`` clock gate
+       and, through the multiply and place stages, the write register's gates, so those stages also load in
+       idle cycles. By reasoning, not by proof, the gated registers before them hold their last valid values, so
+       the extra loads repeat those values, the block exponent's OR of magnitudes is unchanged, and no output of
+       any run differs. A test for it needs a change of the testbench, whose files are locked, and the locked
+       pending list accepts no row for it, so it stands here.
+
 Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review case of
 sparse ``smp_valid`` with two multipliers, where even unbroken pulses overlap the next one, is covered by the
 bank-schedule check alone.
