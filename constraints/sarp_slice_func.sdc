@@ -20,9 +20,12 @@ foreach {clock period} [list clk_core 8.695 clk_fabric $fabric_period clk_ring $
 # clock gate enables in the flow
 # Sign-off extracts the slow corner at maximum RC, 12% over the flow's own
 # extraction, and the enables of the bank ports' gates cross half the die
-# from the crossbar. The flow keeps 0.5 ns more setup margin on every gate.
+# from the crossbar. The flow keeps 0.7 ns more setup margin on every gate:
+# 0.5 ns for the extraction, and 0.2 ns by which the clock tree of
+# sg13g2_buf_4 and sg13g2_buf_8 moved the bank gates' clock further ahead
+# of the registers that launch their enables (1.51 against 1.29 ns).
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set gate_uncertainty [expr {ceil(30.0 * 8.695) / 1000.0 + 0.5}]
+  set gate_uncertainty [expr {ceil(30.0 * 8.695) / 1000.0 + 0.7}]
   set_clock_uncertainty -setup $gate_uncertainty [get_pins -hierarchical *clock_gate.u_cell/CLK]
 }
 

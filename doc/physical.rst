@@ -225,7 +225,7 @@ the tree builder keeps with clusters of at most eight sinks. Port budgets count 
 so the constraints are read again once the tree is built, and timing repair
 runs after that. Each ``sarp_clock_gate`` is an ``sg13g2_slgcp_1`` with the
 enable on ``GATE`` and ``scan_en`` on ``SCE``. Clusters of clock gates are held
-to 200 um, and outside sign-off the SDC gives every gate's enable 0.5 ns more
+to 200 um, and outside sign-off the SDC gives every gate's enable 0.7 ns more
 setup uncertainty, because the bank ports' enables cross half the die from the
 crossbar and sign-off extracts them at maximum RC.
 

@@ -90,6 +90,7 @@ export CAP_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_release.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
 # After detailed routing, hold and setup are repaired once more on the
 # extracted design at sign-off's corners, and the changed nets are routed

@@ -19,7 +19,7 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/setRC.tcl flow/tracks.tcl flow/fastr
 FLOW_PLACE_INPUTS = flow/config.mk flow/setRC.tcl flow/pins.tcl flow/pins_table.tcl flow/global_place.tcl flow/capture.tcl flow/scan_stitch.tcl \
   flow/sram_inputs.tcl flow/place_connect.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/setRC.tcl flow/cts.tcl flow/clock_fanout.tcl constraints/sarp_slice_func.sdc
-FLOW_ROUTE_INPUTS = flow/config.mk flow/setRC.tcl flow/route.mk flow/antennas.tcl flow/route_repair.tcl flow/repair_procs.tcl
+FLOW_ROUTE_INPUTS = flow/config.mk flow/setRC.tcl flow/route.mk flow/grt_release.tcl flow/antennas.tcl flow/route_repair.tcl flow/repair_procs.tcl
 FLOW_FINAL_INPUTS = flow/config.mk flow/setRC.tcl flow/route.mk
 
 # SRAM views

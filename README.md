@@ -140,10 +140,10 @@ lock,design,bench,coverage,mutants`, both ECO configurations' lock and design ch
 placement with the placement checks and `signoff run --early` on the placed database.
 
 `make signoff` builds the base flow to GDS from a clean checkout, runs the project's own checks (`make scan-shift`,
-`make xcheck`, `make clock-report`, `make power-sources-check`) and the base's hand-off views, and starts the base's
-`signoff` run. Meanwhile it builds the 119 MHz revision (`make eco`), counts its changed instances (`make
-eco-count`), runs the scan shift, clock tree report and feed point check on its database, writes its views and
-starts its `signoff` run, and then does the same for the 133 MHz grade (`make eco133`, `make eco133-count`). It ends
+`make xcheck`, `make clock-report`, `make power-sources-check`), writes the base's hand-off views, compares its LEF view's pins and outline with
+release 1.1's (`make pins-check`), and starts the base's `signoff` run. Meanwhile it builds the 119 MHz revision (`make eco`), counts its changed instances (`make
+eco-count`), runs the scan shift, clock tree report and feed point check on its database, writes its views, checks
+their pins and starts its `signoff` run, and then does the same for the 133 MHz grade (`make eco133`, `make eco133-count`). It ends
 with the grade's `signoff` run and fails if any step fails. It takes about three hours with 8 threads and runs
 outside CI. The views of each revision (`make views`) are the GDS, LEF, Liberty at the slow, typical and fast
 corners, netlist, SPEF at each corner and the SDC of each mode, under `build/flow/views/`.
@@ -152,7 +152,11 @@ corners, netlist, SPEF at each corner and the SDC of each mode, under `build/flo
 revision's GDS, and `make antenna-decks ANTENNA_GDS=...` the kit's antenna deck as installed and in its stricter
 form. Both run outside `make signoff` and CI, because the extra rules take hours on this die.
 
+`make enable-duty` measures the share of workload cycles in which each register group's load enable is
+asserted, and `make power-breakdown` sums sign-off's power per instance by kind of cell (clock buffers by level,
+dummy loads, gates, flops by clocking, cells the flow inserted, logic by unit, SRAMs).
+
 Other targets: `make model` (Murphi models, outside CI), `make cases`, `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make final`, `make eco`, `make eco133`, `make views`, `make gds-equal`,
-and the checks on bad inputs `make eco-count-bad`, `make views-check-bad`, `make antenna-decks-bad` and
-`make gds-equal-bad`.
+and the checks on bad inputs `make eco-count-bad`, `make views-check-bad`, `make antenna-decks-bad`,
+`make gds-equal-bad` and `make pins-check-bad`.
