@@ -197,3 +197,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0 markers in every rule of the deck, LU.c and LU.c1 included (5 h 45 min and 5 h 30 min)
      - 
      - 2026-12-24-full-deck.rst
+   * - power recovery, first run
+     - 410b909
+     - global route repair (stopped, RSZ-3006)
+     - +0.060 after the tree (flow estimate)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 756,079 after the tree
+     - 2026-12-25-power-trial.rst
