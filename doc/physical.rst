@@ -475,8 +475,10 @@ repair neither resizes nor removes them.
 After detailed routing the design is extracted once more, in a process of
 its own on a copy of the database, because the extractor rewrites the wires
 that it reads and the router then refuses them (DRT-1010). Both corners read
-that extraction with sign-off's scaling, and hold (with the flow's 0.05 ns
-margin) and setup (0.05 ns) are repaired on it. Only the new and resized
+that extraction with sign-off's scaling, and hold (with a 0.1 ns margin) and
+setup (0.05 ns) are repaired on it. A net still over its slew limit then has
+its driver sized one drive strength up, or a ``sg13g2_buf_4`` placed beside a
+driver that has no larger size. Only the new and resized
 cells are legalized, every other cell being locked, and only the nets whose
 pins changed or moved are routed again. repair_design is not run there,
 because the timer has no parasitics for the nets that it adds and it built

@@ -68,7 +68,7 @@ threshold of 8 flops is one leaf cluster of the clock tree. A gate (30.8 um2) an
 drives its registers (14.5 um2) are smaller than the eight multiplexers that they replace (8 x 18.1 um2), and a
 flop clocked at 115 MHz draws about 3.7 uW in its clock pin against 3.6 uW for the gate. The duty is the share of
 cycles of its clock in which the enable is asserted, from reset release to the end of the testbench's
-``test=workload`` run (``make enable-duty``).
+``test=workload`` run (``make enable-duty`` on the gated RTL, which gives each gate's own duty).
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +99,8 @@ cycles of its clock in which the enable is asserted, from reset release to the e
      - 0.03%
    * - clk_core
      - ``u_engine.u_sequencer.u_land_clock_gate``
-     - ``land_last``, ``land_azimuth``, ``land_pass``, ``land_block``, ``land_buffer``
-     - 13
+     - ``land_last``, ``land_azimuth``, ``land_pass``, ``land_block``
+     - 12
      - ``write_load``
      - 15.5%
    * - clk_core

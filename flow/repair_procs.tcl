@@ -457,14 +457,78 @@ proc ::sarp::routed_repair {stem repairs} {
   }
 }
 
+# drivers of nets over their slew limit
+# The extraction after routing can put a long net over the SDC's 1.5 ns where
+# global route's estimate, with its 20% margin, was under it: one net of
+# commit d5edf5e, from an sg13g2_a22oi_1 across 460 um, came to 1.57 ns at the
+# slow corner. Its driver is sized one drive strength up, or, where the
+# library has none, gets a buffer beside it. repair_design would buffer the
+# whole net without parasitics.
+proc ::sarp::fix_slew {} {
+  set report $::env(REPORTS_DIR)/5_2_route_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set drivers [dict create]
+  foreach line $lines {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+      error "unread slew violator line: $line"
+    }
+    set net [get_nets -of_objects $pin]
+    foreach other [get_pins -of_objects $net] {
+      if {[get_property $other direction] eq "output"} {
+        dict set drivers [get_full_name [get_cells -of_objects $other]] [get_full_name $net]
+      }
+    }
+  }
+  set fixed 0
+  dict for {name net} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    set bigger {}
+    if {[regexp {^(sg13g2_.*_)(\d+)$} $master -> stem drive]} {
+      foreach cell [lsort -unique [lmap cell [get_lib_cells */${stem}*] {get_name $cell}]] {
+        if {[regexp "^${stem}(\\d+)\$" $cell -> size] && $size > $drive
+            && ($bigger eq "" || $size < [lindex $bigger 1])} {
+          set bigger [list $cell $size]
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      replace_cell $name [lindex $bigger 0]
+      ::sarp::log "slew: $name sized from $master to [lindex $bigger 0]"
+    } else {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name slew_buffer_$fixed -net_name slew_net_$fixed
+      ::sarp::log "slew: net $net of $name ($master) buffered beside its driver"
+    }
+    incr fixed
+  }
+  return $fixed
+}
+
 # the flow's own repair after detailed routing
-# Hold and setup only, hold with the flow's own margin. The timer has no
-# parasitics for the nets that repair adds here, and repair_design, which
-# buffers whole nets, then built trees with 2.2 ns of slew. The margins cover
-# what the extraction after routing changes.
+# Hold, setup, then slew. The timer has no parasitics for the nets that
+# repair adds here, and repair_design, which buffers whole nets, then built
+# trees with 2.2 ns of slew. The margins cover what the extraction after
+# routing changes. Hold keeps 0.1 ns, because sign-off read the hold of a
+# scan input at the fast corner 0.054 ns below this timer's figure on commit
+# d5edf5e (-0.003 against +0.051 ns).
 proc ::sarp::route_repair {} {
   ::sarp::routed_repair 5_2_route {
-    repair_timing -hold -hold_margin 0.05 -verbose
+    repair_timing -hold -hold_margin 0.1 -verbose
     repair_timing -setup -setup_margin 0.05 -verbose
+    ::sarp::fix_slew
   }
 }
