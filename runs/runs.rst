@@ -207,3 +207,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - not run
      - 756,079 after the tree
      - 2026-12-25-power-trial.rst
+   * - power recovery, second run and grade trial
+     - d5edf5e
+     - base sign-off (failed on one slew and one hold path); 133 MHz round
+     - +0.544 (base), +0.061 (133 MHz round's timer)
+     - 0
+     - -0.003
+     - 0
+     - 0 (base)
+     - 761,065
+     - 2026-12-25-power-run2.rst
