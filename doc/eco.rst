@@ -232,6 +232,25 @@ Two more runs of the configuration on the unchanged base database
 final netlist equal to the base's, gave ``period_ns`` = 8.403 and ran the
 power workload with ``clk_core`` at 8.403 ns (56.58 mW).
 
+Rounds in release 1.2
+---------------------
+
+Release 1.2 changed the base (clock gating, clock buffers, repair margins), and both rounds ran unchanged on the
+new routed base in the release run of commit d3b2012 (runs/2026-12-25-release-1.2.rst). The 4% counts against the
+new base's own 50,339 instances (without SRAMs, fill, tap and antenna cells), 2,434 fewer than release 1.1's.
+
+The 119 MHz round found no violation at 8.403 ns (setup +0.251 ns, hold +0.049 ns at its timer), changed no
+instance and started no router, so its database holds the base's layout.
+
+The 133 MHz grade started 0.43 ns lower than in release 1.1: its timer found 42 endpoints failing at 7.518 ns, the
+worst at -0.634 ns into the block exponent's bits, then the crossbar's read addresses, the bank 5 gate's enable
+and the read candidate's row shift. The smaller tree buffers moved the gated trees' clock further ahead of the
+registers that launch their enables, and the registers' clock arrives 0.74 ns later than before. The round sized
+up 33 cells and swapped like pins on 5, which took setup to +0.062 ns with hold at +0.049 ns. The router routed
+the 100 nets of those cells again; the wire check marked 24 nets, and 12 neighbours that the router had moved took
+its wires, so 112 nets have new wires. The same round on the base of the run before (commit d5edf5e) closed
+-0.633 ns with 34 cells and 3 hold buffers (runs/2026-12-25-power-run2.rst).
+
 Rounds in release 1.1
 ---------------------
 

@@ -308,7 +308,40 @@ and 366 ``sg13g2_buf_8`` with no ``sg13g2_buf_16``, about 21,500 um2, where the
 tree builder's own choice had built 1,329 ``sg13g2_buf_16`` (60,300 um2) before
 the flow's later steps, and OpenSTA put the clock network at 11.9 mW
 against 25.8 mW (typical corner, placement parasitics, default activity, no
-gating). The figures of the release run are in its record.
+gating).
+
+.. list-table:: Clock tree cells of the base, all three clocks
+   :header-rows: 1
+
+   * - cells
+     - release 1.1
+     - expected from the trial
+     - release 1.2 run
+   * - ``sg13g2_buf_16``
+     - 1,352 (61,300 um2), with the port buffers
+     - 0, and 3 port buffers
+     - 3, the port buffers (136 um2)
+   * - ``sg13g2_buf_8``
+     - 0
+     - 366
+     - 847, 84 of them delay buffers (19,979 um2)
+   * - ``sg13g2_buf_4``
+     - 0
+     - 889
+     - 690 (10,015 um2)
+   * - dummy loads
+     - 428
+     - not counted
+     - 380 (3,358 um2)
+   * - clock gates
+     - 16
+     - 47
+     - 47 (1,450 um2)
+
+The run has more ``sg13g2_buf_8`` than the trial, which had none of the new gates: every gate's tree ends in
+H-tree ends of ``sg13g2_buf_8``, and the tree builder pads the register tree of ``clk_core`` with a chain of
+``sg13g2_buf_8`` delay buffers to balance it against the gated trees, which are slower than before. The figures
+are those of ``make clock-report`` on the release 1.2 base (runs/2026-12-25-release-1.2.rst).
 
 Clock tree report
 ~~~~~~~~~~~~~~~~~

@@ -1,12 +1,12 @@
 # round 1: setup at 7.518 ns
-# Sign-off's timing of the routed base at 7.518 ns fails 12 register paths,
-# two of them into the enables of the bank 5 and bank 6 clock gates. Their
-# drivers are weak gates on long wires from the writer's queue head and the
-# sequencer's pass counter, so they are sized up and buffered, and like pins
-# are swapped. The 0.1 ns margin covers the change from the resizer's
-# estimate to the extracted wires of the new nets. Gates are not cloned and
-# buffers are not removed. Hold is repaired where an endpoint is below
-# 0.02 ns.
+# Sign-off's timing of the routed base at 7.518 ns fails 42 register paths,
+# the worst into the block exponent's bits (-0.63 ns), then the crossbar's
+# read addresses, the bank 5 clock gate's enable and the read candidate.
+# Their drivers are weak gates on long wires, so they are sized up and
+# buffered, and like pins are swapped. The 0.1 ns margin covers the change
+# from the resizer's estimate to the extracted wires of the new nets. Gates
+# are not cloned and buffers are not removed. Hold is repaired where an
+# endpoint is below 0.02 ns.
 set ::eco_previous eco_round0
 set ::eco_stem eco_round1
 source $::env(PROJECT_DIR)/flow/eco_open.tcl
