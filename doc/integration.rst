@@ -47,20 +47,20 @@ port budgets of its own period. The rounds resize, buffer, swap or move at most 
 ports, logic, clock tree, pins, pin order and outline to the routed base database and proves its netlist equivalent
 to the base's final netlist, scan chains included. Each revision is timed and signed off at its own core period
 only. All three read the same ID register value (0x5341_5250_0000_0001), so the revision cannot be told apart over
-the ring.
+the ring. Release 1.2 keeps that value, so it cannot be told apart from release 1.1 either.
 
-Unless a section says otherwise, the measured figures in this manual come from the release 1.0 run (commit 737b0fd,
-runs/2026-12-24-release.rst), which was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are taken from
-its flow reports, from ``make clock-report`` on both final databases, from the views that ``make views-base`` and
-``make views-eco`` wrote, and from the sign-off reports of both revisions. Where only one revision is given, it is
-the base. The release 1.1 run rebuilt the base with the same layout and figures, and the 119 MHz revision with the
-base's layout. The 133 MHz grade's figures come from the release 1.1 run (commit d30179c,
-runs/2026-12-25-release-1.1.rst).
+Unless a section says otherwise, the measured figures in this manual come from the release 1.2 run (commit d3b2012,
+runs/2026-12-25-release-1.2.rst), which was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are taken from
+``make clock-report`` and ``make pins-check`` on each revision, from the views that ``make views-base``,
+``make views-eco`` and ``make views-eco133`` wrote, and from the sign-off reports of the three revisions. Where only
+one revision is given, it is the base. The run was made in the build folder of the run of commit d5edf5e and rebuilt
+the base from global routing on. Synthesis, floorplan, placement and clock tree are those of the d5edf5e run, because
+the flow of the two commits differs only in route repair.
 
-The 119 MHz round changed no instance (0 of 52,773 in ``make eco-count``). The routed base database already met
+The 119 MHz round changed no instance (0 of 50,339 in ``make eco-count``). The routed base database already met
 8.403 ns with the flow's margins, and the round's repair found no setup or hold violation. The 119 MHz revision's
 database therefore holds the base's layout, and its figures in this manual are those of that database. The 133 MHz
-grade's round changed 17 instances (Sign-off state).
+grade's round changed 38 instances (Sign-off state).
 
 Outline and pins
 ----------------
@@ -74,7 +74,7 @@ high, 0.80 um deep for the bus and 0.72 um for the clock and reset. Pins stand a
 positions below are pin centres, x from the west edge of the die for the north and south edges, and y from the south
 edge for the west and east edges.
 
-.. list-table:: Signal pins (LEF view, identical in both revisions)
+.. list-table:: Signal pins (LEF view, identical in every revision and in release 1.1)
    :header-rows: 1
 
    * - edge
@@ -125,10 +125,21 @@ edge for the west and east edges.
 
 The LEF view is the reference for every position. Bit i of ``pt_out`` leaves the east edge at exactly the height at
 which bit i of ``pt_in`` enters the west edge, three Metal3 tracks above bit i-1, so slices placed side by side with
-abutting edges join the bus bit for bit. The bus heights are set by the flow's pin script. The other pins are placed
-by the pin placer on the edges given in the Physical design manual (Pins), so their positions can move from one
-build of the base to the next. They never differ between the two revisions of one build, because the ECO keeps the
-pins and their order. The supply pins are described under Power.
+abutting edges join the bus bit for bit. Every position is fixed by the pin table, so it does not change from one
+build to the next, and the ECO rounds keep the pins and their order. The supply pins are described under Power.
+
+The outline and every pin, supply straps included, are those of release 1.1. The flow places each pin from a table
+taken from release 1.1's LEF view (Physical design manual, Pins), and ``make pins-check`` compares each revision's LEF
+view with that table, pin by pin (name, layer and rectangle), and with its outline. In the release 1.2 run it passed
+on the LEF views of all three revisions, for the base with these lines:
+
+.. code-block:: text
+
+   441 pins in build/flow/views/base/sarp_slice.lef, 441 in flow/pins_table.tcl
+   PINS CHECK PASS
+
+A chip floorplan made with the views of release 1.1 can therefore be kept as it is, with the same block outline,
+pin positions and supply straps.
 
 Clocks
 ------
@@ -145,34 +156,36 @@ Clocks
      - sinks
    * - ``clk_core``
      - north
-     - 8.695 ns (base), 8.403 ns (ECO)
+     - 8.695 ns (base), 8.403 ns (ECO), 7.518 ns (133 MHz grade)
      - 20 ns
-     - 0.261 ns in both revisions
-     - 0.090 pF
-     - 4,599 flops, 16 clock gates, 9 SRAMs
+     - 0.261 ns in every revision
+     - 0.089 pF
+     - 4,599 flops, 40 clock gates, 9 SRAMs
    * - ``clk_fabric``
      - west
      - 6.666 ns
      - 20 ns
      - 0.200 ns
-     - 0.099 pF
+     - 0.096 pF
      - 290 flops (the two pass-through stages)
    * - ``clk_ring``
      - south
      - 40 ns
      - 20 ns
      - 1.2 ns
-     - 0.189 pF
-     - 402 flops (ring node, ring side of the bridge)
+     - 0.101 pF
+     - 402 flops and 7 clock gates (ring node, ring side of the bridge)
 
 The three clocks are asynchronous to each other in both modes and need no phase relation on the chip. Hold is timed
 with 50 ps of uncertainty on every clock. The setup uncertainty is 3% of the period rounded up to the picosecond.
-``clk_core`` keeps the base's 0.261 ns at the ECO period, where 3% would be only 0.253 ns. The block's own sign-off
-times every input, clocks included, with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load. The timing
-models leave that driver out (Hand-off views).
+``clk_core`` keeps the base's 0.261 ns at the ECO period and at the grade's, where 3% would be only 0.253 ns and
+0.226 ns. The block's own sign-off times every input, clocks included, with an ``sg13g2_buf_4`` driver, and every
+output with a 10 fF load. The timing models leave that driver out (Hand-off views).
 
-The pin capacitance is that of the slow Liberty view, the same in both revisions. Each clock pin drives a single
-``sg13g2_buf_16``, and most of the capacitance is the wire to that buffer.
+The pin capacitance is that of the slow Liberty view, the same in every revision, and the sinks are those counted by
+the clock tree report (Insertion delay). Each clock pin drives a single ``sg13g2_buf_16`` (netlist view), and most of
+the capacitance is the wire to that buffer. Below it every tree buffer is an ``sg13g2_buf_4`` or ``sg13g2_buf_8``
+(Physical design manual, Clock buffers), apart from the tree builder's dummy loads.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -180,8 +193,9 @@ Insertion delay
 ``make clock-report`` runs the clock tree report of the Physical design manual (Clock tree report) on a routed
 database, once at the slow and once at the fast corner, with the flow's own extraction and the functional SDC.
 Arrivals are taken midway between the early and the late arrival at each clock pin. They count from the clock port
-and include the SDC's ``sg13g2_buf_4`` driver on that port. In the release run the report passed at both corners on
-both databases.
+and include the SDC's ``sg13g2_buf_4`` driver on that port. In the release 1.2 run the report passed at both corners on
+all three databases. The 119 MHz revision's reports equal the base's line for line, and the grade's differ from
+them by 1 ps in the mean SRAM arrival and in the port registers' mean and latest arrival at the slow corner.
 
 .. list-table:: Clock tree report of the routed databases (ns)
    :header-rows: 1
@@ -195,169 +209,112 @@ both databases.
      - SRAM clock pins, mean
      - SRAM advance
      - port registers, largest distance from the flop mean
-   * - base
+   * - base, ECO
      - ``clk_core``
      - slow
-     - 2.125 / 2.327 / 2.424
-     - 0.299
-     - 1.348
-     - 1.520
-     - 0.807
-     - 0.121
-   * - base
+     - 2.591 / 3.007 / 3.360
+     - 0.768
+     - 2.329
+     - 2.177
+     - 0.830
+     - 0.330
+   * - 133 MHz grade
+     - ``clk_core``
+     - slow
+     - 2.591 / 3.007 / 3.360
+     - 0.768
+     - 2.329
+     - 2.178
+     - 0.830
+     - 0.330
+   * - every revision
      - ``clk_core``
      - fast
-     - 0.978 / 1.070 / 1.147
+     - 1.124 / 1.296 / 1.456
+     - 0.332
+     - 1.004
+     - 0.944
+     - 0.352
+     - 0.160
+   * - every revision
+     - ``clk_fabric``
+     - slow
+     - 1.634 / 1.710 / 1.803
      - 0.169
-     - 0.630
-     - 0.709
-     - 0.361
-     - 0.054
-   * - base
-     - ``clk_fabric``
-     - slow
-     - 1.520 / 1.550 / 1.588
-     - 0.068
      -
      -
      -
-     - 0.038
-   * - base
+     - 0.093
+   * - every revision
      - ``clk_fabric``
      - fast
-     - 0.711 / 0.737 / 0.760
-     - 0.049
+     - 0.710 / 0.743 / 0.783
+     - 0.073
      -
      -
      -
-     - 0.026
-   * - base
+     - 0.040
+   * - every revision
      - ``clk_ring``
      - slow
-     - 0.835 / 0.952 / 0.964
-     - 0.129
+     - 1.255 / 1.307 / 1.358
+     - 0.103
+     - 0.756
      -
      -
-     -
-     - 0.012
-   * - base
+     - 0.041
+   * - every revision
      - ``clk_ring``
      - fast
-     - 0.383 / 0.436 / 0.445
-     - 0.062
+     - 0.555 / 0.588 / 0.613
+     - 0.058
+     - 0.354
      -
      -
-     -
-     - 0.008
-   * - ECO
-     - ``clk_core``
-     - slow
-     - 2.125 / 2.327 / 2.425
-     - 0.300
-     - 1.348
-     - 1.520
-     - 0.808
-     - 0.122
-   * - ECO
-     - ``clk_core``
-     - fast
-     - 0.978 / 1.070 / 1.148
-     - 0.170
-     - 0.630
-     - 0.709
-     - 0.361
-     - 0.055
-   * - ECO
-     - ``clk_fabric``
-     - slow
-     - 1.519 / 1.549 / 1.587
-     - 0.068
-     -
-     -
-     -
-     - 0.038
-   * - ECO
-     - ``clk_fabric``
-     - fast
-     - 0.711 / 0.737 / 0.760
-     - 0.048
-     -
-     -
-     -
-     - 0.025
-   * - ECO
-     - ``clk_ring``
-     - slow
-     - 0.836 / 0.953 / 0.965
-     - 0.129
-     -
-     -
-     -
-     - 0.012
-   * - ECO
-     - ``clk_ring``
-     - fast
-     - 0.384 / 0.437 / 0.445
-     - 0.062
-     -
-     -
-     -
-     - 0.008
+     - 0.033
 
-Every clock net has a fanout of 8 at most. The largest clock slew is 0.280 ns in the base and 0.275 ns in the ECO
-revision at the slow corner, both at the reference SRAM's ``A_CLK``. The SRAM advance is the mean flop arrival less
-the mean SRAM clock arrival. The clock tree step moves each SRAM clock pin up its branch to about 0.5 ns ahead of its
-capture registers, and the coarse steps of the branch gave 0.81 ns at the slow corner and 0.36 ns at the fast one. The
-advance gives the SRAM read that much more time, and it makes the SRAM clock pins among the earliest sinks of
-``clk_core``.
+Every clock net has a fanout of 8 at most. The largest clock slew of ``clk_core`` is 0.374 ns at the slow corner and
+0.176 ns at the fast one, in every revision at the clock pin of bank 0's clock gate
+(``u_engine.bank[0].u_bank_port.u_clock_gate.u_cell/CLK``). On ``clk_fabric`` and ``clk_ring`` it is 0.089 ns and
+0.070 ns at the slow corner. The SRAM advance is the mean flop arrival less the mean SRAM clock arrival. The clock
+tree step moves each SRAM clock pin up its branch to about 0.5 ns ahead of its capture registers, and the coarse
+steps of the branch gave 0.83 ns at the slow corner and 0.35 ns at the fast one. The advance gives the SRAM read
+that much more time, and it makes the SRAM clock pins among the earliest sinks of ``clk_core``.
+
+The tree of ``clk_core`` is deeper than release 1.1's, with its mean flop arrival at 3.007 ns against 2.327 ns at the
+slow corner and its flop skew at 0.768 ns against 0.299 ns. Its port registers lie up to 0.330 ns from the mean flop
+arrival at the slow corner and 0.160 ns at the fast one (release 1.1: 0.121 ns and 0.054 ns), which sign-off measures
+at 0.332 ns against its limit of 0.5 ns (Sign-off state). Those of ``clk_fabric`` and ``clk_ring`` lie within 0.093 ns
+and 0.041 ns.
 
 The Liberty views carry the insertion delay of each clock pin as its minimum and maximum clock tree path. They are
 timed on the views' own extraction at each corner's RC, from an ideal edge at the pin and without the SDC's
 driver, so they do not contain the delay of the ``sg13g2_buf_4`` that the clock tree report includes.
 
-.. list-table:: Clock tree paths of the Liberty views, rising edge (ns)
+.. list-table:: Clock tree paths of the Liberty views, rising edge, every revision (ns)
    :header-rows: 1
 
-   * - revision
-     - clock
+   * - clock
      - slow, min / max
      - typical, min / max
      - fast, min / max
-   * - base
-     - ``clk_core``
-     - 1.281 / 2.298
-     - 0.840 / 1.499
-     - 0.594 / 1.072
-   * - base
-     - ``clk_fabric``
-     - 1.366 / 1.439
-     - 0.892 / 0.951
-     - 0.635 / 0.681
-   * - base
-     - ``clk_ring``
-     - 0.571 / 0.702
-     - 0.389 / 0.475
-     - 0.283 / 0.343
-   * - ECO
-     - ``clk_core``
-     - 1.281 / 2.300
-     - 0.841 / 1.500
-     - 0.594 / 1.073
-   * - ECO
-     - ``clk_fabric``
-     - 1.366 / 1.438
-     - 0.892 / 0.950
-     - 0.635 / 0.681
-   * - ECO
-     - ``clk_ring``
-     - 0.572 / 0.703
-     - 0.390 / 0.476
-     - 0.283 / 0.344
+   * - ``clk_core``
+     - 1.917 / 3.325
+     - 1.197 / 2.049
+     - 0.780 / 1.357
+   * - ``clk_fabric``
+     - 1.516 / 1.700
+     - 0.944 / 1.055
+     - 0.624 / 0.689
+   * - ``clk_ring``
+     - 1.100 / 1.204
+     - 0.704 / 0.779
+     - 0.484 / 0.536
 
-The chip's clock tree must treat each clock pin as a sink with this insertion delay. The port budgets below count
-from the mean flop arrival, so any skew between the chip's registers at the far end of a port and the block's mean
-flop arrival comes out of the port's budget. The ECO rounds hold every clock tree cell unchanged, and the two
-revisions differ here only by the routing of the ECO variant.
+The 119 MHz revision's Liberty views are the base's, byte for byte, and the grade's clock tree paths lie within
+1 ps of them. The chip's clock tree must treat each clock pin as a sink with this insertion delay. The port budgets
+below count from the mean flop arrival, so any skew between the chip's registers at the far end of a port and the
+block's mean flop arrival comes out of the port's budget. The ECO rounds hold every clock tree cell unchanged.
 
 Port budgets
 ------------
@@ -525,24 +482,24 @@ ECO does not change the fabric clock or its budgets.
      - fast
    * - west, ``pt_in``
      - setup
-     - -0.397 to -0.079
-     - -0.302 to -0.119
-     - -0.246 to -0.148
+     - -0.738 to -0.315
+     - -0.458 to -0.212
+     - -0.282 to -0.152
    * - west, ``pt_in``
      - hold
-     - 0.184 to 0.475
-     - 0.182 to 0.346
-     - 0.180 to 0.275
+     - 0.407 to 0.814
+     - 0.271 to 0.501
+     - 0.180 to 0.312
    * - east, ``pt_out``
      - clock to output at 10 fF
-     - 1.963 to 2.529
-     - 1.273 to 1.610
-     - 0.896 to 1.105
+     - 2.120 to 2.563
+     - 1.316 to 1.580
+     - 0.870 to 1.028
 
-Every figure of the ECO revision's views lies within 1 ps of the base's. Between two abutted slices, the east pins
-of one meet the west pins of the next with no wire between them. Taking the worst bit against the worst bit, setup
-has 6.666 - 0.200 - 2.529 + 0.079 = 4.016 ns to spare at the slow corner, and hold 0.896 - 0.275 - 0.050 = 0.571 ns
-at the fast corner. Both margins are before the skew between the two slices' ``clk_fabric`` pins and before any OCV
+The ECO revision's and the grade's views give the same figures. Between two abutted slices, the east pins of one
+meet the west pins of the next with no wire between them. Taking the worst bit against the worst bit, setup has
+6.666 - 0.200 - 2.563 + 0.315 = 4.218 ns to spare at the slow corner, and hold 0.870 - 0.312 - 0.050 = 0.508 ns at
+the fast corner. Both margins are before the skew between the two slices' ``clk_fabric`` pins and before any OCV
 derate, which the models do not carry. The setup and hold figures hold for an ideal edge at ``pt_in``, because the
 models carry no input driver. A chip that places other logic
 between the slices is held to the budgets of 3.6 ns in and 3.0 ns out.
@@ -565,7 +522,7 @@ y = 1,712.56 um. Thirteen ``VSS`` straps, those centred from x = 855.28 um to x 
 y = 10.71 um, and the outer two of them end at y = 1,712.97 um. ``VDDARRAY!`` of the SRAMs is joined to ``VDD``
 inside the block, so there is one supply.
 
-.. list-table:: Supply pins (LEF view, identical in both revisions)
+.. list-table:: Supply pins (LEF view, identical in every revision and in release 1.1)
    :header-rows: 1
 
    * - net
@@ -588,36 +545,67 @@ The block assumes a chip grid of west-east TopMetal2 straps in ``VDD`` and ``VSS
 with ``VDD`` 37.8 um and ``VSS`` 113.4 um above the core's lower edge. In die coordinates these are ``VDD`` at
 y = 49.14 + 151.2 k um and ``VSS`` at y = 124.74 + 151.2 k um, k = 0 to 10, eleven straps of each net over the block.
 The chip must place a via at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net. That gives
-374 feed points on each net in both revisions, which ``scripts/power_sources.tcl`` writes from the routed database
+374 feed points on each net in every revision, which ``scripts/power_sources.tcl`` writes from the routed database
 into ``signoff/power_sources.toml``. ``make power-sources-check`` fails when the committed list no longer matches the
-layout, and ``make signoff`` runs it on both revisions. A chip grid with another pitch or fewer vias feeds the block
+layout, and ``make signoff`` runs it on every revision. A chip grid with another pitch or fewer vias feeds the block
 at other points, and the block must then be analysed again with those points.
 
 Sign-off's static IR-drop analysis feeds each rail at these points only, at the typical corner and at the power of the
 testbench's sustained workload. The specification's limit of 3% per rail covers the whole path from the chip's supply
-to the cells, and the drops of the chip grid and of the block add. The block takes at most 0.137% of it on ``VDD`` and
-0.162% on ``VSS`` (the larger figure of the two revisions), so the chip grid and package may drop up to 2.863% on
-``VDD`` and 2.838% on ``VSS`` at the feed points under the same activity. The block's own sign-off holds its part to
+to the cells, and the drops of the chip grid and of the block add. The block takes at most 0.144% of it on ``VDD`` and
+0.112% on ``VSS`` (the largest figure of the three revisions), so the chip grid and package may drop up to 2.856% on
+``VDD`` and 2.888% on ``VSS`` at the feed points under the same activity. The block's own sign-off holds its part to
 the whole 3%.
 
-.. list-table:: Static IR drop and power in the release run
+.. list-table:: Static IR drop at the workload's power
    :header-rows: 1
 
    * - revision
      - ``clk_core`` in the workload
      - ``VDD``
      - ``VSS``
-     - power, typical corner
    * - base
      - 8.695 ns
-     - 0.137% (1.64 mV)
-     - 0.156% (1.88 mV)
-     - 55.95 mW
+     - 0.144% (1.72 mV)
+     - 0.112% (1.35 mV)
    * - ECO
      - 8.403 ns
-     - 0.137% (1.64 mV)
-     - 0.162% (1.94 mV)
+     - 0.144% (1.72 mV)
+     - 0.112% (1.34 mV)
+   * - 133 MHz grade
+     - 7.518 ns
+     - 0.144% (1.72 mV)
+     - 0.112% (1.34 mV)
+
+The power is sign-off's, at the typical corner with the activity of the testbench's ``test=workload`` run, which runs
+``clk_core`` at the revision's own period. Release 1.2 has 47 clock gates (40 on ``clk_core`` and 7 on ``clk_ring``)
+where release 1.1 had 16, and builds its clock trees from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` below each clock pin's
+``sg13g2_buf_16``, where release 1.1 used ``sg13g2_buf_16`` throughout. In every revision the total is 31% to 32% and
+the clock network 59% below release 1.1's.
+
+.. list-table:: Power at the workload, typical corner
+   :header-rows: 1
+
+   * - revision
+     - power, release 1.2
+     - clock network, release 1.2
+     - power, release 1.1
+     - clock network, release 1.1
+   * - base
+     - 38.46 mW
+     - 8.50 mW
+     - 55.95 mW
+     - 20.93 mW
+   * - ECO
+     - 39.24 mW
+     - 8.74 mW
      - 57.20 mW
+     - 21.53 mW
+   * - 133 MHz grade
+     - 41.93 mW
+     - 9.58 mW
+     - 61.53 mW
+     - 23.59 mW
 
 Scan
 ----
@@ -647,7 +635,7 @@ every chain to ``scan_chains.txt`` in its reports and prints each chain's length
      - 402
 
 The chains hold 5,291 flops. The ECO keeps the netlist function, scan chains included, so the lengths are the same in
-both revisions. In the release run the shift simulation passed on both databases.
+every revision. In the release 1.2 run the shift simulation passed on all three databases.
 
 To shift, hold every reset input high, ``scan_mode`` high and ``scan_en`` high, and run each clock at 20 ns.
 ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` selects ``SCD`` on every flop and opens every clock
@@ -667,11 +655,12 @@ simulation).
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions from their final databases, and ``make views-base`` and
-``make views-eco`` write one revision each. The targets build no database, so ``make final`` (and ``make eco`` for
-the ECO revision) must have run first. Every view is written with the revision's core period (``PERIOD``).
+``make views`` writes the views of all three revisions from their final databases, and ``make views-base``,
+``make views-eco`` and ``make views-eco133`` write one revision each. The targets build no database, so ``make final``
+(and ``make eco`` or ``make eco133`` for an ECO revision) must have run first. Every view is written with the
+revision's core period (``PERIOD``).
 
-.. list-table:: Views of each revision, in ``build/flow/views/base`` and ``build/flow/views/eco``
+.. list-table:: Views of each revision, in ``build/flow/views/base``, ``eco`` and ``eco133``
    :header-rows: 1
 
    * - file
@@ -760,19 +749,22 @@ unless the check prints ``VIEWS CHECK PASS``.
      - each model read by OpenSTA
      -
 
-In the release run all 48 items pass on the views of each revision (``48 passed, 0 failed`` in both check logs). In
-both, the largest arc difference is 0.11 ps (clock to ``img_data[0]``, rising), and 444 drivers without loads are
-left unannotated. ``make views-check-bad`` runs the check on a LEF without ``img_data[0]`` and on a slow model whose
-setup arc at ``smp_i[0]`` is 10 ps off. It requires both to fail, with ``FAIL lef pin img_data[0]: not in the LEF``
-and ``FAIL liberty arc setup smp_i[0] rise``. The target is not part of ``make signoff``. Run by hand on the base
-views of the release run, both copies failed as required (the moved arc read a difference of +9.99 ps).
+In the release 1.2 run all 48 items pass on the views of each revision (``48 passed, 0 failed`` in all three check
+logs). In each, the largest arc difference is 0.15 ps (clock to ``ring_out_data[0]``, rising), and 396 drivers without
+loads are left unannotated. The 119 MHz revision's LEF, netlist and Liberty views are byte for byte the base's. The
+grade's LEF view is the base's too, and its Liberty views differ from the base's by at most 54 ps (the setup arc at
+``img_ready``, which is smaller in the grade). ``make views-check-bad`` runs the check on a LEF without
+``img_data[0]`` and on a slow model whose setup arc at ``smp_i[0]`` is 10 ps off. It requires both to fail, with
+``FAIL lef pin img_data[0]: not in the LEF`` and ``FAIL liberty arc setup smp_i[0] rise``. The target is not part of
+``make signoff`` and was not run on the views of release 1.2. Run by hand on the base views of release 1.0, both
+copies failed as required (the moved arc read a difference of +9.99 ps).
 
 Sign-off state
 --------------
 
-All three revisions pass sign-off in the release run of release 1.1 (commit d30179c,
-runs/2026-12-25-release-1.1.rst), and so do their ``--release`` runs. Their views, written by ``make views`` in the
-same run, are the ones for hand-off.
+All three revisions pass sign-off in the release 1.2 run (commit d3b2012, runs/2026-12-25-release-1.2.rst). Their
+views, written by ``make views-base``, ``make views-eco`` and ``make views-eco133`` in the same run, are the ones for
+hand-off. The ``--release`` runs of ``signoff`` are not part of ``make signoff`` and are not reported here.
 
 .. code-block:: text
 
@@ -780,7 +772,7 @@ same run, are the ones for hand-off.
    SIGNOFF PASS sarp_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS sarp_slice_eco133: 30 passed; not applicable: rebuilt, levels, faults, record
 
-.. list-table:: Sign-off figures of the release run
+.. list-table:: Sign-off figures of the release 1.2 run
    :header-rows: 1
 
    * - figure
@@ -792,17 +784,37 @@ same run, are the ones for hand-off.
      - 8.403 ns
      - 7.518 ns
    * - setup slack, worst of both modes and three corners
-     - +0.777 ns
-     - +0.631 ns
-     - +0.063 ns
+     - +0.543 ns
+     - +0.251 ns
+     - +0.062 ns
    * - hold slack, worst of both modes and three corners
-     - +0.029 ns
-     - +0.029 ns
-     - +0.029 ns
+     - +0.049 ns
+     - +0.049 ns
+     - +0.049 ns
+   * - ``clk_core`` mean arrival at the registers, slow corner (``clock_latency_ns``)
+     - 3.117 ns
+     - 3.117 ns
+     - 3.117 ns
+   * - clock skew (``clock_skew_ns``)
+     - 0.807 ns
+     - 0.807 ns
+     - 0.807 ns
+   * - ``clk_core`` port registers, largest distance from the mean arrival, slow corner (limit)
+     - 0.332 ns functional (0.5 ns), 0.420 ns shift (0.6 ns)
+     - 0.332 ns, 0.420 ns
+     - 0.332 ns, 0.421 ns
+   * - largest slew at a flop's clock pin, typical corner (limit)
+     - 99.6 ps (150 ps)
+     - 99.6 ps
+     - 99.6 ps
+   * - static IR drop, worse rail (``VDD``)
+     - 0.144%
+     - 0.144%
+     - 0.144%
    * - changed instances (``make eco-count``)
      -
      - 0 (limit 4%)
-     - 17, 0.032% (limit 4%)
+     - 38, 0.075% (limit 4%), 0.101% by sign-off's formula
    * - routing, DRC, LVS
      - clean
      - clean
@@ -810,14 +822,51 @@ same run, are the ones for hand-off.
    * - nets with new wires (``nets_rerouted``)
      -
      - 0
-     - 45
+     - 115 (112 at the round)
 
-What the grade's round changed against the base: 12 cells sized up (two buffers on the long wire from the writer's
-queue head to the bank 5 and bank 6 clock gate enables from ``_4`` and ``_2`` to ``_8``, and ten ``_1`` gates and
-buffers to ``_2``) and like pins swapped on 5 cells, all in the logic column between x = 904 and 1,240 um and
-y = 378 and 594 um. No flop, clock tree cell or pin changed. 45 nets have new wires: the 39 nets of those cells and
-6 neighbours that the router moved beside them; every other net keeps the base's wire. Its timing models, written
-by ``make views-eco133``, give the budgets of the Port budgets section at 7.518 ns.
+.. list-table:: Worst slack by mode and corner, setup / hold (ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - base
+     - 119 MHz
+     - 133 MHz grade
+   * - functional, slow
+     - +0.543 / +0.107
+     - +0.251 / +0.107
+     - +0.062 / +0.108
+   * - functional, typical
+     - +1.916 / +0.061
+     - +1.869 / +0.061
+     - +1.476 / +0.061
+   * - functional, fast
+     - +2.257 / +0.049
+     - +2.257 / +0.049
+     - +2.213 / +0.049
+   * - shift, slow
+     - +4.609 / +0.107
+     - +4.609 / +0.107
+     - +4.609 / +0.108
+   * - shift, typical
+     - +7.245 / +0.061
+     - +7.245 / +0.061
+     - +7.245 / +0.061
+   * - shift, fast
+     - +8.779 / +0.049
+     - +8.779 / +0.049
+     - +8.779 / +0.049
+
+What the grade's round changed against the base: 33 cells sized up and like pins swapped on 5 cells, 38 of 50,339
+instances (0.075%). At 7.518 ns the routed base failed 42 endpoints at the round's timer, the worst at -0.634 ns,
+headed by the block exponent's ``block_bits`` and the crossbar's read addresses. The sized cells are 27 gates and
+inverters (15 of them ``sg13g2_nor2_1`` to ``sg13g2_nor2_2``), five placement buffers (one ``sg13g2_buf_4`` to
+``sg13g2_buf_8``, the others one size up) and one flop, ``u_engine.multiplier[1].u_twiddle_mult.product_i[18]``
+(``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``). They lie between x = 670 and 1,720 um, most of them in the logic
+column between x = 1,000 and 1,100 um and y = 400 and 580 um. No cell was added or removed, the legalizer shifted 18
+of the sized cells by at most 7.6 um, and no clock tree cell or pin changed. The round gave 112 nets new wires, the
+100 nets of the changed cells and 12 neighbours that the router moved beside them, and kept the base's wire on every
+other net. Sign-off counts 115 nets with new wires. The grade's timing models, written by ``make views-eco133``, give
+the budgets of the Port budgets section at 7.518 ns.
 
 Checks left out
 ---------------
@@ -831,21 +880,22 @@ Checks left out
      - reason
    * - DRC
      - the kit's extra rules in every sign-off run (``[decks] extra_rules = false``), while the main rules (front
-       end, back end, wells) run and are clean. ``make full-deck`` ran the whole deck on the base GDS and on the
-       signed-off 133 MHz GDS, and every rule finished with 0 markers on both, in 5 hours 45 and 5 hours 30
-       minutes (LU.c and LU.c1 alone 5 hours 41 and 5 hours 25 minutes on one core)
+       end, back end, wells) run and are clean. ``make full-deck`` ran the whole deck on release 1.1's base GDS and
+       its signed-off 133 MHz GDS, and every rule finished with 0 markers on both, in 5 hours 45 and 5 hours 30
+       minutes (LU.c and LU.c1 alone 5 hours 41 and 5 hours 25 minutes on one core). It has not been run on the
+       GDS of release 1.2.
      - the extra rules take longer than ``make signoff`` on this 4.4 mm\ :sup:`2` die
-       (runs/2026-12-24-full-deck.rst), and the release bars leave them out above 10,000 cells. The 119 MHz GDS
-       holds the base's layout, so the base's run covers it
+       (runs/2026-12-24-full-deck.rst), and the release bars leave them out above 10,000 cells. The 119 MHz
+       revision holds the base's layout, so a run on the base's GDS covers it
    * - density
      - ``signoff`` checks no density, and the block's GDS holds no fill shapes
      - fill and its density checks are left to the chip, whose fill covers the block
    * - antenna decks
-     - none: the kit's ``antenna.drc`` as installed and in its stricter form reported 0 markers on the base GDS
-       and on the signed-off 133 MHz GDS
-     - sign-off's own antenna check is the one that signs off
+     - the kit's ``antenna.drc`` as installed and in its stricter form (``make antenna-decks``) on the GDS of
+       release 1.2. On release 1.1's base GDS and its signed-off 133 MHz GDS both forms reported 0 markers.
+     - sign-off's own antenna check is the one that signs off, and ``make signoff`` does not run the decks
    * - four-state reset simulation
-     - runs on the RTL only, not on either netlist, so it is the same check for both revisions
+     - runs on the RTL only, not on any netlist, so it is the same check for every revision
      - the ECO changes no RTL, and the equivalence checks carry the RTL's function to each netlist
    * - four-state reset simulation
      - the engine's concurrent assertions, internal registers other than the SRAM enables, inputs other than idle,
@@ -880,6 +930,11 @@ Checks left out
      - typical corner, and sign-off's scaled RC
      - it runs at the slow and fast corners on the flow's own extraction. Sign-off's clock check covers the clock pin
        slew at the typical corner and the port registers at every corner.
+   * - clock slew at clock gates and SRAMs
+     - sign-off's clock slew limit of 150 ps at the typical corner, which it applies to the 5,291 flop clock pins
+       only
+     - the library's slew limits still apply to those pins in sign-off's electrical check, which passes, and the
+       clock tree report gives their largest slew (Insertion delay)
    * - ``scan_en`` timing
      - its changes, which neither mode times at sign-off
      - the functional mode holds it low and the shift mode high, and the flow times its changes with 12 ns from the
@@ -896,10 +951,12 @@ Checks left out
      - the delivered block has three, the testbench overrides no parameter, and the two-multiplier schedule is
        covered by the bank-schedule check only
    * - mutation check
-     - two mutants of each draw proved equivalent, one set aside (the clock gate latch of bank 4 stuck open), and
-       mutant 92 surviving
-     - the set-aside mutant changes only the pins of an idle SRAM, and mutant 92 is not observable at the ports
-       (Verification, Surviving mutants)
+     - one mutant of the draw over all modules and two of the draw in control logic proved equivalent, one set
+       aside (the clock gate latch of bank 4 stuck open), and control mutants 92 and 98 surviving (18 of 20
+       caught)
+     - the set-aside mutant changes only the pins of an idle SRAM. Mutant 92 is not observable at the ports, and
+       mutant 98 is argued to change no output, which the locked testbench cannot show (Verification, Surviving
+       mutants)
    * - bank access protocol models
      - resets, arithmetic, real addresses and throughput bounds
      - the models check ownership, data, order and deadlock at their smallest size, the full-size schedule is the

@@ -491,11 +491,41 @@ route, and it holds the slack from which the 133 MHz grade starts. The slew
 and capacitance margins were 50% and 20% while long nets reached the SRAM
 pins. With a buffer at every driven SRAM input, release 1.1's sign-off found
 the worst slew at 49% of its limit (an SRAM clock pin, which the tree drives)
-and the worst load at 25% of its limit (an SRAM data output), so placement
-repair needs to cover only the difference between its estimate and the
-extracted wires, which the slow corner's 1.12 times the nominal capacitance
-already holds. In release 1.1 placement repair added 9,049 cells
-(91,761 um2) under the old margins.
+and the worst load at 25% of its limit (an SRAM data output), so the margins
+need to cover only the difference between the estimate and the routed,
+extracted net. In the first full run at 20% one net of 460 um came out at
+1.57 ns against 1.5 ns after routing (runs/2026-12-25-power-run2.rst), and
+route repair now resizes or buffers the driver of any such net.
+
+.. list-table:: Cells inserted by the flow in the routed base, by step
+   :header-rows: 1
+
+   * - step
+     - release 1.1
+     - release 1.2
+   * - placement repair (``place``)
+     - 6,999 cells, 61,483 um2
+     - 6,708 cells, 58,373 um2
+   * - long wires (``wire``)
+     - 1,077 cells, 23,379 um2
+     - 496 cells, 11,609 um2
+   * - fanout, load and capacitance
+     - 1,012 cells, 7,608 um2
+     - 966 cells, 7,055 um2
+   * - hold
+     - 198 cells, 3,233 um2
+     - 431 cells, 7,038 um2
+   * - ports, SRAM inputs and rebuffering
+     - 955 cells, 8,217 um2
+     - 976 cells, 8,382 um2
+   * - all
+     - 10,241 cells, 103,920 um2
+     - 9,577 cells, 92,456 um2
+
+The smaller margins removed 581 long-wire buffers, most of them on the pass-through
+bus, and 291 placement repair cells. The hold cells grew, because route repair
+now keeps 0.1 ns of hold. The counts come from ``make power-breakdown`` on each
+release's routed base, by the name that each step gives its cells.
 
 Every SRAM input that logic drives (address, data, bit mask and the three
 enables, 668 pins over the nine SRAMs) has its own ``sg13g2_buf_2`` just

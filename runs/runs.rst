@@ -217,3 +217,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0 (base)
      - 761,065
      - 2026-12-25-power-run2.rst
+   * - release 1.2, three revisions, ``make signoff``
+     - d3b2012 (flow from global route on the run of d5edf5e)
+     - sign-off and ``--release`` of three revisions
+     - +0.543 (base), +0.251 (119 MHz), +0.062 (133 MHz)
+     - 0
+     - +0.049 (all three)
+     - 0
+     - 0 (all three; 112 nets with new wires in the 133 MHz round, 115 by sign-off); kit's antenna deck 12 markers on the base GDS
+     - 762,799 (base, 119 MHz), 762,933 (133 MHz)
+     - 2026-12-25-release-1.2.rst

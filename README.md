@@ -8,45 +8,64 @@ holds the references, loaded over a daisy-chained register ring. A 144-bit bus o
 through on its own clock. The block is flat, in IHP SG13G2, with its RTL in SystemVerilog and its flow on
 OpenROAD-flow-scripts.
 
-![routed layout](runs/2026-12-24-release.png)
+![routed layout](runs/2026-12-25-release-1.2.png)
 
-Routed layout of the release 1.0 run: patch banks 0 to 3 in the west column and 4 to 7 in the east, the reference
+Routed layout of the release 1.2 base: patch banks 0 to 3 in the west column and 4 to 7 in the east, the reference
 SRAM at the centre of the north edge, the logic in the centre column, TopMetal1 straps over the whole die, signal
-wiring on Metal5 drawn in blue. Release 1.1 rebuilt the same layout for the base revision.
+wiring on Metal5 drawn in blue. The floorplan, macros, pins and grid are release 1.1's.
 
 ## Status
 
-Release 1.1. The base revision runs `clk_core` at 115 MHz for the current receiver front end, the ECO revision at
+Release 1.2. The base revision runs `clk_core` at 115 MHz for the current receiver front end, the ECO revision at
 119 MHz for the next stepping, and the 133 MHz speed grade (7.518 ns) serves a front end that samples at up to
-133 MHz; all three are signed off. `make signoff SIGNOFF_ARGS=--record FLOW_CORES=8` built commit d30179c from an
-empty build folder in a clean checkout in 2 hours 45 minutes, ran the project's own checks on all three databases
-(all passed), and gave SIGNOFF PASS for `sarp_slice` (29 checks), `sarp_slice_eco` (30 checks) and
+133 MHz. Release 1.2 recovers power in the base: 31 more clock gates on idle register groups, a clock tree of
+`sg13g2_buf_4` and `sg13g2_buf_8` in place of `sg13g2_buf_16`, and smaller slew and capacitance margins in
+placement repair, with every pin, the outline, the grid and the port budgets as released in release 1.1. The base
+draws 38.46 mW at the workload (55.95 mW in release 1.1), its clock network 8.50 mW (20.93 mW), on 762,799 um2 of
+standard cells (826,652 um2). `make signoff SIGNOFF_ARGS=--record FLOW_CORES=8` of commit d3b2012
+(runs/2026-12-25-release-1.2.rst) rebuilt the flow from global route on the synthesis, placement and clock tree of
+a run of d5edf5e from an empty build folder, ran the project's own checks on all three databases (all passed),
+ended with no failed step, and gave SIGNOFF PASS for `sarp_slice` (29 checks), `sarp_slice_eco` (30 checks) and
 `sarp_slice_eco133` (30 checks). `signoff run ... --release` on the same build gave SIGNOFF PASS for all three (30,
-31 and 31 checks). Every figure below comes from that run (runs/2026-12-25-release-1.1.rst) unless
-the source says otherwise. `tb/pending` lists no open item.
+31 and 31 checks). Every figure below comes from that run unless the source says otherwise. `tb/pending` lists no
+open item; control mutant 98 survives and is listed in doc/verification.rst, and the open items below are not
+`signoff` checks.
 
 | target | specification | base, 115 MHz | ECO, 119 MHz | 133 MHz grade | source |
 |---|---|---|---|---|---|
-| core clock | 8.695, 8.403 and 7.518 ns | setup +0.777 ns, hold +0.029 ns (slow, typical and fast corners, both modes, extracted at maximum and minimum RC, 5% derates) | setup +0.631 ns, hold +0.029 ns | setup +0.063 ns, hold +0.029 ns | `signoff` slack |
-| slew, capacitance, fanout | library and SRAM limits | no pin over; worst SRAM data pin 0.100 ns against 0.595 ns | no pin over | no pin over | `signoff` electrical, `scripts/sram_pin_slew.tcl` (base, release 1.0) |
+| core clock | 8.695, 8.403 and 7.518 ns | setup +0.543 ns, hold +0.049 ns (slow, typical and fast corners, both modes, extracted at maximum and minimum RC, 5% derates) | setup +0.251 ns, hold +0.049 ns | setup +0.062 ns, hold +0.049 ns | `signoff` slack |
+| slew, capacitance, fanout | library and SRAM limits | no pin over | no pin over | no pin over | `signoff` electrical |
 | range compression | 800 cycles from a pulse's last sample | 653 cycles, also with readout overlapping | same RTL | same RTL | `test=workload`, `test=gap` |
 | azimuth pass and readout | 24,000 cycles | 19,506 cycles | same RTL | same RTL | `test=workload` |
 | smallest gap before a patch | 16,200 cycles plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | same RTL | same RTL | `test=gap` |
 | twiddle multipliers | 2 or 3 | 3 | 3 | 3 | runs/2026-12-23-multiplier-count.rst |
-| cells | about 31,000 planned, 62,000 ceiling | 49,496 synthesized (with ABC buffers), 40,734 in the scan netlist, 53,082 placed, 826,652 um² | 0 of 52,773 instances changed | 17 of 52,773 changed (0.032%): 12 resized, 5 pin swaps; 45 nets with new wires | `signoff` size, `make eco-count`, `make eco133-count` |
-| outline | 1.5:1, die 4.43 to 4.47 mm² | 2,583.36 x 1,723.68 um (1.4987:1, 4.453 mm²), 49.9% placed and routed | same | same | `signoff` goals |
-| static IR drop | 3% per rail | 0.156% (VSS), 0.137% (VDD) at the assumed TopMetal2 feed points | 0.162%, 0.137% | 0.181% (worst rail) | `signoff` ir |
-| power | | 55.95 mW at the workload's activity, typical corner | 57.20 mW at 8.403 ns | 61.53 mW at 7.518 ns | `signoff` power |
+| cells | about 31,000 planned, 62,000 ceiling | 46,370 synthesized (with ABC buffers), 50,634 placed | 0 of 50,339 instances changed | 38 of 50,339 changed (0.075%): 33 resized, 5 pin swaps; 112 nets with new wires | `signoff` size, `make eco-count`, `make eco133-count` |
+| outline | 1.5:1, die 4.43 to 4.47 mm² | 2,583.36 x 1,723.68 um (1.4987:1, 4.453 mm²), 48.5% placed and routed | same | same | `signoff` goals |
+| pins | as released in release 1.1 | every pin's name, layer and rectangle and the outline equal release 1.1's LEF | equal | equal | `make pins-check` |
+| static IR drop | 3% per rail | 0.144% (VDD), 0.112% (VSS) at the assumed TopMetal2 feed points | 0.144%, 0.112% | 0.144%, 0.112% | `signoff` ir |
 | DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | clean, clean, 0 | `signoff` drc, lvs, antenna (kit's main rules), routing |
-| whole DRC deck | clean | 0 markers, every extra rule included (5 h 45 min) | same layout as the base | 0 markers, every extra rule included (5 h 30 min) | `make full-deck` on GDS equal to the release run's, runs/2026-12-24-full-deck.rst |
-| antenna decks | clean | installed and stricter deck: 0 markers each | same layout as the base | 0 markers each | `make antenna-decks` |
+| whole DRC deck | clean | not run on release 1.2's GDS (5 h 45 min on release 1.1's, 0 markers) | same layout as the base | not run on release 1.2's GDS | `make full-deck`, runs/2026-12-24-full-deck.rst |
+| antenna decks | clean | installed deck 12 markers (2 gates), stricter form 48: open, see below | same layout as the base | not run | `make antenna-decks`, runs/2026-12-25-release-1.2.rst |
 | testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
 | coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | same RTL | `signoff` coverage |
-| mutants | 85% and 70% | 100% (30 of 30), control 95% (19 of 20, survivor 92) | same RTL | same RTL | `signoff` mutants, doc/verification.rst |
+| mutants | 85% and 70% | 100% (30 of 30), control 90% (18 of 20, survivors 92 and 98) | same RTL | same RTL | `signoff` mutants, doc/verification.rst |
 | scan | eight chains by clock | 767 x 5, 764, 290, 402 flops; a shift through every chain passes | passes | passes | `make scan-shift` |
 | four-state reset | no control output unknown after reset | passes | same RTL | same RTL | `make xcheck` |
-| clock tree | fanout 8, every sink on a built tree | passes at slow and fast; `clk_core` skew 0.299 ns, SRAM clock 0.81 ns ahead | passes | passes | `make clock-report` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per revision | 48 of 48 read-back items pass | 48 of 48 | 48 of 48 | `make views` |
+| clock tree | fanout 8, every sink on a built tree | passes at slow and fast; `clk_core` skew 0.81 ns, insertion 3.12 ns, SRAM clock 0.83 ns ahead | passes | passes | `make clock-report`, `signoff` clocks |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per revision | every read-back item passes | passes | passes | `make views` |
+
+Power and area of the base against release 1.1, at the workload's activity at the typical corner:
+
+| figure | goal | release 1.1 (d30179c) | release 1.2 (d3b2012) |
+|---|---|---|---|
+| power | at most 47.5 mW | 55.95 mW | 38.46 mW |
+| clock network | at most 12.5 mW | 20.93 mW | 8.50 mW |
+| registers | | 17.64 mW | 14.69 mW |
+| combinational | | 13.43 mW | 11.32 mW |
+| SRAMs | | 3.95 mW | 3.95 mW |
+| standard-cell area | at most 826,652 um2 | 826,652 um2 | 762,799 um2 |
+| power, 119 MHz revision | | 57.20 mW | 39.24 mW |
+| power, 133 MHz grade | | 61.53 mW | 41.93 mW (clock network 9.58 mW) |
 
 ## ECO rounds
 
@@ -57,42 +76,70 @@ only when a net lost its wires, and every net that the round did not change gets
 
 | revision, round | instances changed | nets with new wires (round, sign-off) | WNS before | WNS after | TNS before | TNS after | hold before | hold after |
 |---|---|---|---|---|---|---|---|---|
-| 119 MHz, 1 | 0 of 52,773 (0.000%) | 0, 0 | +0.631 ns | +0.631 ns | 0 | 0 | +0.029 ns | +0.029 ns |
-| 133 MHz, 1 | 17 of 52,773 (0.032%): 12 resized, 5 pin swaps | 45, 45 | -0.208 ns | +0.063 ns | -1.508 ns | 0 | +0.029 ns | +0.029 ns |
+| 119 MHz, 1 | 0 of 50,339 (0.000%) | 0, 0 | +0.251 ns | +0.251 ns | 0 | 0 | +0.049 ns | +0.049 ns |
+| 133 MHz, 1 | 38 of 50,339 (0.075%): 33 resized, 5 pin swaps | 112, 115 | -0.634 ns | +0.062 ns | -7.025 ns | 0 | +0.049 ns | +0.049 ns |
 
-WNS and TNS are the slow corner in functional mode, hold the fast corner, all from sign-off. At 7.518 ns the routed
-base failed 12 register paths, two of them into the bank 5 and bank 6 clock gate enables, all from the writer's queue
-head and the sequencer's pass counter. The round sized up the drivers on those paths, among them the two buffers on
-the long wire to the bank ports, and swapped like pins. The router rewired those 39 nets and 6 neighbours that it
-had moved to make room for them; every other net kept its wire. The records are runs/2026-12-24-eco-round1.rst
-(release 1.0), runs/2026-12-24-eco133-round1.rst and runs/2026-12-25-release-1.1.rst.
+WNS and TNS are the slow corner in functional mode, hold the fast corner. The figures before a round are the
+round's own timer, which agreed with sign-off within 1 ps on release 1.1's base, and the figures after it are
+sign-off's. At 7.518 ns the release 1.2 base failed 42 register paths, the worst into the block exponent's bits
+(-0.634 ns), then the crossbar's read addresses, the bank 5 clock gate's enable and the read candidate's row
+shift. The new tree clocks the registers 0.74 ns later than release 1.1's, and the gated trees moved further ahead
+of the registers that launch their enables, so the grade started 0.43 ns lower than release 1.1's (-0.208 ns). The
+round sized up the drivers on those paths and swapped like pins. The router rewired those 100 nets and 12
+neighbours that it had moved; every other net kept its wire. The records are runs/2026-12-25-power-run2.rst (the
+grade's trial on the base before) and runs/2026-12-25-release-1.2.rst.
 
 ## Closed and open
 
-Closed: sign-off of all three revisions from one clean `make signoff` and their `--release` runs (commit d30179c,
-runs/2026-12-25-release-1.1.rst); timing in both modes at every corner; the 133 MHz grade's changes within 4%
-(0.032%, or 0.042% by sign-off's formula) and proved equivalent to the base's final netlist; the round timer's
-agreement with sign-off (within 1 ps); no router run in a round that changes nothing (`nets_rerouted` 0 for the
-119 MHz revision) and only the changed nets and the neighbours that the router moved rewired in one that does (45
-for the 133 MHz grade); the kit's antenna deck in both forms on the base GDS and on the signed-off 133 MHz GDS; every
-extra DRC rule, LU.c and LU.c1 included, on the base GDS and the signed-off 133 MHz GDS, with 0 markers
-(runs/2026-12-24-full-deck.rst). The 119 MHz GDS holds the base's layout (`make gds-equal`), so the base's deck runs
-cover it.
+Closed in release 1.2 (commit d3b2012, runs/2026-12-25-release-1.2.rst): the power goals of the base (38.46 mW
+against 47.5, clock network 8.50 mW against 12.5, 762,799 um2 against 826,652); sign-off and `--release` of the
+base, the 119 MHz revision and the 133 MHz grade, the grade on the new base (38 of 50,339 instances changed, 0.101% by sign-off's formula, equivalent to the base's final netlist, frozen ports, logic, tree, pins and outline); the pins and outline of every revision's LEF view equal to release 1.1's
+(`make pins-check`, which fails as it must on a LEF with one pin moved by a track, `make pins-check-bad`); the
+testbench, coverage and mutation bars on the gated RTL; scan shift, four-state reset, clock tree report and feed
+points on all three databases. Each gate, its registers, enable and duty stand in the specification (Clock
+gating), the tree's buffers by level in the physical design manual (Clock buffers), the start record in
+runs/2026-12-25-power-start.rst, and the review of the change in doc/design_review.rst (P1 to P6).
 
 Open or left out:
-- The kit's extra DRC rules take 5 hours 45 minutes on this die, longer than `make signoff`, so the sign-off
-  configurations keep `[decks] extra_rules = false` with that time as their reason, and `make full-deck` runs the
-  whole deck outside `make signoff` and CI. Its last runs are clean on every GDS (runs/2026-12-24-full-deck.rst).
+- `make signoff` of d3b2012 did not start from an empty build folder: it reused the synthesis, floorplan, placement
+  and clock tree of the run of d5edf5e from an empty folder, whose inputs are equal by checksum, and ran the flow
+  from global route.
+- The grade's `nets_rerouted` does not match the round's own count: sign-off finds 115 nets with new wires, the
+  round reports 112 (100 routed again, 12 moved beside them and given the router's wire). A comparison of the two
+  DEF files finds 99 changed nets on the changed cells and 16 others, so 4 nets that the router moved kept its wire
+  although the round counts every other held net as given its own wire back. The cause is not found; the round's
+  wire accounting stands open, and its changes are still within 4% and equivalent.
+- Control mutant 98 (execute stage valid stuck at 1) survives beside mutant 92. The testbench is locked, so it has no
+  better test, and the locked pending list takes no row for it. The argument is in doc/verification.rst.
+- The kit's antenna deck, which `make signoff` does not run, finds two gates over the Ant.b ratio on the base GDS
+  (12 markers over Metal5, TopMetal1 and TopMetal2; 48 in the stricter form), where release 1.1's GDS had none. Both
+  are hold buffers (`sg13g2_dlygate4sd3_1`) that route repair added with its new 0.1 ns hold margin on `pt_in[79]`
+  and `pt_in[63]` beside the west edge, on the port's own net, which has no diode. Sign-off's antenna check passes.
+  The fix (a diode beside any gate that route repair puts on a port's net, or no hold buffer on those nets) needs
+  another run from global route.
+- The whole DRC deck (extra rules, about 5 hours 45 minutes) did not run on release 1.2's GDS; release 1.1's GDS
+  were clean under it (runs/2026-12-24-full-deck.rst). The kit's antenna deck ran on the base GDS only.
+- Sign-off holds only the flops' clock pins to 150 ps of slew at the typical corner. The bank 0 clock gate's `CLK`
+  sees 0.374 ns at the slow corner (0.176 ns at the fast one), which no check judges.
 - `signoff` does not check density, and the block's GDS holds no fill: fill and its density checks are left to the
   chip.
-- Mutant 92 (the ring bridge's status request) survives as a control mutant, with its argument in
-  doc/verification.rst.
-- The flow's own hold figure after its last repair (0.053 ns) is 24 ps better than sign-off's (0.029 ns) on the
-  base. The 0.05 ns margin covers the gap.
+- The new tree clocks `clk_core`'s registers 0.74 ns later and with 0.81 ns of skew (release 1.1: 0.30 ns), because
+  the tree builder pads the register tree with delay buffers to balance the gated trees. Port skew stays within its
+  bar (0.42 ns against 0.5 ns), and the grade closes, but this is the closest margin of the release.
+- OpenROAD crashed in the 119 MHz round of the run of d5edf5e (segmentation fault in the timer's arrival search,
+  on the first timing after reading the database), as once before in a development run; the round ran clean in the
+  release run.
 - `make views-check-bad`, `make antenna-decks-bad`, `make eco-count-bad` and `make gds-equal-bad` are not part of
   `make signoff`. Each was run by hand on an earlier build and failed its bad inputs as required.
-- OpenROAD crashed once (segmentation fault in the timer's arrival search) in a development run of the 119 MHz round,
-  on its first timing after extraction; the same round ran clean on a second start and in the release runs.
+
+## Release 1.2
+
+Release 1.2 is commit d3b2012: its `make signoff` and `--release` runs (runs/2026-12-25-release-1.2.rst) sign off
+the power-recovered base at 115 MHz, the ECO revision at 119 MHz and the 133 MHz speed grade, all rebuilt on the
+new base by their round scripts. Later commits change only documents, run records, `runs/signoff.csv` and comments,
+so `make signoff` on the latest commit builds the same three databases (the grade's round script differs only in its
+comment). Its runs before it are runs/2026-12-25-power-trial.rst (410b909) and runs/2026-12-25-power-run2.rst
+(d5edf5e).
 
 ## Release 1.1
 
