@@ -165,7 +165,7 @@ databases. Release 1.0 was commit 737b0fd.
 | `flow/` | OpenROAD-flow-scripts configuration, hook scripts, ECO variant and views |
 | `eco/` | one script per timing-ECO round of the 119 MHz revision |
 | `eco133/` | one script per timing-ECO round of the 133 MHz grade |
-| `scripts/` | the project's own checks (placement, scan shift, four-state reset, clock tree, IR feed points, views, ECO count) and reporting scripts |
+| `scripts/` | the project's own checks (placement, scan shift, four-state reset, clock tree, IR feed points, views, ECO count, pins against release 1.1) and reporting scripts (enable duty, power by kind of cell, layout picture) |
 | `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, interface, engine, physical design, verification, design review |
 | `runs/` | run records |
