@@ -134,6 +134,72 @@ proc ::sarp::snapshot {} {
   return [list $insts $nets]
 }
 
+# each signal and clock net's wire as the database encodes it
+# The count of nets with new wires compares these before and after a repair,
+# so that it counts every net whose wire differs, whatever changed it: a net
+# that the round routes again may come out as it was, and global route's
+# incremental step can take the wire of a net that the round did not change.
+proc ::sarp::wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set signature {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set length [$wire length]
+      for {set index 0} {$index < $length} {incr index} {
+        lappend signature [$wire getOpcode $index] [$wire getData $index]
+      }
+    }
+    dict set signatures [$net getName] $signature
+  }
+  return $signatures
+}
+
+# names of the nets whose wire differs from the signatures given, and of the
+# nets that are new or gone
+proc ::sarp::changed_wires {before} {
+  set after [::sarp::wire_signatures]
+  set changed {}
+  dict for {name signature} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+      lappend changed $name
+    }
+  }
+  dict for {name signature} $before {
+    if {![dict exists $after $name] && $signature ne ""} {
+      lappend changed $name
+    }
+  }
+  return [lsort $changed]
+}
+
+# input port nets held for timing repair
+# The port's net reaches its input buffer beside the port. A hold buffer
+# that repair puts on the port's own net takes the port's wire on a small
+# delay cell's gate with no diode: with a 0.1 ns hold margin, route repair of
+# commit d3b2012 put sg13g2_dlygate4sd3_1 cells on pt_in[63] and pt_in[79],
+# which the kit's antenna deck then flagged (Ant.b on Metal5, TopMetal1 and
+# TopMetal2), where sign-off's antenna check and the flow's passed them.
+# Held, the port's net keeps its buffer as its only load, and repair delays
+# the path behind the buffer. Returns the nets held here, to be released.
+proc ::sarp::hold_port_nets {} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  ::sarp::log "[llength $held] input port nets held for the repair"
+  return $held
+}
+
 # wires that the detailed router must leave as they are
 # Once started, the router rips up and routes again every net in each of its
 # first windows, so a round that rerouted 39 nets rewired about a hundred
@@ -157,7 +223,7 @@ proc ::sarp::hold_wires {touched} {
 # anew. The router's wire is kept on a scratch net until the checker has
 # passed the result, and a net that a marker then names takes the router's
 # wire again, because the router moved it to make room for a changed net.
-# Returns the number of those nets.
+# Returns the names of those nets.
 proc ::sarp::restore_wires {stem} {
   set block [ord::get_db_block]
   set restored [dict create]
@@ -213,7 +279,7 @@ proc ::sarp::restore_wires {stem} {
     odb::dbNet_destroy $scratch
   }
   ::sarp::log "[dict size $restored] held nets given their own wires back, [llength $kept] of them then the router's"
-  return [llength $kept]
+  return $kept
 }
 
 # the router's checker on the database as it now stands
@@ -347,12 +413,17 @@ proc ::sarp::routed_repair {stem repairs} {
   }
 
   lassign [::sarp::snapshot] insts nets
+  set signatures [::sarp::wire_signatures]
   check_antennas -verbose
 
   global_route -start_incremental
   # the violations that no split reaches are the baseline of the repair below
   set antennas [::sarp::split_antenna_nets]
+  set ports [::sarp::hold_port_nets]
   uplevel #0 $repairs
+  foreach net $ports {
+    $net setDoNotTouch 0
+  }
 
   # legalize what repair added or resized; every other cell stays put
   set locked {}
@@ -427,10 +498,23 @@ proc ::sarp::routed_repair {stem repairs} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
+  # nets that the round did not change and that lost their wire all the same
+  set lost {}
+  dict for {name signature} $signatures {
+    if {$signature eq "" || [dict exists $touched $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      lappend lost $name
+    }
+  }
+  ::sarp::log "[llength $lost] nets not changed here lost their wire in global route[expr {[llength $lost] ? ": [join $lost {, }]" : ""}]"
+
   # The detailed router, once started, searches the whole die and rewires
   # about a hundred nets of an unchanged design, so it runs only when some
   # net has lost its wires.
-  if {$rerouted} {
+  if {$rerouted || [llength $lost]} {
     if {$::sarp_hold_wires} {
       ::sarp::hold_wires $touched
     }
@@ -444,11 +528,25 @@ proc ::sarp::routed_repair {stem repairs} {
     }
     if {$::sarp_hold_wires} {
       set beside [::sarp::restore_wires $stem]
-      ::sarp::log "[expr {$rerouted + $beside}] nets with new wires: $rerouted routed again and $beside moved beside them"
+      ::sarp::log "[llength $beside] held nets keep the router's wire: [join $beside {, }]"
     }
   } else {
     ::sarp::log "no net to route again, so the detailed router is not run"
   }
+
+  # nets with new wires, by comparing each net's wire with the one it had
+  # before the repair
+  set changed [::sarp::changed_wires $signatures]
+  set again 0
+  set others {}
+  foreach name $changed {
+    if {[dict exists $touched $name]} {
+      incr again
+    } else {
+      lappend others $name
+    }
+  }
+  ::sarp::log "[llength $changed] nets with new wires: $again of the $rerouted routed again, [llength $others] others[expr {[llength $others] ? ": [join $others {, }]" : ""}]"
 
   ::sarp::extract ${stem}_after
   ::sarp::report "after repair"
