@@ -86,7 +86,14 @@ own copy of the wiring, which still holds the router's wires, and there it passe
 133 MHz grade, in which restored wires shorted six changed nets. A net that a marker names takes the router's wire
 again, because the router moved it to make room for a changed net, and the check repeats until no marker names a
 net that can change. A marker that remains stops the round.
-The round's log gives the nets with new wires, which sign-off's ``frozen`` check counts as ``nets_rerouted``.
+The round's count of nets with new wires compares each signal and clock net's wire, as the database encodes it,
+before the repair and after the restore, so that it counts every net whose wire differs from the routed base's,
+whatever changed it. Its log names the nets that changed other than those it routed again. Up to commit d3b2012
+the count added the nets routed again and those that kept the router's wire: on the grade of that commit's run it
+gave 112, where the same comparison of the two final databases gives 115. A net routed again can come out as it was (one), and
+global route's incremental step can take the wire of a net that the round did not change (four), which the router
+then routes anew. The round now names such nets in its log and routes them even when no net of its own changed.
+Sign-off's ``frozen`` check counts the nets with new wires as ``nets_rerouted``.
 
 Sign-off
 --------

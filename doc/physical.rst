@@ -541,7 +541,16 @@ that it reads and the router then refuses them (DRT-1010). Both corners read
 that extraction with sign-off's scaling, and hold (with a 0.1 ns margin) and
 setup (0.05 ns) are repaired on it. A net still over its slew limit then has
 its driver sized one drive strength up, or a ``sg13g2_buf_4`` placed beside a
-driver that has no larger size. Only the new and resized
+driver that has no larger size. Every input port's net is dont_touch while
+timing is repaired there, and in the ECO rounds, so that a hold delay goes
+behind the port's input buffer and never onto the port's own net: in the run
+of commit d3b2012 route repair put ``sg13g2_dlygate4sd3_1`` cells on
+``pt_in[63]`` and ``pt_in[79]``, whose small gates then carried the port's
+wire with no diode, and the kit's antenna deck flagged both (Ant.b on Metal5,
+TopMetal1 and TopMetal2) where sign-off's and the flow's antenna checks passed
+them. The delay cells that the clock tree and global route steps put on
+port nets stay: 181 of the 184 on input port nets in that run, and 181 in
+release 1.1's base, whose GDS the kit's deck passed. Only the new and resized
 cells are legalized, every other cell being locked, and only the nets whose
 pins changed or moved are routed again. repair_design is not run there,
 because the timer has no parasitics for the nets that it adds and it built
