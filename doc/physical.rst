@@ -542,15 +542,17 @@ that extraction with sign-off's scaling, and hold (with a 0.1 ns margin) and
 setup (0.05 ns) are repaired on it. A net still over its slew limit then has
 its driver sized one drive strength up, or a ``sg13g2_buf_4`` placed beside a
 driver that has no larger size. Every input port's net is dont_touch while
-timing is repaired there, and in the ECO rounds, so that a hold delay goes
-behind the port's input buffer and never onto the port's own net: in the run
-of commit d3b2012 route repair put ``sg13g2_dlygate4sd3_1`` cells on
-``pt_in[63]`` and ``pt_in[79]``, whose small gates then carried the port's
-wire with no diode, and the kit's antenna deck flagged both (Ant.b on Metal5,
-TopMetal1 and TopMetal2) where sign-off's and the flow's antenna checks passed
-them. The delay cells that the clock tree and global route steps put on
-port nets stay: 181 of the 184 on input port nets in that run, and 181 in
-release 1.1's base, whose GDS the kit's deck passed. Only the new and resized
+timing is repaired there, and in the ECO rounds, so that those repairs put no
+delay cell on a port's own net, where the cell's small gate would carry the
+port's wire with no diode: route repair of commit d3b2012 put three
+``sg13g2_dlygate4sd3_1`` cells on port nets, and that of commit 35f96c2 none.
+The hold repair after the clock tree still does, as it did in release 1.1: 153
+delay cells on the 201 input port nets after the tree step and 181 after
+global route's repair, in the runs of both commits. Two of them,
+``hold27016`` on ``pt_in[79]`` and ``hold27027`` on ``pt_in[63]`` beside the
+west edge, reach the port over Metal4 and Metal5 and come out over the kit
+antenna deck's Ant.b ratio (201.0 and 203.3 against 200), which neither
+sign-off's antenna check nor the flow's reads (README, open items). Only the new and resized
 cells are legalized, every other cell being locked, and only the nets whose
 pins changed or moved are routed again. repair_design is not run there,
 because the timer has no parasitics for the nets that it adds and it built
