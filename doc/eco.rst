@@ -90,7 +90,8 @@ The round's count of nets with new wires compares each signal and clock net's wi
 before the repair and after the restore, so that it counts every net whose wire differs from the routed base's,
 whatever changed it. Its log names the nets that changed other than those it routed again. Up to commit d3b2012
 the count added the nets routed again and those that kept the router's wire: on the grade of that commit's run it
-gave 112, where the same comparison of the two final databases gives 115. A net routed again can come out as it was (one), and
+gave 112, where the same comparison of the two final databases gives 115. In the release run of commit 8b14680 the
+round's count and sign-off's both give 120. A net routed again can come out as it was (one), and
 global route's incremental step can take the wire of a net that the round did not change (four), which the router
 then routes anew. The round now names such nets in its log and routes them even when no net of its own changed.
 Sign-off's ``frozen`` check counts the nets with new wires as ``nets_rerouted``.
@@ -243,20 +244,22 @@ Rounds in release 1.2
 ---------------------
 
 Release 1.2 changed the base (clock gating, clock buffers, repair margins), and both rounds ran unchanged on the
-new routed base in the release run of commit d3b2012 (runs/2026-12-25-release-1.2.rst). The 4% counts against the
-new base's own 50,339 instances (without SRAMs, fill, tap and antenna cells), 2,434 fewer than release 1.1's.
+new routed base in the release run of commit 8b14680 (runs/2026-12-25-release-1.2-clean.rst). The 4% counts against
+the new base's own 50,339 instances (without SRAMs, fill, tap and antenna cells), 2,434 fewer than release 1.1's.
 
-The 119 MHz round found no violation at 8.403 ns (setup +0.251 ns, hold +0.049 ns at its timer), changed no
+The 119 MHz round found no violation at 8.403 ns (setup +0.248 ns, hold +0.049 ns at its timer), changed no
 instance and started no router, so its database holds the base's layout.
 
 The 133 MHz grade started 0.43 ns lower than in release 1.1: its timer found 42 endpoints failing at 7.518 ns, the
-worst at -0.634 ns into the block exponent's bits, then the crossbar's read addresses, the bank 5 gate's enable
+worst at -0.637 ns into the block exponent's bits, then the crossbar's read addresses, the bank 5 gate's enable
 and the read candidate's row shift. The smaller tree buffers moved the gated trees' clock further ahead of the
 registers that launch their enables, and the registers' clock arrives 0.74 ns later than before. The round sized
-up 33 cells and swapped like pins on 5, which took setup to +0.062 ns with hold at +0.049 ns. The router routed
-the 100 nets of those cells again; the wire check marked 24 nets, and 12 neighbours that the router had moved took
-its wires, so 112 nets have new wires. The same round on the base of the run before (commit d5edf5e) closed
--0.633 ns with 34 cells and 3 hold buffers (runs/2026-12-25-power-run2.rst).
+up 35 cells and swapped like pins on 6, which took setup to +0.057 ns with hold at +0.049 ns. The router routed the
+106 nets of those cells again, and the 2 nets that global route's incremental step had left without a wire. The
+wire check marked 25 nets, and 13 neighbours that the router had moved took its wires. One net routed again came
+out as it was, so 120 nets have new wires, which is also sign-off's ``nets_rerouted``. The earlier run of the
+release (commit d3b2012) closed -0.634 ns with 33 sized cells and 5 pin swaps, and the same round on the base of
+the run before (commit d5edf5e) closed -0.633 ns with 34 cells and 3 hold buffers (runs/2026-12-25-power-run2.rst).
 
 Rounds in release 1.1
 ---------------------

@@ -49,18 +49,17 @@ to the base's final netlist, scan chains included. Each revision is timed and si
 only. All three read the same ID register value (0x5341_5250_0000_0001), so the revision cannot be told apart over
 the ring. Release 1.2 keeps that value, so it cannot be told apart from release 1.1 either.
 
-Unless a section says otherwise, the measured figures in this manual come from the release 1.2 run (commit d3b2012,
-runs/2026-12-25-release-1.2.rst), which was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are taken from
-``make clock-report`` and ``make pins-check`` on each revision, from the views that ``make views-base``,
+Unless a section says otherwise, the measured figures in this manual come from the release 1.2 run (commit 8b14680,
+runs/2026-12-25-release-1.2-clean.rst), which was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are
+taken from ``make clock-report`` and ``make pins-check`` on each revision, from the views that ``make views-base``,
 ``make views-eco`` and ``make views-eco133`` wrote, and from the sign-off reports of the three revisions. Where only
-one revision is given, it is the base. The run was made in the build folder of the run of commit d5edf5e and rebuilt
-the base from global routing on. Synthesis, floorplan, placement and clock tree are those of the d5edf5e run, because
-the flow of the two commits differs only in route repair.
+one revision is given, it is the base. The run started from a clean clone with an empty build folder and ran the
+whole flow, from synthesis to the sign-off of all three revisions.
 
 The 119 MHz round changed no instance (0 of 50,339 in ``make eco-count``). The routed base database already met
 8.403 ns with the flow's margins, and the round's repair found no setup or hold violation. The 119 MHz revision's
 database therefore holds the base's layout, and its figures in this manual are those of that database. The 133 MHz
-grade's round changed 38 instances (Sign-off state).
+grade's round changed 41 instances (Sign-off state).
 
 Outline and pins
 ----------------
@@ -194,8 +193,9 @@ Insertion delay
 database, once at the slow and once at the fast corner, with the flow's own extraction and the functional SDC.
 Arrivals are taken midway between the early and the late arrival at each clock pin. They count from the clock port
 and include the SDC's ``sg13g2_buf_4`` driver on that port. In the release 1.2 run the report passed at both corners on
-all three databases. The 119 MHz revision's reports equal the base's line for line, and the grade's differ from
-them by 1 ps in the mean SRAM arrival and in the port registers' mean and latest arrival at the slow corner.
+all three databases. The 119 MHz revision's reports equal the base's line for line. The grade's differ from them by
+1 ps in the mean flop arrival and the port registers' latest arrival at the slow corner, and in the SRAM advance and
+the port registers' largest distance at the fast corner.
 
 .. list-table:: Clock tree report of the routed databases (ns)
    :header-rows: 1
@@ -212,30 +212,39 @@ them by 1 ps in the mean SRAM arrival and in the port registers' mean and latest
    * - base, ECO
      - ``clk_core``
      - slow
-     - 2.591 / 3.007 / 3.360
-     - 0.768
-     - 2.329
-     - 2.177
-     - 0.830
-     - 0.330
+     - 2.592 / 3.006 / 3.360
+     - 0.767
+     - 2.326
+     - 2.174
+     - 0.833
+     - 0.331
    * - 133 MHz grade
      - ``clk_core``
      - slow
-     - 2.591 / 3.007 / 3.360
-     - 0.768
-     - 2.329
-     - 2.178
-     - 0.830
-     - 0.330
-   * - every revision
+     - 2.592 / 3.007 / 3.360
+     - 0.767
+     - 2.326
+     - 2.174
+     - 0.833
+     - 0.331
+   * - base, ECO
      - ``clk_core``
      - fast
      - 1.124 / 1.296 / 1.456
      - 0.332
-     - 1.004
-     - 0.944
-     - 0.352
+     - 1.003
+     - 0.942
+     - 0.353
      - 0.160
+   * - 133 MHz grade
+     - ``clk_core``
+     - fast
+     - 1.124 / 1.296 / 1.456
+     - 0.332
+     - 1.003
+     - 0.942
+     - 0.354
+     - 0.161
    * - every revision
      - ``clk_fabric``
      - slow
@@ -257,18 +266,18 @@ them by 1 ps in the mean SRAM arrival and in the port registers' mean and latest
    * - every revision
      - ``clk_ring``
      - slow
-     - 1.255 / 1.307 / 1.358
+     - 1.254 / 1.306 / 1.357
      - 0.103
-     - 0.756
+     - 0.755
      -
      -
-     - 0.041
+     - 0.042
    * - every revision
      - ``clk_ring``
      - fast
-     - 0.555 / 0.588 / 0.613
-     - 0.058
-     - 0.354
+     - 0.555 / 0.588 / 0.612
+     - 0.057
+     - 0.353
      -
      -
      - 0.033
@@ -276,16 +285,16 @@ them by 1 ps in the mean SRAM arrival and in the port registers' mean and latest
 Every clock net has a fanout of 8 at most. The largest clock slew of ``clk_core`` is 0.374 ns at the slow corner and
 0.176 ns at the fast one, in every revision at the clock pin of bank 0's clock gate
 (``u_engine.bank[0].u_bank_port.u_clock_gate.u_cell/CLK``). On ``clk_fabric`` and ``clk_ring`` it is 0.089 ns and
-0.070 ns at the slow corner. The SRAM advance is the mean flop arrival less the mean SRAM clock arrival. The clock
+0.071 ns at the slow corner. The SRAM advance is the mean flop arrival less the mean SRAM clock arrival. The clock
 tree step moves each SRAM clock pin up its branch to about 0.5 ns ahead of its capture registers, and the coarse
 steps of the branch gave 0.83 ns at the slow corner and 0.35 ns at the fast one. The advance gives the SRAM read
 that much more time, and it makes the SRAM clock pins among the earliest sinks of ``clk_core``.
 
-The tree of ``clk_core`` is deeper than release 1.1's, with its mean flop arrival at 3.007 ns against 2.327 ns at the
-slow corner and its flop skew at 0.768 ns against 0.299 ns. Its port registers lie up to 0.330 ns from the mean flop
+The tree of ``clk_core`` is deeper than release 1.1's, with its mean flop arrival at 3.006 ns against 2.327 ns at the
+slow corner and its flop skew at 0.767 ns against 0.299 ns. Its port registers lie up to 0.331 ns from the mean flop
 arrival at the slow corner and 0.160 ns at the fast one (release 1.1: 0.121 ns and 0.054 ns), which sign-off measures
-at 0.332 ns against its limit of 0.5 ns (Sign-off state). Those of ``clk_fabric`` and ``clk_ring`` lie within 0.093 ns
-and 0.041 ns.
+at 0.333 ns against its limit of 0.5 ns (Sign-off state). Those of ``clk_fabric`` and ``clk_ring`` lie within 0.093 ns
+and 0.042 ns.
 
 The Liberty views carry the insertion delay of each clock pin as its minimum and maximum clock tree path. They are
 timed on the views' own extraction at each corner's RC, from an ideal edge at the pin and without the SDC's
@@ -304,7 +313,7 @@ driver, so they do not contain the delay of the ``sg13g2_buf_4`` that the clock 
      - 0.780 / 1.357
    * - ``clk_fabric``
      - 1.516 / 1.700
-     - 0.944 / 1.055
+     - 0.943 / 1.055
      - 0.624 / 0.689
    * - ``clk_ring``
      - 1.100 / 1.204
@@ -482,18 +491,18 @@ ECO does not change the fabric clock or its budgets.
      - fast
    * - west, ``pt_in``
      - setup
-     - -0.738 to -0.315
+     - -0.737 to -0.315
      - -0.458 to -0.212
      - -0.282 to -0.152
    * - west, ``pt_in``
      - hold
      - 0.407 to 0.814
-     - 0.271 to 0.501
+     - 0.270 to 0.500
      - 0.180 to 0.312
    * - east, ``pt_out``
      - clock to output at 10 fF
-     - 2.120 to 2.563
-     - 1.316 to 1.580
+     - 2.119 to 2.563
+     - 1.316 to 1.579
      - 0.870 to 1.028
 
 The ECO revision's and the grade's views give the same figures. Between two abutted slices, the east pins of one
@@ -752,19 +761,19 @@ unless the check prints ``VIEWS CHECK PASS``.
 In the release 1.2 run all 48 items pass on the views of each revision (``48 passed, 0 failed`` in all three check
 logs). In each, the largest arc difference is 0.15 ps (clock to ``ring_out_data[0]``, rising), and 396 drivers without
 loads are left unannotated. The 119 MHz revision's LEF, netlist and Liberty views are byte for byte the base's. The
-grade's LEF view is the base's too, and its Liberty views differ from the base's by at most 54 ps (the setup arc at
-``img_ready``, which is smaller in the grade). ``make views-check-bad`` runs the check on a LEF without
-``img_data[0]`` and on a slow model whose setup arc at ``smp_i[0]`` is 10 ps off. It requires both to fail, with
-``FAIL lef pin img_data[0]: not in the LEF`` and ``FAIL liberty arc setup smp_i[0] rise``. The target is not part of
+grade's LEF view is the base's too, and its Liberty views differ from the base's by at most 161 ps (the setup arc
+at ``img_ready`` at the slow corner, which is smaller in the grade). ``make views-check-bad`` runs the check on a LEF
+without ``img_data[0]`` and on a slow model whose setup arc at ``smp_i[0]`` is 10 ps off. It requires both to fail,
+with ``FAIL lef pin img_data[0]: not in the LEF`` and ``FAIL liberty arc setup smp_i[0] rise``. The target is not part of
 ``make signoff`` and was not run on the views of release 1.2. Run by hand on the base views of release 1.0, both
 copies failed as required (the moved arc read a difference of +9.99 ps).
 
 Sign-off state
 --------------
 
-All three revisions pass sign-off in the release 1.2 run (commit d3b2012, runs/2026-12-25-release-1.2.rst). Their
-views, written by ``make views-base``, ``make views-eco`` and ``make views-eco133`` in the same run, are the ones for
-hand-off. The ``--release`` runs of ``signoff`` are not part of ``make signoff`` and are not reported here.
+All three revisions pass sign-off in the release 1.2 run (commit 8b14680, runs/2026-12-25-release-1.2-clean.rst).
+Their views, written by ``make views-base``, ``make views-eco`` and ``make views-eco133`` in the same run, are the
+ones for hand-off. The ``--release`` runs of ``signoff`` are not part of ``make signoff`` and are not reported here.
 
 .. code-block:: text
 
@@ -784,25 +793,25 @@ hand-off. The ``--release`` runs of ``signoff`` are not part of ``make signoff``
      - 8.403 ns
      - 7.518 ns
    * - setup slack, worst of both modes and three corners
-     - +0.543 ns
-     - +0.251 ns
-     - +0.062 ns
+     - +0.540 ns
+     - +0.248 ns
+     - +0.057 ns
    * - hold slack, worst of both modes and three corners
      - +0.049 ns
      - +0.049 ns
      - +0.049 ns
    * - ``clk_core`` mean arrival at the registers, slow corner (``clock_latency_ns``)
-     - 3.117 ns
-     - 3.117 ns
-     - 3.117 ns
+     - 3.115 ns
+     - 3.115 ns
+     - 3.116 ns
    * - clock skew (``clock_skew_ns``)
-     - 0.807 ns
-     - 0.807 ns
-     - 0.807 ns
+     - 0.805 ns
+     - 0.805 ns
+     - 0.805 ns
    * - ``clk_core`` port registers, largest distance from the mean arrival, slow corner (limit)
-     - 0.332 ns functional (0.5 ns), 0.420 ns shift (0.6 ns)
-     - 0.332 ns, 0.420 ns
-     - 0.332 ns, 0.421 ns
+     - 0.333 ns functional (0.5 ns), 0.418 ns shift (0.6 ns)
+     - 0.333 ns, 0.418 ns
+     - 0.334 ns, 0.418 ns
    * - largest slew at a flop's clock pin, typical corner (limit)
      - 99.6 ps (150 ps)
      - 99.6 ps
@@ -814,7 +823,7 @@ hand-off. The ``--release`` runs of ``signoff`` are not part of ``make signoff``
    * - changed instances (``make eco-count``)
      -
      - 0 (limit 4%)
-     - 38, 0.075% (limit 4%), 0.101% by sign-off's formula
+     - 41, 0.081% (limit 4%), 0.107% by sign-off's formula
    * - routing, DRC, LVS
      - clean
      - clean
@@ -822,7 +831,7 @@ hand-off. The ``--release`` runs of ``signoff`` are not part of ``make signoff``
    * - nets with new wires (``nets_rerouted``)
      -
      - 0
-     - 115 (112 at the round)
+     - 120 (120 at the round)
 
 .. list-table:: Worst slack by mode and corner, setup / hold (ns)
    :header-rows: 1
@@ -832,41 +841,42 @@ hand-off. The ``--release`` runs of ``signoff`` are not part of ``make signoff``
      - 119 MHz
      - 133 MHz grade
    * - functional, slow
-     - +0.543 / +0.107
-     - +0.251 / +0.107
-     - +0.062 / +0.108
+     - +0.540 / +0.106
+     - +0.248 / +0.106
+     - +0.057 / +0.107
    * - functional, typical
-     - +1.916 / +0.061
-     - +1.869 / +0.061
-     - +1.476 / +0.061
+     - +1.916 / +0.060
+     - +1.862 / +0.060
+     - +1.481 / +0.061
    * - functional, fast
      - +2.257 / +0.049
      - +2.257 / +0.049
-     - +2.213 / +0.049
+     - +2.239 / +0.049
    * - shift, slow
-     - +4.609 / +0.107
-     - +4.609 / +0.107
-     - +4.609 / +0.108
+     - +4.607 / +0.106
+     - +4.607 / +0.106
+     - +4.607 / +0.107
    * - shift, typical
-     - +7.245 / +0.061
-     - +7.245 / +0.061
-     - +7.245 / +0.061
+     - +7.243 / +0.060
+     - +7.243 / +0.060
+     - +7.243 / +0.061
    * - shift, fast
-     - +8.779 / +0.049
-     - +8.779 / +0.049
-     - +8.779 / +0.049
+     - +8.778 / +0.049
+     - +8.778 / +0.049
+     - +8.778 / +0.049
 
-What the grade's round changed against the base: 33 cells sized up and like pins swapped on 5 cells, 38 of 50,339
-instances (0.075%). At 7.518 ns the routed base failed 42 endpoints at the round's timer, the worst at -0.634 ns,
-headed by the block exponent's ``block_bits`` and the crossbar's read addresses. The sized cells are 27 gates and
-inverters (15 of them ``sg13g2_nor2_1`` to ``sg13g2_nor2_2``), five placement buffers (one ``sg13g2_buf_4`` to
+What the grade's round changed against the base: 35 cells sized up and like pins swapped on 6 cells, 41 of 50,339
+instances (0.081%). At 7.518 ns the routed base failed 42 endpoints at the round's timer, the worst at -0.637 ns,
+headed by the block exponent's ``block_bits`` and the crossbar's read addresses. The sized cells are 29 gates and
+inverters (18 of them ``sg13g2_nor2_1`` to ``sg13g2_nor2_2``), five placement buffers (one ``sg13g2_buf_4`` to
 ``sg13g2_buf_8``, the others one size up) and one flop, ``u_engine.multiplier[1].u_twiddle_mult.product_i[18]``
-(``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``). They lie between x = 670 and 1,720 um, most of them in the logic
-column between x = 1,000 and 1,100 um and y = 400 and 580 um. No cell was added or removed, the legalizer shifted 18
-of the sized cells by at most 7.6 um, and no clock tree cell or pin changed. The round gave 112 nets new wires, the
-100 nets of the changed cells and 12 neighbours that the router moved beside them, and kept the base's wire on every
-other net. Sign-off counts 115 nets with new wires. The grade's timing models, written by ``make views-eco133``, give
-the budgets of the Port budgets section at 7.518 ns.
+(``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``). They lie between x = 670 and 1,720 um, 18 of them in the logic
+column between x = 1,000 and 1,100 um and y = 400 and 580 um. No cell was added or removed, the legalizer shifted 19
+of the sized cells by at most 7.6 um, and no clock tree cell or pin changed. The round routed the 106 nets of the
+changed cells again, and 105 of them got new wires. With 13 held nets beside them, which kept the router's wire after
+the round's wire check, and 2 nets that had lost their wire in global route, the round gave 120 nets new wires. It
+kept the base's wire on every other net, and sign-off counts 120 nets with new wires as well. The grade's timing
+models, written by ``make views-eco133``, give the budgets of the Port budgets section at 7.518 ns.
 
 Checks left out
 ---------------
@@ -891,8 +901,11 @@ Checks left out
      - ``signoff`` checks no density, and the block's GDS holds no fill shapes
      - fill and its density checks are left to the chip, whose fill covers the block
    * - antenna decks
-     - the kit's ``antenna.drc`` as installed and in its stricter form (``make antenna-decks``) on the GDS of
-       release 1.2. On release 1.1's base GDS and its signed-off 133 MHz GDS both forms reported 0 markers.
+     - the kit's ``antenna.drc`` as installed and in its stricter form (``make antenna-decks``) in every sign-off
+       run. On release 1.1's base GDS and its signed-off 133 MHz GDS both forms reported 0 markers. On release 1.2's
+       base GDS the installed deck reports 12 markers on two delay cells at ``pt_in[63]`` and ``pt_in[79]`` (Ant.b,
+       ratios 203.3 and 201.0 against 200) and the stricter form 48. They stand open (README), and the grade's GDS
+       was not run.
      - sign-off's own antenna check is the one that signs off, and ``make signoff`` does not run the decks
    * - four-state reset simulation
      - runs on the RTL only, not on any netlist, so it is the same check for every revision

@@ -227,3 +227,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0 (all three; 112 nets with new wires in the 133 MHz round, 115 by sign-off); kit's antenna deck 12 markers on the base GDS
      - 762,799 (base, 119 MHz), 762,933 (133 MHz)
      - 2026-12-25-release-1.2.rst
+   * - release 1.2 from a clean checkout, three revisions, ``make signoff``
+     - 8b14680 (whole flow from an empty build folder)
+     - sign-off and ``--release`` of three revisions
+     - +0.540 (base), +0.248 (119 MHz), +0.057 (133 MHz)
+     - 0
+     - +0.049 (all three)
+     - 0
+     - 0 (all three; 120 nets with new wires in the 133 MHz round, 120 by sign-off); kit's antenna deck 12 markers on the base GDS
+     - 762,805 (base, 119 MHz), 762,944 (133 MHz)
+     - 2026-12-25-release-1.2-clean.rst
