@@ -237,3 +237,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0 (all three; 120 nets with new wires in the 133 MHz round, 120 by sign-off); kit's antenna deck 12 markers on the base GDS
      - 762,805 (base, 119 MHz), 762,944 (133 MHz)
      - 2026-12-25-release-1.2-clean.rst
+   * - input port nets held in the tree and global route steps, trial
+     - 8b14680 with trial commits 1781416 and d69a3a5, 4 threads
+     - base sign-off; 133 MHz round stopped
+     - +0.611 (base), -0.214 (133 MHz round with sizing and swaps only)
+     - 0 (base)
+     - +0.021 (base)
+     - 0
+     - 0 (base); kit's antenna deck 0 markers, stricter form 12
+     - 762,219 (base)
+     - 2026-12-25-port-hold-trial.rst
