@@ -904,8 +904,8 @@ Checks left out
      - the kit's ``antenna.drc`` as installed and in its stricter form (``make antenna-decks``) in every sign-off
        run. On release 1.1's base GDS and its signed-off 133 MHz GDS both forms reported 0 markers. On release 1.2's
        base GDS the installed deck reports 12 markers on two delay cells at ``pt_in[63]`` and ``pt_in[79]`` (Ant.b,
-       ratios 203.3 and 201.0 against 200) and the stricter form 48. They stand open (README), and the grade's GDS
-       was not run.
+       ratios 203.3 and 201.0 against 200) and the stricter form 48, and on the grade's GDS the same counts. They
+       stand open (README).
      - sign-off's own antenna check is the one that signs off, and ``make signoff`` does not run the decks
    * - four-state reset simulation
      - runs on the RTL only, not on any netlist, so it is the same check for every revision

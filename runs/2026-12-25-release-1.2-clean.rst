@@ -162,7 +162,7 @@ The power goals of ``signoff/sarp_slice.toml`` pass on the base:
 Not run or open
 ---------------
 
-``make antenna-decks`` ran on the base GDS after the release runs and found what sign-off's antenna check does not:
+``make antenna-decks`` ran on the base GDS after the release runs, and on the grade's GDS after that, and found what sign-off's antenna check does not:
 
 .. code-block:: text
 
@@ -177,8 +177,8 @@ The kit's markers are two gates, each counted twice on three layers: the inputs 
 (ratio 201.0 against 200) and ``hold27027`` on ``pt_in[63]`` (203.3), both ``sg13g2_dlygate4sd3_1`` beside the west
 edge. The hold repair after the clock tree put them on the port's own net, which has no diode. Route repair, which
 now holds the port nets, put none there. The result equals that of the earlier release 1.2 run, where the two cells
-had been taken for route repair's. Release 1.1's GDS gave 0 markers in both forms. The grade's GDS holds the same
-nets and was not run.
+had been taken for route repair's. Release 1.1's GDS gave 0 markers in both forms. On the grade's GDS the deck
+gave the same counts (12 markers in the installed form, 48 in the stricter form).
 
 The whole DRC deck with the kit's extra rules (about 5 hours 45 minutes) did not run on this run's GDS.
 ``make views-check-bad``, ``make eco-count-bad``, ``make gds-equal-bad`` and ``make pins-check-bad`` were not run on

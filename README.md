@@ -44,7 +44,7 @@ the open items below are not `signoff` checks.
 | static IR drop | 3% per rail | 0.144% (VDD), 0.112% (VSS) at the assumed TopMetal2 feed points | 0.144%, 0.112% | 0.144%, 0.112% | `signoff` ir |
 | DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | clean, clean, 0 | `signoff` drc, lvs, antenna (kit's main rules), routing |
 | whole DRC deck | clean | not run on release 1.2's GDS (5 h 45 min on release 1.1's, 0 markers) | same layout as the base | not run on release 1.2's GDS | `make full-deck`, runs/2026-12-24-full-deck.rst |
-| antenna decks | clean | installed deck 12 markers (2 gates, ratios 201.0 and 203.3 against 200), stricter form 48: open, see below | same layout as the base | not run on this run's GDS | `make antenna-decks`, runs/2026-12-25-release-1.2-clean.rst |
+| antenna decks | clean | installed deck 12 markers (2 gates, ratios 201.0 and 203.3 against 200), stricter form 48: open, see below | same layout as the base | 12 markers on the same two gates, stricter form 48 | `make antenna-decks`, runs/2026-12-25-release-1.2-clean.rst |
 | testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
 | coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | same RTL | `signoff` coverage |
 | mutants | 85% and 70% | 100% (30 of 30), control 90% (18 of 20, survivors 92 and 98) | same RTL | same RTL | `signoff` mutants, doc/verification.rst |
@@ -118,7 +118,7 @@ Open or left out:
   and swaps only it left the bank 5 clock gate's enable at -0.214 ns (runs/2026-12-25-port-hold-trial.rst), so the
   change is not in release 1.2.
 - The whole DRC deck (extra rules, about 5 hours 45 minutes) did not run on release 1.2's GDS; release 1.1's GDS
-  were clean under it (runs/2026-12-24-full-deck.rst). The kit's antenna deck ran on the base GDS only.
+  were clean under it (runs/2026-12-24-full-deck.rst). The kit's antenna deck ran on the base's and the grade's GDS.
 - Sign-off holds only the flops' clock pins to 150 ps of slew at the typical corner. The bank 0 clock gate's `CLK`
   sees 0.374 ns at the slow corner (0.176 ns at the fast one), which no check judges.
 - `signoff` does not check density, and the block's GDS holds no fill: fill and its density checks are left to the
