@@ -240,7 +240,7 @@ worst hold slack of the run's own report. Area is the standard-cell area without
    * - input port nets held in the tree and global route steps, trial
      - 8b14680 with trial commits 1781416 and d69a3a5, 4 threads
      - base sign-off; 133 MHz round stopped
-     - +0.611 (base), -0.214 (133 MHz round with sizing and swaps only)
+     - +0.611 (base), -0.198 (133 MHz round with sizing, swaps and splits only)
      - 0 (base)
      - +0.021 (base)
      - 0

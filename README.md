@@ -114,9 +114,9 @@ Open or left out:
   has no diode, beside the west edge. Sign-off's antenna check passes them. Release 1.1's base also had 181 delay
   cells on input port nets, none of them over the ratio. A trial that holds the input port nets during the tree
   step's and global route's repair put no delay cell on a port net, and the kit's deck found 0 markers on its base
-  GDS, which signed off. The 133 MHz round then stopped on that base with RSZ-0074 in a buffer move, and with sizing
-  and swaps only it left the bank 5 clock gate's enable at -0.214 ns (runs/2026-12-25-port-hold-trial.rst), so the
-  change is not in release 1.2.
+  GDS, which signed off. The 133 MHz round then stopped on that base with RSZ-0074 in a buffer move, and with sizing,
+  swaps and load splits only it left the bank 5 clock gate's enable at -0.198 ns (runs/2026-12-25-port-hold-trial.rst),
+  so the change is not in release 1.2.
 - The whole DRC deck (extra rules, about 5 hours 45 minutes) did not run on release 1.2's GDS; release 1.1's GDS
   were clean under it (runs/2026-12-24-full-deck.rst). The kit's antenna deck ran on the base's and the grade's GDS.
 - Sign-off holds only the flops' clock pins to 150 ps of slew at the typical corner. The bank 0 clock gate's `CLK`
