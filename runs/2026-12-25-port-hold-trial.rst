@@ -94,14 +94,14 @@ endpoint failing, the bank 5 clock gate's enable, at -0.214 ns after routing (15
    route repair: eco_round1_after, func mode, slow corner: setup -0.214 hold 0.063 setup_tns -0.214
    route repair: eco_round1_after, func mode, fast corner: setup 2.276 hold 0.021
 
-In these rounds a buffer move has no global route to build on for a net that the round did not change, because
-the routed database holds no global routes. Where no load shares the driver's routing cell the move is dropped with
-RSZ-0075, as 8 times in release 1.2's grade round, which added no buffer. Where one load does, the tree reaches that
-load only and the move stops the repair with RSZ-0074. Buffer moves therefore add nothing to a round on a routed
-database. Trial commit ef670f3 lets the round go on when a buffer move stops it. Run on the trial's base with
-``-sequence "sizeup,swap,split"`` after the stop, the round sized 42 cells in all and split no load, and the bank 5
-gate's enable stayed at -0.198 ns after routing (149 nets with new wires). That enable starts 0.34 ns short at
-7.518 ns on the trial's base, and sizing its drivers does not reach it.
+The database of the round holds global route guides for 50,691 of its 50,709 nets, and the global router reports
+routes after reading it. The five pins of ``net26824`` have not moved since global route, and its 11 guides cover
+them, so the tree was cut short in the round's own conversion of those guides. The cause was not found. In release
+1.2's grade round buffer moves failed in the milder way, 8 times with RSZ-0075 (no tree made for the driver), and
+that round added no buffer. Trial commit ef670f3 lets the round go on when a buffer move stops it. Run on the trial's
+base with ``-sequence "sizeup,swap,split"`` after the stop, the round sized 42 cells in all and split no load, and
+the bank 5 gate's enable stayed at -0.198 ns after routing (149 nets with new wires). That enable starts 0.34 ns
+short at 7.518 ns on the trial's base, and sizing its drivers does not reach it.
 
 A clean clone of ef670f3 built with ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8`` from an empty build folder
 gave the same base as the 4-thread trial, with an identical ``6_final.def``, and its base sign-off passed with the
