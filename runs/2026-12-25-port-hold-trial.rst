@@ -19,6 +19,8 @@ The trial ran on commit 8b14680 with this change (trial commits 1781416 and d69a
    flow/antennas.tcl     the port nets released, then repair_antennas with the saved iteration count,
                          check_placement and check_antennas as the flow's step does
    flow/flow.mk          repair_procs.tcl added to the clock tree step's inputs
+   eco133/round1.tcl     (trial commit ef670f3, after the first round below) setup repair in a catch, and on
+                         an error the same repair_timing with -sequence "sizeup,swap"
 
 ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=4`` ran in a fresh clone with an empty build folder. The first
 attempt (1781416) stopped in global route with ODB-0373. The second (d69a3a5) ran from global route on the first
@@ -99,7 +101,7 @@ routes after reading it. The five pins of ``net26824`` have not moved since glob
 them, so the tree was cut short in the round's own conversion of those guides. The cause was not found. In release
 1.2's grade round buffer moves failed in the milder way, 8 times with RSZ-0075 (no tree made for the driver), and
 that round added no buffer. Trial commit ef670f3 lets the round go on when a buffer move stops it. Run on the trial's
-base with ``-sequence "sizeup,swap,split"`` after the stop, the round sized 42 cells in all and split no load, and
+base from a working copy of it with ``-sequence "sizeup,swap,split"`` after the stop, the round sized 42 cells in all and split no load, and
 the bank 5 gate's enable stayed at -0.198 ns after routing (149 nets with new wires). That enable starts 0.34 ns
 short at 7.518 ns on the trial's base, and sizing its drivers does not reach it.
 
