@@ -52,7 +52,7 @@ build, each after that revision's ``--record`` run:
 
 A ``--record`` run of the grade started by hand beside the Makefile's runs, so that the grade's ``--release`` run
 could start earlier, was stopped by the kernel's out-of-memory killer (exit status 137, after its grid check) while
-five ``signoff`` runs and four KLayout deck runs shared the machine's 48 GiB. It gave no verdict and is not counted.
+four ``signoff`` runs and four KLayout deck runs shared the machine's 48 GiB. It gave no verdict and is not counted.
 The Makefile's own grade run is the grade's record.
 
 .. list-table:: Sign-off figures, release 1.1 against release 1.2

@@ -129,7 +129,7 @@ Open or left out:
 - OpenROAD crashed in the 119 MHz round of the run of d5edf5e (segmentation fault in the timer's arrival search,
   on the first timing after reading the database), as once before in a development run. The round ran clean in the
   release runs of d3b2012 and 8b14680.
-- Each `signoff` run of this design holds 7 to 8.5 GB at its peak. Five of them beside four KLayout deck runs
+- Each `signoff` run of this design holds 7 to 8.5 GB at its peak. Four of them beside four KLayout deck runs
   exhausted the machine's 48 GiB in the release run, and the kernel stopped a hand-started duplicate of the grade's
   `--record` run, which is not counted (runs/2026-12-25-release-1.2-clean.rst).
 - `make views-check-bad`, `make antenna-decks-bad`, `make eco-count-bad` and `make gds-equal-bad` are not part of
