@@ -453,12 +453,13 @@ module sarp_ring_bridge (
     end
   end
 
-  // held status, no reset for the same reason as the held message
+  // The held status has no reset, for the same reason as the held message. Its gate stays shut during a core
+  // reset, when status_launch is high, so the ring side never takes a copy while it changes.
   logic status_hold_gclk;
 
   sarp_clock_gate u_status_hold_clock_gate (
     .clk     (clk_core),
-    .enable  (status_launch),
+    .enable  (status_launch & rst_core_n),
     .test_en (test_en),
     .gclk    (status_hold_gclk)
   );

@@ -213,6 +213,12 @@ module sarp_sequencer (
       candidate_row <= '0;
       candidate_first <= 1'b0;
       candidate_row_shift <= '0;
+    end else if (draining == 4'd1) begin
+      candidate_azimuth <= 1'b0;
+      candidate_pass <= '0;
+      candidate_row <= '0;
+      candidate_first <= 1'b0;
+      candidate_row_shift <= '0;
     end else if (read_load) begin
       candidate_azimuth <= read_azimuth;
       candidate_pass <= read_pass;
@@ -390,7 +396,10 @@ module sarp_sequencer (
       if (events && block_done && !block_azimuth) begin
         row_shift <= block_shift;
       end
-      if (row_done) begin
+      if (abort) begin
+        exponent_max <= '0;
+        exponent_bits_max <= '0;
+      end else if (row_done) begin
         if (exponent > exponent_max) begin
           exponent_max <= exponent;
         end
