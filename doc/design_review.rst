@@ -126,7 +126,7 @@ concrete failing case. The table gives the fix now in the specification and the 
        15,288, so a sink that holds ``img_ready`` low for some 12 cycles loses a legal patch.
      - serious
      - The smallest gap is the range compression, the azimuth pass and the readout of row 0 (16,200 cycles with
-       three multipliers), plus one cycle for each cycle with ``img_valid`` high and ``img_ready`` low before
+       three multipliers, 22,100 with two), plus one cycle for each cycle with ``img_valid`` high and ``img_ready`` low before
        the last beat of row 0.
      - Testbench runs with the next patch at exactly 16,200 cycles with the sink ready, and at 16,200 plus the
        cycles of a stall during row 0.

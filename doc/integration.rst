@@ -440,8 +440,8 @@ edge A2, and if it rises between edges R0 and R1, they leave it at edge R3. The 
 low. The resets can be applied alone or together in any cycle. A chip-level reset that drives all three must be
 low for 160 ns, the longest of the minimum lengths. When the resets are released together, the domains leave reset
 in their own clocks in no fixed order. No port accepts a transfer while the logic behind it is in reset. With
-``scan_mode`` high the synchronizers are bypassed and the registers follow the reset inputs directly. The full
-outcomes are given in the Interface specification (Resets).
+``scan_mode`` high the synchronizers are bypassed, the registers follow the reset inputs directly, and the reset
+inputs are held high. The full outcomes are given in the Interface specification (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +461,10 @@ outcomes are given in the Interface specification (Resets).
      - 80 ns
      - The ring node and the ring side of the bridge are reset. SCRATCH and REF_ADDR read 0, a word, clear or
        IDLE_LIMIT value not yet sent to the core is lost, and ``ring_out_valid`` is low from edge A3, which cuts a
-       frame in progress. After the release the node acts only after one edge with ``ring_in_valid`` low, and STATUS
-       is valid again within 16 ``clk_ring`` cycles. The core keeps running, and IDLE_LIMIT returns to 4,096.
+       frame in progress, and that frame sets no cause in this slice. After the release the node acts only after one
+       edge from R3 on with ``ring_in_valid`` low, and STATUS is valid again within 16 ``clk_ring`` cycles of the
+       release, or within 36 of the core's release when the core is in reset too. The core keeps running, and
+       IDLE_LIMIT returns to 4,096.
    * - ``rst_fabric_n``
      - 13.333 ns
      - Both pass-through stages are cleared, so ``pt_out`` is 0 from edge A3 until two ``clk_fabric`` cycles after

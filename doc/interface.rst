@@ -188,7 +188,8 @@ Pulses
 ~~~~~~
 
 A pulse starts with a sample that has both ``smp_valid`` and ``smp_start`` high. That start sample is sample 0, and
-the pulse holds it and the next 255 samples. ``smp_valid`` may be low for any number of cycles between samples.
+the pulse holds it and the next 255 samples. ``smp_valid`` may be low between samples, provided that the 256th
+sample arrives at most 600 cycles after the start sample (an operating limit of the specification).
 ``smp_start`` is ignored in cycles where ``smp_valid`` is low. Samples after the 256th and before the next start
 are ignored without an error (a long pulse). A start that arrives before the current pulse has 256 samples (a
 short pulse) is a framing error.
@@ -200,7 +201,7 @@ A patch is 32 pulses, rows 0 to 31. A start is a patch start when ``smp_valid`` 
 before it, where N is the value of the IDLE_LIMIT register (4,096 after the ring reset). With N - 1 such edges the
 start is not a patch start. The rule finds row 0 without a pulse count, provided that N is greater than the
 longest idle time inside a patch and not greater than the idle time before every patch. The system sets N from
-its pulse and patch spacing. With the reset value, pulses may start up to 4,352 cycles apart (256 samples and
+its pulse and patch spacing. With the reset value, pulses may start up to 4,351 cycles apart (256 samples and
 4,095 idle cycles), and every patch must follow at least 4,096 idle cycles. A pulse spacing of 1,300 cycles with
 80,000-cycle patches gives at most 1,044 idle cycles inside a patch and at least 39,444 before one. A patch start
 begins row 0, and each later start begins the next row, until row 31 is complete.
@@ -509,10 +510,10 @@ Crossing to the core domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers are read on the ring side. STATUS is read from a ring-side copy of the core status, which the
-bridge refreshes continuously, so every read is answered within its frame. Writes that act in the core domain
-(REF_DATA words, ERROR_CLEAR bits, IDLE_LIMIT values and ring frame errors) cross as messages, one at a time, in
-order. An IDLE_LIMIT value that is still waiting on the ring side when the next IDLE_LIMIT write arrives is
-replaced by it.
+bridge refreshes continuously, so every read is answered within its frame. The fields other than pending are
+taken together at one ``clk_core`` edge. Writes that act in the core domain (REF_DATA words, ERROR_CLEAR bits,
+IDLE_LIMIT values and ring frame errors) cross as messages, one at a time, in order. An IDLE_LIMIT value that is
+still waiting on the ring side when the next IDLE_LIMIT write arrives is replaced by it.
 
 .. list-table::
    :header-rows: 1
@@ -528,8 +529,8 @@ replaced by it.
      - 4 ``clk_ring`` cycles
    * - any change of a core cause, count, IDLE_LIMIT value or ``evt_error`` to its STATUS copy
      - 16 ``clk_ring`` cycles
-   * - a message waiting behind another one
-     - 12 ``clk_ring`` cycles more
+   * - a message whose end edge comes less than 8 ``clk_ring`` cycles after the bound of the message before it
+     - 12 ``clk_ring`` cycles after that bound
 
 While the core is in reset, messages wait in the bridge, and the STATUS copy keeps its last value.
 
@@ -573,8 +574,11 @@ Resets
 Each domain has its own active-low reset, which passes through a two-flop synchronizer of the domain's clock in
 both directions. If the reset input falls between edges A0 and A1 of its clock, the domain's registers take their
 reset state just after edge A2, and until then the domain runs normally. If the reset input rises between edges R0
-and R1, the registers leave their reset state at edge R3. The clock must run while the reset is low. With
-``scan_mode`` high the synchronizer is bypassed and the registers follow the reset input directly.
+and R1, the registers leave their reset state at edge R3. The clock must run while the reset is low. Outside
+reset a clock may stop while its domain is idle (on ``clk_core`` no sample arriving and the engine and reader idle,
+on ``clk_ring`` no frame and no message crossing), and messages then wait in the bridge until both clocks run. With
+``scan_mode`` high the synchronizer is bypassed, the registers follow the reset input directly, and the reset
+inputs are held high.
 
 The assertion is synchronous so that every register, and every SRAM input behind it, changes just after a clock
 edge, inside the timed path from the synchronizer. An assertion that cleared the address and control registers
@@ -601,14 +605,16 @@ that edge on, so the SRAMs see a last normal access at edge A2 and none after it
    * - ``rst_ring_n``
      - The node and the ring side of the bridge return to their reset state: SCRATCH and REF_ADDR are 0, a word or
        clear or IDLE_LIMIT value not yet sent to the core is lost, and ``ring_out_valid`` is low from edge A3 on,
-       which cuts a frame in progress (the next slices see a short frame). Frames are not forwarded during the reset.
-       After the release the node forwards and executes nothing until it has seen ``ring_in_valid`` low at one edge,
-       so a frame already in progress is swallowed. A message already crossing may still be delivered to the core.
-       The core keeps running, with its causes and counters, and IDLE_LIMIT returns to 4,096 at the core's edge A2 of
-       the ring reset as seen by its own synchronizer. An IDLE_LIMIT value that was already crossing can still be
-       written after that, so IDLE_LIMIT is then either 4,096 or that value. After the release STATUS and IDLE_LIMIT
-       read 0, except pending, which reads 1, until the first fresh copy of the core status arrives, and pending
-       stays 1 until the second. Both arrive within 16 ``clk_ring`` cycles of the release.
+       which cuts a frame in progress (the next slices see a short frame). A frame that this reset cuts sets no cause
+       in this slice. Frames are not forwarded during the reset. After the release the node forwards and executes
+       nothing until it has seen ``ring_in_valid`` low at one edge from R3 on, so a frame already in progress is
+       swallowed. A message already crossing may still be delivered to the core. The core keeps running, with its
+       causes and counters, and IDLE_LIMIT returns to 4,096 at the core's edge A2 of the ring reset as seen by its
+       own synchronizer, and a start sampled at that edge or later is compared with 4,096. An IDLE_LIMIT value that
+       was already crossing can still be written after that, so IDLE_LIMIT is then either 4,096 or that value.
+       After the release STATUS and IDLE_LIMIT read 0, except pending, which reads 1, until the first fresh copy of
+       the core status arrives, and pending stays 1 until the second. Both arrive within 16 ``clk_ring`` cycles of
+       the release, or within 36 of the core's release when the core is in reset too.
    * - ``rst_fabric_n``
      - Both pass-through stages are cleared, so ``pt_out`` is 0 from edge A3 until two ``clk_fabric`` cycles
        after the release.

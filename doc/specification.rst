@@ -42,7 +42,7 @@ Clocks and modes
 
 The three clocks are asynchronous in both modes. The modes are ``func`` and ``shift``. Each domain has its own
 active-low reset, asserted and released through a two-flop synchronizer in its domain.
-``scan_mode`` bypasses the release synchronizers so that the tester controls the resets. The only logic crossing
+``scan_mode`` bypasses the reset synchronizers, and the tester holds the reset inputs high. The only logic crossing
 is between the ring and core domains, in ``sarp_ring_bridge`` (request and acknowledge with a held data register,
 two-flop synchronizers in both directions).
 
@@ -341,7 +341,8 @@ Throughput
      - 36,000 cycles
 
 The measured figures come from the testbench's sustained workload (two patches, pulses 1,300 cycles apart,
-patches 80,000 cycles apart, the image sink always ready). They are recorded in the runs table.
+patches 80,000 cycles apart, the image sink always ready). They are recorded in the runs table. The bounds hold
+for every input within the operating limits below.
 
 Operating limits
 ----------------
@@ -352,7 +353,8 @@ Operating limits
    * - Limit
      - Value
    * - pulse length
-     - 256 valid samples from the ``smp_start`` sample, gaps in ``smp_valid`` allowed
+     - 256 valid samples from the ``smp_start`` sample, the 256th sample at most 600 cycles after the start
+       sample
    * - pulse spacing
      - at least 1,300 cycles from start to start
    * - patch spacing
@@ -364,8 +366,8 @@ Operating limits
      - greater than the longest idle time inside a patch, at most the idle time before every patch, and at least
        800 (three multipliers) or 1,200 (two), which the register enforces
    * - gap from a patch's last sample to the next patch's first sample
-     - at least 16,200 cycles (three multipliers), plus one cycle for each cycle with ``img_valid`` high and
-       ``img_ready`` low before the last beat of row 0 of the previous image
+     - at least 16,200 cycles (three multipliers) or 22,100 (two), plus one cycle for each cycle with
+       ``img_valid`` high and ``img_ready`` low before the last beat of row 0 of the previous image
    * - reference word wait (pending set)
      - at most 1,000 ``clk_ring`` cycles, 32 with the engine idle
 
@@ -373,6 +375,7 @@ The gap before a patch is the range compression of the last pulse, the azimuth p
 the image, which the next patch's row 0 overwrites. Readout starts as soon as the azimuth pass ends, and row 0
 takes 128 beats, so a sink that holds ``img_ready`` low delays it by the cycles it holds it. The testbench's ``test=limit`` run measured 16,194 cycles
 from the last sample to the first cycle at which the next patch is accepted. At a patch spacing of 80,000 cycles
-this allows pulse spacings up to (80,000 - 16,200 - 256) / 31 = 2,049 cycles. A patch inside the limit is dropped
-whole and sets ``evt_error``, and the image being read is never overwritten. The sink must read the image at the
-rate of the next patch's rows, or the next patch is dropped as well.
+this allows pulse spacings up to (80,000 - 16,200 - 600) / 31 = 2,038 cycles with three multipliers and
+(80,000 - 22,100 - 600) / 31 = 1,848 with two. A patch inside the limit is dropped whole and sets ``evt_error``,
+and the image being read is never overwritten. The sink must read the image at the rate of the next patch's rows,
+or the next patch is dropped as well.

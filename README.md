@@ -34,9 +34,9 @@ the open items below are not `signoff` checks.
 |---|---|---|---|---|---|
 | core clock | 8.695, 8.403 and 7.518 ns | setup +0.540 ns, hold +0.049 ns (slow, typical and fast corners, both modes, extracted at maximum and minimum RC, 5% derates) | setup +0.248 ns, hold +0.049 ns | setup +0.057 ns, hold +0.049 ns | `signoff` slack |
 | slew, capacitance, fanout | library and SRAM limits | no pin over | no pin over | no pin over | `signoff` electrical |
-| range compression | 800 cycles from a pulse's last sample | 653 cycles, also with readout overlapping | same RTL | same RTL | `test=workload`, `test=gap` |
+| range compression | 800 cycles from a pulse's last sample, the 256th sample at most 600 cycles after the start | 653 cycles, also with readout overlapping | same RTL | same RTL | `test=workload`, `test=gap` |
 | azimuth pass and readout | 24,000 cycles | 19,506 cycles | same RTL | same RTL | `test=workload` |
-| smallest gap before a patch | 16,200 cycles plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | same RTL | same RTL | `test=gap` |
+| smallest gap before a patch | 16,200 cycles (three multipliers) plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | same RTL | same RTL | `test=gap` |
 | twiddle multipliers | 2 or 3 | 3 | 3 | 3 | runs/2026-12-23-multiplier-count.rst |
 | cells | about 31,000 planned, 62,000 ceiling | 46,370 synthesized (with ABC buffers), 50,635 placed | 0 of 50,339 instances changed | 41 of 50,339 changed (0.081%): 35 resized, 6 pin swaps; 120 nets with new wires | `signoff` size, `make eco-count`, `make eco133-count` |
 | outline | 1.5:1, die 4.43 to 4.47 mm² | 2,583.36 x 1,723.68 um (1.4987:1, 4.453 mm²), 48.5% placed and routed | same | same | `signoff` goals |
