@@ -143,7 +143,7 @@ cycles of its clock in which the enable is asserted, from reset release to the e
      - ``u_ring_bridge.u_status_hold_clock_gate``
      - ``status_hold``
      - 58
-     - ``status_launch``
+     - ``status_launch`` outside the core reset
      - 3.6%
    * - clk_core
      - ``u_ring_bridge.u_idle_limit_clock_gate``

@@ -208,23 +208,28 @@ module sarp_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      candidate_azimuth <= 1'b0;
-      candidate_pass <= '0;
-      candidate_row <= '0;
-      candidate_first <= 1'b0;
-      candidate_row_shift <= '0;
-    end else if (draining == 4'd1) begin
-      candidate_azimuth <= 1'b0;
-      candidate_pass <= '0;
       candidate_row <= '0;
       candidate_first <= 1'b0;
       candidate_row_shift <= '0;
     end else if (read_load) begin
-      candidate_azimuth <= read_azimuth;
-      candidate_pass <= read_pass;
       candidate_row <= read_block[4:0];
       candidate_first <= read_first;
       candidate_row_shift <= row_shift_next;
+    end
+  end
+
+  // A cancelled reference group would hold the ring's writes until the next
+  // patch's first load, so the candidate's pass returns with the read position.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_azimuth <= 1'b0;
+      candidate_pass <= '0;
+    end else if (draining == 4'd1) begin
+      candidate_azimuth <= 1'b0;
+      candidate_pass <= '0;
+    end else if (read_load) begin
+      candidate_azimuth <= read_azimuth;
+      candidate_pass <= read_pass;
     end
   end
 
