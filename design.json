@@ -85,7 +85,8 @@
       "+test=ring",
       "+test=idle_limit",
       "+test=gap",
-      "+test=switch"
+      "+test=switch",
+      "+test=drops"
     ],
     "timescale": "1ns/1ps"
   },

@@ -137,6 +137,21 @@ Runs
        reads of group 62. The image is checked bit-exactly against rows 0 to 14 with the old word and rows 15 to
        31 with the new one, and pending must clear within 1,000 ``clk_ring`` cycles.
      - reference writes during a reference pass, with the last F4 group of a row stalled on a bank conflict
+   * - ``+test=drops``
+     - 25 rows of the ``random`` case dropped by a start one edge after the start of row 25, then after 4,096
+       idle edges the ``small`` case (samples within -3 to 3, the same references), whose image must match the
+       model bit-exactly; three patches dropped by a short pulse inside the F4 pass of row 0 (240, 280 and 320
+       edges after its last sample, 430, 470 and 510 with two multipliers), each followed 1,000 edges later by a
+       REF_DATA word for an unused address, whose pending must clear within 32 ``clk_ring`` cycles without the
+       overflow cause; 32 core resets of 160 ns to 2 us at random moments, each after one range-compressed pulse
+       and a short pulse, with STATUS read back to back. Every read taken before the release must show the value
+       from before the reset, and every read from 20 ``clk_ring`` cycles after it the cleared state.
+     - patch state after a dropped patch, the reference queue after a drop in a reference pass, STATUS during a
+       core reset
+
+The ``framing`` and ``switch`` runs send pulses whose 256th sample comes later than the 600 cycles of the
+operating limits (Specification, Operating limits). They check framing, images and the reference switch, and hold
+no pulse to the range bound.
 
 The pending waits show that the ``references`` run crosses the reference passes: the longest, across the azimuth
 reference pass, was about 880 ``clk_ring`` cycles.
@@ -273,8 +288,23 @@ stayed at 99.6% of lines and 99.1% of branches.
        and, through the multiply and place stages, the write register's gates, so those stages also load in
        idle cycles. By reasoning, not by proof, the gated registers before them hold their last valid values, so
        the extra loads repeat those values, the block exponent's OR of magnitudes is unchanged, and no output of
-       any run differs. A test for it needs a change of the testbench, whose files are locked, and the locked
-       pending list accepts no row for it, so it stands here.
+       any run differs. No run was written for it.
+
+The mends of release 1.3 changed the sequencer's text and the draw again. With the RTL of commit 930edf1 and the
+``drops`` run added, ``signoff run signoff/sarp_slice.toml --only design,bench,coverage,mutants`` caught 30 of 30
+mutants of the draw over all modules and 17 of 20 of the draw in control logic, with survivors 92 and 98 (as
+above) and 94. Coverage stayed at 99.6% of lines and 99.1% of branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - 94, ``candidate_azimuth`` stuck at 1 where ``pair_shift`` is loaded (``read_go && candidate_azimuth``)
+     - not caught. ``pair_shift`` is then also loaded by the first group of every range pass. It is read only by
+       the later groups of an azimuth column pair, and each column pair starts with a first group that loads it
+       again, while no range pass issues during the azimuth pass. By reasoning, not by proof, no output changes.
 
 Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review case of
 sparse ``smp_valid`` with two multipliers, where even unbroken pulses overlap the next one, is covered by the

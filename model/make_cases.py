@@ -71,6 +71,12 @@ def random_patch(rng):
     return samples[0], samples[1], random_references(rng)
 
 
+def small_patch(rng, references):
+    """Samples within -3 to 3, which a patch after a dropped full-scale one must keep at full precision."""
+    samples = rng.integers(-3, 4, size=(2, model.PULSES, model.RANGE_BINS))
+    return samples[0], samples[1], references
+
+
 def full_scale(rng):
     """Full-scale tone, coherent across pulses, with oversized references that saturate F4 and AF3."""
     pulse = np.arange(model.PULSES)[:, None]
@@ -125,14 +131,16 @@ def range_switch(rng):
 
 
 def cases():
+    random = random_patch(np.random.default_rng(11))
     return {
         "point_targets": point_targets(),
-        "random": random_patch(np.random.default_rng(11)),
+        "random": random,
         "full_scale": full_scale(np.random.default_rng(12)),
         "zero": zero_patch(np.random.default_rng(13)),
         "row_scales": row_scales(np.random.default_rng(14)),
         "tones": tones(),
         "range_switch": range_switch(np.random.default_rng(15)),
+        "small": small_patch(np.random.default_rng(16), random[2]),
     }
 
 

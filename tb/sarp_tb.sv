@@ -442,6 +442,7 @@ module sarp_tb;
       "ring": run_ring();
       "idle_limit": run_idle_limit();
       "gap": run_gap();
+      "drops": run_drops();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -1443,6 +1444,173 @@ module sarp_tb;
     $display("FIGURE readout_range_cycles %0d", worst);
   endtask
 
+  // A patch of full-scale rows is dropped by a short pulse in its row 25, and the next patch of small samples
+  // must be aligned with its own rows alone.
+  task automatic patch_after_drop();
+    sarp_tb_case dropped;
+    sarp_tb_case kept;
+    longint      at;
+    int          mismatches;
+
+    dropped = new("random");
+    kept = new("small");
+    same_reference(dropped, kept);
+    download(dropped);
+
+    error_allowed = 1'b1;
+    at = patch_at();
+    samples.rows(dropped, at, PULSE_SPACING, 1, 0, 24, 25);
+    samples.pulse_and_start(dropped, 25, 1, at + 25 * PULSE_SPACING);
+    expect_error_rise("patch after a drop", at + 25 * PULSE_SPACING + 1);
+    check_status("patch after a drop: dropped patch", FRAMING, 25, 0);
+    clear_errors("patch after a drop", FRAMING);
+    error_allowed = 1'b0;
+
+    mismatches = sink.mismatches;
+    sink.expect_image(kept);
+    samples.patch(kept, patch_at(), PULSE_SPACING, 1);
+    wait_images(1, AZIMUTH_BOUND + 1000);
+    if (sink.mismatches != mismatches)
+      fail($sformatf("patch after a drop: %0d of 4096 beats differ from the model in img_data or img_exponent",
+                     sink.mismatches - mismatches));
+    check_status("patch after a drop", 4'b0000, 57, 1);
+  endtask
+
+  // Drops during the F4 pass of row 0, which runs from about 215 to 345 edges after the row's last sample with
+  // three multipliers and from about 395 to 550 with two.
+  localparam int F4_DROP_FIRST = (sarp_pkg::TWIDDLE_MULTIPLIERS == 3) ? 240 : 430;
+  localparam int F4_DROP_STEP = 40;
+  localparam int F4_DROPS = 3;
+
+  // a REF_DATA word after a drop during a reference pass must land as with the engine idle
+  task automatic queue_after_drop();
+    sarp_tb_case source;
+    longint      at;
+    int          delay;
+    logic [8:0]  address;
+    int          waited;
+
+    source = new("random");
+    error_allowed = 1'b1;
+    for (int k = 0; k < F4_DROPS; k++) begin
+      delay = F4_DROP_FIRST + k * F4_DROP_STEP;
+      at = patch_at();
+      samples.pulse_and_start(source, 0, 256, at);
+      samples.pulse(null, 0, 1, 1, at + 255 + delay, 1'b0);
+      expect_error_rise("reference queue after a drop", at + 255 + delay);
+      core_cycles(1000);
+
+      // pending clear without the overflow cause shows that the word is in the store
+      address = 9'(384 + $urandom_range(127));
+      ring.write_register(REF_ADDR, 64'(address));
+      ring.write_register(REF_DATA, {$urandom, $urandom});
+      ring.wait_pending(IDLE_PENDING, waited);
+      if (ring.status[0])
+        fail($sformatf("reference queue after a drop %0d edges after row 0: pending still set after %0d ring cycles",
+                       delay, waited));
+      else
+        note($sformatf("drop %0d edges after row 0: pending clear after %0d ring cycles", delay, waited));
+      expect_register("reference queue after a drop", REF_ADDR, 64'(9'(address + 1)));
+      check_status("reference queue after a drop", FRAMING, pulse_done.size(), sink.images_done);
+      clear_errors("reference queue after a drop", FRAMING);
+    end
+    error_allowed = 1'b0;
+  endtask
+
+  function automatic string status_fields(input logic [63:0] value);
+    return $sformatf("pending %b error %b causes %b pulses done %0d patches done %0d", value[0], value[1],
+                     value[11:8], value[31:16], value[47:32]);
+  endfunction
+
+  // STATUS read back to back across core resets of random length and moment, each after one range-compressed
+  // pulse and a short pulse. Only some lengths and moments put a read inside the reset, so the reset is
+  // repeated.
+  localparam int STATUS_RESETS = 32;
+  localparam longint LONG_RESET_PS = 2000000;
+  localparam int CORE_CLEARED = 20;
+
+  task automatic status_in_core_reset();
+    sarp_tb_case source;
+    logic [63:0] previous;
+    logic [63:0] value;
+    longint      taken [$];
+    logic [63:0] values [$];
+    longint      asserted;
+    longint      length;
+    longint      at;
+    int          reads_in_reset;
+    bit          reading;
+
+    source = new("random");
+    previous = {32'd0, 16'd1, 4'd0, FRAMING, 6'd0, 2'b10};
+    reads_in_reset = 0;
+    error_allowed = 1'b1;
+
+    // counters from 0
+    core_reset(CORE_RESET_PS);
+    for (int k = 0; k < STATUS_RESETS; k++) begin
+      at = patch_at();
+      samples.pulse(source, 0, 256, 1, at, 1'b1);
+      samples.pulse_and_start(source, 1, 1, at + PULSE_SPACING);
+      expect_error_rise("status in a core reset", at + PULSE_SPACING + 1);
+      check_status("status in a core reset: before the reset", FRAMING, 1, 0);
+
+      taken.delete();
+      values.delete();
+      reading = 1'b1;
+      length = longint'($urandom_range(CORE_RESET_PS, LONG_RESET_PS));
+      fork
+        do begin
+          read_status(value);
+          taken.push_back(ring.start_edge + 2);
+          values.push_back(value);
+        end while (reading || taken[$] < released_ring + CORE_CLEARED);
+        begin
+          ring_cycles($urandom_range(13, 40));
+          #($urandom_range(RING_PS - 1) * 1ps);
+          asserted = ring.now_edge() + 1;
+          core_reset(length);
+          reading = 1'b0;
+        end
+      join
+
+      // a read takes the value at the edge of its byte 2
+      foreach (taken[i]) begin
+        if (taken[i] >= asserted && taken[i] < released_ring)
+          reads_in_reset++;
+        if (taken[i] < released_ring) begin
+          if (values[i] != previous)
+            fail($sformatf("status in a core reset: read %0d ring cycles into a %0d ns reset gives %s, expected %s",
+                           taken[i] - asserted, length / 1000, status_fields(values[i]), status_fields(previous)));
+        end else if (taken[i] >= released_ring + CORE_CLEARED) begin
+          if (values[i] != 64'd0)
+            fail($sformatf("status in a core reset: read %0d ring cycles after the release gives %s, expected 0",
+                           taken[i] - released_ring, status_fields(values[i])));
+        end else if (values[i] != previous && values[i] != 64'd0) begin
+          fail($sformatf("status in a core reset: read %0d ring cycles after the release gives %s, expected %s or 0",
+                         taken[i] - released_ring, status_fields(values[i]), status_fields(previous)));
+        end
+      end
+    end
+    if (reads_in_reset == 0)
+      fail("status in a core reset: no STATUS read was taken during a core reset");
+    note($sformatf("%0d STATUS reads taken during %0d core resets", reads_in_reset, STATUS_RESETS));
+    error_allowed = 1'b0;
+  endtask
+
+  // IDLE_LIMIT 1,200 shortens the patch starts of the last two tests. It is above the 1,044 idle edges between
+  // rows 1,300 cycles apart, and not below the range bound with either multiplier count.
+  localparam int SHORT_IDLE = 1200;
+
+  task automatic run_drops();
+    patch_after_drop();
+    set_idle_limit(64'(SHORT_IDLE));
+    queue_after_drop();
+    status_in_core_reset();
+    set_idle_limit(64'(PATCH_IDLE));
+    void'(check_range());
+  endtask
+
   function automatic void verdict();
     errors += samples.errors + sink.errors + ring.errors + passthrough.errors;
     if (sink.outstanding() != 0) begin
@@ -1471,6 +1639,7 @@ module sarp_tb;
       "ring": limit_us = 200;
       "workload", "resets", "reset_min": limit_us = 5000;
       "idle_limit": limit_us = 6000;
+      "drops": limit_us = 4000;
       default: limit_us = 3000;
     endcase
     #(limit_us * 1us);

@@ -133,6 +133,28 @@ module sarp_tb_samples (
     idle_after();
   endtask
 
+  // a pulse of count unbroken samples from edge at, cut by a start sample of random data at the next edge
+  task automatic pulse_and_start(input sarp_tb_case source, input int row, input int count, input longint at);
+    logic [31:0] word;
+
+    wait_for(at);
+    for (int index = 0; index <= count; index++) begin
+      word = (index < count) ? source.sample(row, index) : $urandom;
+      smp_valid <= 1'b1;
+      smp_start <= (index == 0) || (index == count);
+      smp_i <= word[15:0];
+      smp_q <= word[31:16];
+      latest = core_edge() + 1;
+      if (index == 0 || index == count)
+        first_sample.push_back(core_edge() + 1);
+      if (index == 255)
+        last_sample.push_back(core_edge() + 1);
+      if (index < count)
+        step();
+    end
+    idle_after();
+  endtask
+
   // one valid sample without smp_start, taken at edge at
   task automatic lone(input longint at);
     wait_for(at);
