@@ -617,6 +617,25 @@ proc ::sarp::fix_slew {} {
 }
 
 # the flow's own repair after detailed routing
+# SRAM input buffers free or held
+# A hold miss at an SRAM data pin can be mended only on the net into the pin's
+# input buffer, and repair_timing stops with RSZ-3009 (insert_buffer with no
+# loads) when that buffer is dont_touch, so the buffers are free while hold is
+# repaired and held again before setup repair, which may remove buffers.
+proc ::sarp::sram_inputs {touch} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sram_in_* [$inst getName]]} {
+      $inst setDoNotTouch $touch
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no SRAM input buffer found"
+  }
+  ::sarp::log "$count SRAM input buffers [expr {$touch ? {held} : {free}}]"
+}
+
 # Hold, setup, then slew. The timer has no parasitics for the nets that
 # repair adds here, and repair_design, which buffers whole nets, then built
 # trees with 2.2 ns of slew. The margins cover what the extraction after
@@ -625,7 +644,9 @@ proc ::sarp::fix_slew {} {
 # d5edf5e (-0.003 against +0.051 ns).
 proc ::sarp::route_repair {} {
   ::sarp::routed_repair 5_2_route {
+    ::sarp::sram_inputs 0
     repair_timing -hold -hold_margin 0.1 -verbose
+    ::sarp::sram_inputs 1
     repair_timing -setup -setup_margin 0.05 -verbose
     ::sarp::fix_slew
   }
