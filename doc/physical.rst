@@ -533,7 +533,11 @@ outside the keep-out, two rows beyond the read capture registers. The long
 net from the crossbar ends on the buffer's input, whose slew limit is the
 library's 1.5 ns, and the SRAM pin, whose limit is 0.595 ns at the slow
 corner, sees a net of some 25 um. The buffers are dont_touch, so that timing
-repair neither resizes nor removes them.
+repair neither resizes nor removes them. They are free only during global
+route's repair, which removes no buffer, and during route repair's hold pass,
+because a hold miss at an SRAM data pin can be mended only on the net into
+its buffer and repair_timing stops with RSZ-3009 when that buffer is
+dont_touch.
 
 After detailed routing the design is extracted once more, in a process of
 its own on a copy of the database, because the extractor rewrites the wires
