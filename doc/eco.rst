@@ -25,7 +25,7 @@ Round procedure
 A round is a plain script that names its input and output databases, sources ``flow/eco_open.tcl``, calls
 ``::sarp::routed_repair`` of ``flow/repair_procs.tcl`` with its repair commands, and sources
 ``flow/eco_close.tcl``. The opening loads the previous round's database with the functional SDC at the variant's
-period, takes off the flow's extra 0.5 ns of setup uncertainty on the clock gate enables, sets the clock tree's
+period, takes off the flow's extra 0.7 ns of setup uncertainty on the clock gate enables, sets the clock tree's
 drivers ``dont_touch`` and removes the fill. The closing places fill again, writes the database and prints the
 round's before and after figures.
 

@@ -548,15 +548,12 @@ its driver sized one drive strength up, or a ``sg13g2_buf_4`` placed beside a
 driver that has no larger size. Every input port's net is dont_touch while
 timing is repaired there, and in the ECO rounds, so that those repairs put no
 delay cell on a port's own net, where the cell's small gate would carry the
-port's wire with no diode: route repair of commit d3b2012 put three
-``sg13g2_dlygate4sd3_1`` cells on port nets, and that of commit 35f96c2 none.
-The hold repair after the clock tree still does, as it did in release 1.1: 153
-delay cells on the 201 input port nets after the tree step and 181 after
-global route's repair, in the runs of both commits. Two of them,
-``hold27016`` on ``pt_in[79]`` and ``hold27027`` on ``pt_in[63]`` beside the
-west edge, reach the port over Metal4 and Metal5 and come out over the kit
-antenna deck's Ant.b ratio (201.0 and 203.3 against 200), which neither
-sign-off's antenna check nor the flow's reads (README, open items). Only the new and resized
+port's wire with no diode. The hold repair after the clock tree and global
+route's repair still put delay cells there, as in release 1.1: the release 1.3
+base has 155 of them on the 201 input port nets. Such a cell can come out over
+the kit antenna deck's Ant.b ratio, which neither sign-off's antenna check nor
+the flow's reads, so ``make antenna-decks`` is run on each release's GDS. On
+the release 1.3 base it finds 0 markers in both forms. Only the new and resized
 cells are legalized, every other cell being locked, and only the nets whose
 pins changed or moved are routed again. repair_design is not run there,
 because the timer has no parasitics for the nets that it adds and it built

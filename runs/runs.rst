@@ -247,3 +247,33 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - 0 (base); kit's antenna deck 0 markers, stricter form 12
      - 762,219 (base)
      - 2026-12-25-port-hold-trial.rst
+   * - release 1.3, first clean run, ``make signoff``
+     - de353c5 (whole flow from an empty build folder)
+     - route repair stopped (RSZ-3009 in hold repair)
+     - -0.065 (base, before route repair, flow's margins)
+     -
+     - -0.067 (base, before route repair)
+     - 0
+     - not run
+     -
+     - 2026-12-26-release-1.3.rst
+   * - release 1.3, second clean run, ``make signoff``
+     - 0f0c060 (whole flow from an empty build folder)
+     - sign-off of the base and the 119 MHz revision; 133 MHz round stopped (RSZ-0074)
+     - +0.590 (base), -0.587 (133 MHz, before the round)
+     - 0 (base)
+     - +0.032 (base)
+     - 0
+     - 0 (base); kit's antenna deck 0 markers, stricter form 0
+     - 763,376 (base)
+     - 2026-12-26-release-1.3.rst
+   * - 133 MHz round trials on the base of 0f0c060, 4 threads
+     - 0f0c060 with the round of 18276fb
+     - 133 MHz round
+     - -0.029 (sizing and swaps), +0.081 (with the bank gate enable buffers)
+     - 0 (with the buffers)
+     - +0.049
+     - 0
+     - not run
+     -
+     - 2026-12-26-release-1.3.rst

@@ -16,6 +16,15 @@ wiring on Metal5 drawn in blue. The floorplan, macros, pins and grid are release
 
 ## Status
 
+Release 1.3 is being built. It mends three RTL defects: a dropped patch's exponent maxima set the alignment of the
+next complete patch, a drop during a row's F4 pass held the reference queue until the next patch, and the held
+STATUS word was reloaded during a core reset. The testbench's `drops` run fails on each of them with the RTL of
+release 1.2 and passes with the mended RTL (doc/verification.rst). The clean run of commit 0f0c060 signed off the
+new base (setup +0.590 ns, hold +0.032 ns, 38.46 mW) and the 119 MHz revision, and its 133 MHz round stopped with
+RSZ-0074. The round of commit 18276fb closed in a trial on that base (+0.081 ns), and the release run of 18276fb
+had not finished when this was written (runs/2026-12-26-release-1.3.rst). Until it lands, the figures below are
+release 1.2's (commit 8b14680), whose RTL has the three defects.
+
 Release 1.2. The base revision runs `clk_core` at 115 MHz for the current receiver front end, the ECO revision at
 119 MHz for the next stepping, and the 133 MHz speed grade (7.518 ns) serves a front end that samples at up to
 133 MHz. Release 1.2 recovers power in the base: 31 more clock gates on idle register groups, a clock tree of
@@ -105,8 +114,9 @@ specification (Clock gating), the tree's buffers by level in the physical design
 record in runs/2026-12-25-power-start.rst, and the review of the change in doc/design_review.rst (P1 to P6).
 
 Open or left out:
-- Control mutant 98 (execute stage valid stuck at 1) survives beside mutant 92. The testbench is locked, so it has no
-  better test, and the locked pending list takes no row for it. The argument is in doc/verification.rst.
+- Control mutants 98 (execute stage valid stuck at 1) and 94 (the candidate's azimuth flag stuck at 1 where
+  `pair_shift` is loaded) survive beside mutant 92 on the mended RTL. No run was written for them, and the
+  argument, by reasoning and not by proof, that they change no output is in doc/verification.rst.
 - The kit's antenna deck, which `make signoff` does not run, finds two gates over the Ant.b ratio on the base GDS
   (12 markers over Metal5, TopMetal1 and TopMetal2, ratios 201.0 and 203.3 against 200, and 48 in the stricter
   form), where release 1.1's GDS had none. Both are delay cells (`hold27016` on `pt_in[79]` and `hold27027` on
@@ -116,7 +126,8 @@ Open or left out:
   step's and global route's repair put no delay cell on a port net, and the kit's deck found 0 markers on its base
   GDS, which signed off. The 133 MHz round then stopped on that base with RSZ-0074 in a buffer move, and with sizing,
   swaps and load splits only it left the bank 5 clock gate's enable at -0.198 ns (runs/2026-12-25-port-hold-trial.rst),
-  so the change is not in release 1.2.
+  so the change is not in release 1.2. On the base of commit 0f0c060, which has the mended RTL and is release 1.3's
+  base, the deck finds 0 markers in both forms (155 delay cells on input port nets, none over a ratio).
 - The whole DRC deck (extra rules, about 5 hours 45 minutes) did not run on release 1.2's GDS; release 1.1's GDS
   were clean under it (runs/2026-12-24-full-deck.rst). The kit's antenna deck ran on the base's and the grade's GDS.
 - Sign-off holds only the flops' clock pins to 150 ps of slew at the typical corner. The bank 0 clock gate's `CLK`
