@@ -240,6 +240,30 @@ Two more runs of the configuration on the unchanged base database
 final netlist equal to the base's, gave ``period_ns`` = 8.403 and ran the
 power workload with ``clk_core`` at 8.403 ns (56.58 mW).
 
+Rounds in release 1.3
+---------------------
+
+Release 1.3 mends the RTL, so the base was laid out again and both rounds ran on the new routed base in the release
+run of commit 18276fb (runs/2026-12-26-release-1.3.rst). The 4% counts against that base's 50,364 instances.
+
+The 119 MHz round found no setup violation at 8.403 ns (+0.298 ns). Its in-session timer, with the flow's SDC and
+``scan_en`` free, found the scan data inputs of two reference store queue flops, the first flops of chains 2 and 3,
+0.019 ns short of hold, so the round put a hold buffer behind each chain's input buffer, and the legalizer moved one
+cell. 3 of 50,364 instances changed (0.006%) and 5 nets were routed again,
+with sign-off's timing of the round at +0.298 ns setup and +0.049 ns hold.
+
+The 133 MHz grade failed 12 endpoints at 7.518 ns, the worst at -0.587 ns into the block exponent's bits, then the
+bank 6 gate's enable (-0.49 ns), the bank 7 and bank 0 gates' enables, the bank 6 memory enable and bank addresses.
+The resizer's buffer moves failed at every attempt on this database (RSZ-0075) and stopped the round with RSZ-0074
+in a first run, so the round sizes and swaps pins only. That left the bank 6 enable at -0.079 ns. Its driver is an
+``sg13g2_or2_2``, the largest or2, carrying 0.21 pF across the die, and the round then puts an ``sg13g2_buf_8``
+beside the driver of every bank gate enable still under its 0.1 ns margin, here those of banks 6 and 7. The gate
+cells are dont_touch as clock drivers in the round and are freed for the insertion alone. With 28 cells sized up, 9
+like-pin swaps, the two enable buffers and two hold buffers, 74 of 50,364 instances changed (0.147%), and setup
+came to +0.081 ns with hold at +0.049 ns. 173 nets have new wires: the 155 of the 156 nets routed again that came
+out changed, 16 neighbours that took the router's wire after the wire check, and 2 nets that global route's
+incremental step had left without a wire.
+
 Rounds in release 1.2
 ---------------------
 

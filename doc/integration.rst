@@ -47,19 +47,22 @@ port budgets of its own period. The rounds resize, buffer, swap or move at most 
 ports, logic, clock tree, pins, pin order and outline to the routed base database and proves its netlist equivalent
 to the base's final netlist, scan chains included. Each revision is timed and signed off at its own core period
 only. All three read the same ID register value (0x5341_5250_0000_0001), so the revision cannot be told apart over
-the ring. Release 1.2 keeps that value, so it cannot be told apart from release 1.1 either.
+the ring. Release 1.3 keeps that value, so it cannot be told apart from releases 1.1 and 1.2 either.
 
-Unless a section says otherwise, the measured figures in this manual come from the release 1.2 run (commit 8b14680,
-runs/2026-12-25-release-1.2-clean.rst), which was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are
+Unless a section says otherwise, the measured figures in this manual come from the release 1.3 run (commit 18276fb,
+runs/2026-12-26-release-1.3.rst), which was ``make signoff SIGNOFF_ARGS=--record FLOW_CORES=8``. They are
 taken from ``make clock-report`` and ``make pins-check`` on each revision, from the views that ``make views-base``,
 ``make views-eco`` and ``make views-eco133`` wrote, and from the sign-off reports of the three revisions. Where only
-one revision is given, it is the base. The run started from a clean clone with an empty build folder and ran the
-whole flow, from synthesis to the sign-off of all three revisions.
+one revision is given, it is the base. The run was made in a fresh clone, in which an earlier invocation of the same
+target had built the base from an empty build folder through synthesis to GDS. The run rebuilt none of those stages,
+and it ran the base's checks, both ECO rounds with their checks and the sign-off of all three revisions.
 
-The 119 MHz round changed no instance (0 of 50,339 in ``make eco-count``). The routed base database already met
-8.403 ns with the flow's margins, and the round's repair found no setup or hold violation. The 119 MHz revision's
-database therefore holds the base's layout, and its figures in this manual are those of that database. The 133 MHz
-grade's round changed 41 instances (Sign-off state).
+The 119 MHz round changed 3 of 50,364 instances (0.006% in ``make eco-count``). The routed base database already met
+8.403 ns for setup with the flow's margins, and the round's repair found no setup violation. Its hold repair found
+two endpoints under its 0.02 ns margin at the fast corner, two scan data inputs fed from ``scan_in[2]`` and
+``scan_in[3]``, and placed an ``sg13g2_dlygate4sd3_1`` hold buffer in front of each. One tie cell beside them was
+moved by 1.44 um. The round routed 5 nets again and kept the base's wire on every other net. The 133 MHz grade's
+round changed 74 instances (Sign-off state).
 
 Outline and pins
 ----------------
@@ -129,7 +132,7 @@ build to the next, and the ECO rounds keep the pins and their order. The supply 
 
 The outline and every pin, supply straps included, are those of release 1.1. The flow places each pin from a table
 taken from release 1.1's LEF view (Physical design manual, Pins), and ``make pins-check`` compares each revision's LEF
-view with that table, pin by pin (name, layer and rectangle), and with its outline. In the release 1.2 run it passed
+view with that table, pin by pin (name, layer and rectangle), and with its outline. In the release 1.3 run it passed
 on the LEF views of all three revisions, for the base with these lines:
 
 .. code-block:: text
@@ -158,21 +161,21 @@ Clocks
      - 8.695 ns (base), 8.403 ns (ECO), 7.518 ns (133 MHz grade)
      - 20 ns
      - 0.261 ns in every revision
-     - 0.089 pF
-     - 4,599 flops, 40 clock gates, 9 SRAMs
+     - 0.087 pF
+     - 4,603 flops, 40 clock gates, 9 SRAMs
    * - ``clk_fabric``
      - west
      - 6.666 ns
      - 20 ns
      - 0.200 ns
-     - 0.096 pF
+     - 0.090 pF
      - 290 flops (the two pass-through stages)
    * - ``clk_ring``
      - south
      - 40 ns
      - 20 ns
      - 1.2 ns
-     - 0.101 pF
+     - 0.092 pF
      - 402 flops and 7 clock gates (ring node, ring side of the bridge)
 
 The three clocks are asynchronous to each other in both modes and need no phase relation on the chip. Hold is timed
@@ -192,10 +195,11 @@ Insertion delay
 ``make clock-report`` runs the clock tree report of the Physical design manual (Clock tree report) on a routed
 database, once at the slow and once at the fast corner, with the flow's own extraction and the functional SDC.
 Arrivals are taken midway between the early and the late arrival at each clock pin. They count from the clock port
-and include the SDC's ``sg13g2_buf_4`` driver on that port. In the release 1.2 run the report passed at both corners on
-all three databases. The 119 MHz revision's reports equal the base's line for line. The grade's differ from them by
-1 ps in the mean flop arrival and the port registers' latest arrival at the slow corner, and in the SRAM advance and
-the port registers' largest distance at the fast corner.
+and include the SDC's ``sg13g2_buf_4`` driver on that port. In the release 1.3 run the report passed at both corners on
+all three databases. At the slow corner the 119 MHz revision's report equals the base's line for line, and the
+grade's differs from it only by 1 ps in the port registers' mean arrival. At the fast corner the reports of the two
+ECO revisions are the same, and they differ from the base's by 1 ps in the mean flop arrival and in the latest clock
+gate arrival.
 
 .. list-table:: Clock tree report of the routed databases (ns)
    :header-rows: 1
@@ -209,56 +213,47 @@ the port registers' largest distance at the fast corner.
      - SRAM clock pins, mean
      - SRAM advance
      - port registers, largest distance from the flop mean
-   * - base, ECO
+   * - every revision
      - ``clk_core``
      - slow
-     - 2.592 / 3.006 / 3.360
-     - 0.767
-     - 2.326
-     - 2.174
-     - 0.833
-     - 0.331
-   * - 133 MHz grade
-     - ``clk_core``
-     - slow
-     - 2.592 / 3.007 / 3.360
-     - 0.767
-     - 2.326
-     - 2.174
-     - 0.833
-     - 0.331
-   * - base, ECO
+     - 2.502 / 2.997 / 3.533
+     - 1.031
+     - 2.266
+     - 2.205
+     - 0.792
+     - 0.275
+   * - base
      - ``clk_core``
      - fast
-     - 1.124 / 1.296 / 1.456
-     - 0.332
-     - 1.003
-     - 0.942
-     - 0.353
-     - 0.160
-   * - 133 MHz grade
+     - 1.082 / 1.282 / 1.521
+     - 0.439
+     - 0.974
+     - 0.949
+     - 0.334
+     - 0.116
+   * - ECO, 133 MHz grade
      - ``clk_core``
      - fast
-     - 1.124 / 1.296 / 1.456
-     - 0.332
-     - 1.003
-     - 0.942
-     - 0.354
-     - 0.161
+     - 1.082 / 1.283 / 1.521
+     - 0.439
+     - 0.974
+     - 0.949
+     - 0.334
+     - 0.116
    * - every revision
      - ``clk_fabric``
      - slow
-     - 1.634 / 1.710 / 1.803
-     - 0.169
+     - 1.599 / 1.687 / 1.772
+     - 0.173
      -
      -
      -
-     - 0.093
+     - 0.088
    * - every revision
      - ``clk_fabric``
      - fast
-     - 0.710 / 0.743 / 0.783
-     - 0.073
+     - 0.691 / 0.731 / 0.768
+     - 0.077
      -
      -
      -
@@ -266,35 +261,35 @@ the port registers' largest distance at the fast corner.
    * - every revision
      - ``clk_ring``
      - slow
-     - 1.254 / 1.306 / 1.357
-     - 0.103
-     - 0.755
+     - 1.216 / 1.269 / 1.330
+     - 0.115
+     - 0.705
      -
      -
-     - 0.042
+     - 0.055
    * - every revision
      - ``clk_ring``
      - fast
-     - 0.555 / 0.588 / 0.612
-     - 0.057
-     - 0.353
+     - 0.544 / 0.567 / 0.596
+     - 0.052
+     - 0.326
      -
      -
-     - 0.033
+     - 0.025
 
-Every clock net has a fanout of 8 at most. The largest clock slew of ``clk_core`` is 0.374 ns at the slow corner and
-0.176 ns at the fast one, in every revision at the clock pin of bank 0's clock gate
-(``u_engine.bank[0].u_bank_port.u_clock_gate.u_cell/CLK``). On ``clk_fabric`` and ``clk_ring`` it is 0.089 ns and
-0.071 ns at the slow corner. The SRAM advance is the mean flop arrival less the mean SRAM clock arrival. The clock
+Every clock net has a fanout of 8 at most. The largest clock slew of ``clk_core`` is 0.679 ns at the slow corner and
+0.309 ns at the fast one, in every revision at the clock pin of bank 3's clock gate
+(``u_engine.bank[3].u_bank_port.u_clock_gate.u_cell/CLK``). On ``clk_fabric`` and ``clk_ring`` it is 0.094 ns and
+0.063 ns at the slow corner. The SRAM advance is the mean flop arrival less the mean SRAM clock arrival. The clock
 tree step moves each SRAM clock pin up its branch to about 0.5 ns ahead of its capture registers, and the coarse
-steps of the branch gave 0.83 ns at the slow corner and 0.35 ns at the fast one. The advance gives the SRAM read
+steps of the branch gave 0.79 ns at the slow corner and 0.33 ns at the fast one. The advance gives the SRAM read
 that much more time, and it makes the SRAM clock pins among the earliest sinks of ``clk_core``.
 
-The tree of ``clk_core`` is deeper than release 1.1's, with its mean flop arrival at 3.006 ns against 2.327 ns at the
-slow corner and its flop skew at 0.767 ns against 0.299 ns. Its port registers lie up to 0.331 ns from the mean flop
-arrival at the slow corner and 0.160 ns at the fast one (release 1.1: 0.121 ns and 0.054 ns), which sign-off measures
-at 0.333 ns against its limit of 0.5 ns (Sign-off state). Those of ``clk_fabric`` and ``clk_ring`` lie within 0.093 ns
-and 0.042 ns.
+The tree of ``clk_core`` is deeper than release 1.1's, with its mean flop arrival at 2.997 ns against 2.327 ns at the
+slow corner and its flop skew at 1.031 ns against 0.299 ns. Its port registers lie up to 0.275 ns from the mean flop
+arrival at the slow corner and 0.116 ns at the fast one (release 1.1: 0.121 ns and 0.054 ns), which sign-off measures
+at 0.278 ns against its limit of 0.5 ns (Sign-off state). Those of ``clk_fabric`` and ``clk_ring`` lie within 0.088 ns
+and 0.055 ns.
 
 The Liberty views carry the insertion delay of each clock pin as its minimum and maximum clock tree path. They are
 timed on the views' own extraction at each corner's RC, from an ideal edge at the pin and without the SDC's
@@ -308,22 +303,22 @@ driver, so they do not contain the delay of the ``sg13g2_buf_4`` that the clock 
      - typical, min / max
      - fast, min / max
    * - ``clk_core``
-     - 1.917 / 3.325
-     - 1.197 / 2.049
-     - 0.780 / 1.357
+     - 1.832 / 3.525
+     - 1.141 / 2.162
+     - 0.747 / 1.398
    * - ``clk_fabric``
-     - 1.516 / 1.700
-     - 0.943 / 1.055
-     - 0.624 / 0.689
+     - 1.488 / 1.677
+     - 0.924 / 1.039
+     - 0.610 / 0.679
    * - ``clk_ring``
-     - 1.100 / 1.204
-     - 0.704 / 0.779
-     - 0.484 / 0.536
+     - 1.071 / 1.184
+     - 0.690 / 0.760
+     - 0.472 / 0.524
 
-The 119 MHz revision's Liberty views are the base's, byte for byte, and the grade's clock tree paths lie within
-1 ps of them. The chip's clock tree must treat each clock pin as a sink with this insertion delay. The port budgets
-below count from the mean flop arrival, so any skew between the chip's registers at the far end of a port and the
-block's mean flop arrival comes out of the port's budget. The ECO rounds hold every clock tree cell unchanged.
+The clock tree paths in the Liberty views of the two ECO revisions differ from the base's by at most 0.02 ps. The
+chip's clock tree must treat each clock pin as a sink with this insertion delay. The port budgets below count from
+the mean flop arrival, so any skew between the chip's registers at the far end of a port and the block's mean flop
+arrival comes out of the port's budget. The ECO rounds hold every clock tree cell unchanged.
 
 Port budgets
 ------------
@@ -493,23 +488,23 @@ ECO does not change the fabric clock or its budgets.
      - fast
    * - west, ``pt_in``
      - setup
-     - -0.737 to -0.315
-     - -0.458 to -0.212
-     - -0.282 to -0.152
+     - -0.590 to -0.231
+     - -0.368 to -0.158
+     - -0.229 to -0.119
    * - west, ``pt_in``
      - hold
-     - 0.407 to 0.814
-     - 0.270 to 0.500
-     - 0.180 to 0.312
+     - 0.327 to 0.666
+     - 0.218 to 0.411
+     - 0.149 to 0.260
    * - east, ``pt_out``
      - clock to output at 10 fF
-     - 2.119 to 2.563
-     - 1.316 to 1.579
-     - 0.870 to 1.028
+     - 2.154 to 2.614
+     - 1.340 to 1.611
+     - 0.881 to 1.049
 
 The ECO revision's and the grade's views give the same figures. Between two abutted slices, the east pins of one
 meet the west pins of the next with no wire between them. Taking the worst bit against the worst bit, setup has
-6.666 - 0.200 - 2.563 + 0.315 = 4.218 ns to spare at the slow corner, and hold 0.870 - 0.312 - 0.050 = 0.508 ns at
+6.666 - 0.200 - 2.614 + 0.231 = 4.083 ns to spare at the slow corner, and hold 0.881 - 0.260 - 0.050 = 0.571 ns at
 the fast corner. Both margins are before the skew between the two slices' ``clk_fabric`` pins and before any OCV
 derate, which the models do not carry. The setup and hold figures hold for an ideal edge at ``pt_in``, because the
 models carry no input driver. A chip that places other logic
@@ -563,10 +558,10 @@ at other points, and the block must then be analysed again with those points.
 
 Sign-off's static IR-drop analysis feeds each rail at these points only, at the typical corner and at the power of the
 testbench's sustained workload. The specification's limit of 3% per rail covers the whole path from the chip's supply
-to the cells, and the drops of the chip grid and of the block add. The block takes at most 0.144% of it on ``VDD`` and
-0.112% on ``VSS`` (the largest figure of the three revisions), so the chip grid and package may drop up to 2.856% on
-``VDD`` and 2.888% on ``VSS`` at the feed points under the same activity. The block's own sign-off holds its part to
-the whole 3%.
+to the cells, and the drops of the chip grid and of the block add. The block takes at most 0.131% of it on ``VDD``
+and 0.143% on ``VSS`` (the largest figures of the three revisions, both in the 133 MHz grade), so the chip grid and
+package may drop up to 2.869% on ``VDD`` and 2.857% on ``VSS`` at the feed points under the same activity. The
+block's own sign-off holds its part to the whole 3%.
 
 .. list-table:: Static IR drop at the workload's power
    :header-rows: 1
@@ -577,44 +572,44 @@ the whole 3%.
      - ``VSS``
    * - base
      - 8.695 ns
-     - 0.144% (1.72 mV)
-     - 0.112% (1.35 mV)
+     - 0.118% (1.41 mV)
+     - 0.125% (1.49 mV)
    * - ECO
      - 8.403 ns
-     - 0.144% (1.72 mV)
-     - 0.112% (1.34 mV)
+     - 0.118% (1.41 mV)
+     - 0.129% (1.54 mV)
    * - 133 MHz grade
      - 7.518 ns
-     - 0.144% (1.72 mV)
-     - 0.112% (1.34 mV)
+     - 0.131% (1.57 mV)
+     - 0.143% (1.71 mV)
 
 The power is sign-off's, at the typical corner with the activity of the testbench's ``test=workload`` run, which runs
-``clk_core`` at the revision's own period. Release 1.2 has 47 clock gates (40 on ``clk_core`` and 7 on ``clk_ring``)
+``clk_core`` at the revision's own period. Release 1.3 has 47 clock gates (40 on ``clk_core`` and 7 on ``clk_ring``)
 where release 1.1 had 16, and builds its clock trees from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` below each clock pin's
-``sg13g2_buf_16``, where release 1.1 used ``sg13g2_buf_16`` throughout. In every revision the total is 31% to 32% and
-the clock network 59% below release 1.1's.
+``sg13g2_buf_16``, where release 1.1 used ``sg13g2_buf_16`` throughout. In every revision the
+total is 31% to 32% and the clock network 59% below release 1.1's.
 
 .. list-table:: Power at the workload, typical corner
    :header-rows: 1
 
    * - revision
-     - power, release 1.2
-     - clock network, release 1.2
+     - power, release 1.3
+     - clock network, release 1.3
      - power, release 1.1
      - clock network, release 1.1
    * - base
      - 38.46 mW
-     - 8.50 mW
+     - 8.51 mW
      - 55.95 mW
      - 20.93 mW
    * - ECO
      - 39.24 mW
-     - 8.74 mW
+     - 8.75 mW
      - 57.20 mW
      - 21.53 mW
    * - 133 MHz grade
-     - 41.93 mW
-     - 9.58 mW
+     - 41.94 mW
+     - 9.59 mW
      - 61.53 mW
      - 23.59 mW
 
@@ -634,10 +629,10 @@ every chain to ``scan_chains.txt`` in its reports and prints each chain's length
      - flops
    * - 0 to 4
      - ``clk_core``
-     - 767 each
+     - 768 each
    * - 5
      - ``clk_core``
-     - 764
+     - 763
    * - 6
      - ``clk_fabric``
      - 290
@@ -645,15 +640,15 @@ every chain to ``scan_chains.txt`` in its reports and prints each chain's length
      - ``clk_ring``
      - 402
 
-The chains hold 5,291 flops. The ECO keeps the netlist function, scan chains included, so the lengths are the same in
-every revision. In the release 1.2 run the shift simulation passed on all three databases.
+The chains hold 5,295 flops. The ECO keeps the netlist function, scan chains included, so the lengths are the same in
+every revision. In the release 1.3 run the shift simulation passed on all three databases.
 
 To shift, hold every reset input high, ``scan_mode`` high and ``scan_en`` high, and run each clock at 20 ns.
 ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` selects ``SCD`` on every flop and opens every clock
 gate through its test enable. The clocks stay asynchronous in shift mode, so each domain's chains are shifted by
 their own clock, and every scan port has the shift budget given under Port budgets. With a chain of L flops, the
-bit applied at edge n is seen on ``scan_out[i]`` after edge n + L - 1, so the longest chain is loaded in 767 cycles
-(15.34 us).
+bit applied at edge n is seen on ``scan_out[i]`` after edge n + L - 1, so the longest chain is loaded in 768 cycles
+(15.36 us).
 
 The constraints have two modes, functional and shift, and no capture mode. Both hold ``scan_en`` constant at
 sign-off. Only the flow times its changes, with 12 ns of the 20 ns shift period from the port to the flops.
@@ -760,20 +755,24 @@ unless the check prints ``VIEWS CHECK PASS``.
      - each model read by OpenSTA
      -
 
-In the release 1.2 run all 48 items pass on the views of each revision (``48 passed, 0 failed`` in all three check
-logs). In each, the largest arc difference is 0.15 ps (clock to ``ring_out_data[0]``, rising), and 396 drivers without
-loads are left unannotated. The 119 MHz revision's LEF, netlist and Liberty views are byte for byte the base's. The
-grade's LEF view is the base's too, and its Liberty views differ from the base's by at most 161 ps (the setup arc
-at ``img_ready`` at the slow corner, which is smaller in the grade). ``make views-check-bad`` runs the check on a LEF
-without ``img_data[0]`` and on a slow model whose setup arc at ``smp_i[0]`` is 10 ps off. It requires both to fail,
-with ``FAIL lef pin img_data[0]: not in the LEF`` and ``FAIL liberty arc setup smp_i[0] rise``. The target is not part of
-``make signoff`` and was not run on the views of release 1.2. Run by hand on the base views of release 1.0, both
+In the release 1.3 run all 48 items pass on the views of each revision (``48 passed, 0 failed`` in all three check
+logs). In each, the largest arc difference is 0.10 ps (clock to ``ring_out_data[0]``, rising), and 384 drivers without
+loads are left unannotated. The LEF views of the two ECO revisions are byte for byte the base's, while their netlists
+and Liberty views are not. In both, the hold buffers behind ``scan_in[2]`` and ``scan_in[3]`` move the setup and
+hold arcs of those two inputs by up to 0.957 ns at the slow corner, the other scan inputs move by up to 0.107 ns and
+the scan outputs by up to 11 ps. Every other arc of the 119 MHz revision lies within 0.05 ps of the base's, and every
+other arc of the grade within 4.9 ps (clock to ``img_data[25]``, rising, at the slow corner).
+
+``make views-check-bad`` runs the check on a LEF without ``img_data[0]`` and on a slow model whose setup arc at
+``smp_i[0]`` is 10 ps off. It requires both to fail, with ``FAIL lef pin img_data[0]: not in the LEF`` and
+``FAIL liberty arc setup smp_i[0] rise``. The target is not part of ``make signoff`` and was not run on the views of
+release 1.3. Run by hand on the base views of release 1.0, both
 copies failed as required (the moved arc read a difference of +9.99 ps).
 
 Sign-off state
 --------------
 
-All three revisions pass sign-off in the release 1.2 run (commit 8b14680, runs/2026-12-25-release-1.2-clean.rst).
+All three revisions pass sign-off in the release 1.3 run (commit 18276fb, runs/2026-12-26-release-1.3.rst).
 Their views, written by ``make views-base``, ``make views-eco`` and ``make views-eco133`` in the same run, are the
 ones for hand-off. The ``--release`` runs of ``signoff`` are not part of ``make signoff`` and are not reported here.
 
@@ -783,7 +782,7 @@ ones for hand-off. The ``--release`` runs of ``signoff`` are not part of ``make 
    SIGNOFF PASS sarp_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS sarp_slice_eco133: 30 passed; not applicable: rebuilt, levels, faults, record
 
-.. list-table:: Sign-off figures of the release 1.2 run
+.. list-table:: Sign-off figures of the release 1.3 run
    :header-rows: 1
 
    * - figure
@@ -795,45 +794,45 @@ ones for hand-off. The ``--release`` runs of ``signoff`` are not part of ``make 
      - 8.403 ns
      - 7.518 ns
    * - setup slack, worst of both modes and three corners
-     - +0.540 ns
-     - +0.248 ns
-     - +0.057 ns
+     - +0.590 ns
+     - +0.298 ns
+     - +0.081 ns
    * - hold slack, worst of both modes and three corners
-     - +0.049 ns
+     - +0.033 ns
      - +0.049 ns
      - +0.049 ns
    * - ``clk_core`` mean arrival at the registers, slow corner (``clock_latency_ns``)
-     - 3.115 ns
-     - 3.115 ns
+     - 3.116 ns
+     - 3.116 ns
      - 3.116 ns
    * - clock skew (``clock_skew_ns``)
-     - 0.805 ns
-     - 0.805 ns
-     - 0.805 ns
+     - 1.103 ns
+     - 1.103 ns
+     - 1.103 ns
    * - ``clk_core`` port registers, largest distance from the mean arrival, slow corner (limit)
-     - 0.333 ns functional (0.5 ns), 0.418 ns shift (0.6 ns)
-     - 0.333 ns, 0.418 ns
-     - 0.334 ns, 0.418 ns
+     - 0.278 ns functional (0.5 ns), 0.585 ns shift (0.6 ns)
+     - 0.278 ns, 0.585 ns
+     - 0.278 ns, 0.585 ns
    * - largest slew at a flop's clock pin, typical corner (limit)
-     - 99.6 ps (150 ps)
-     - 99.6 ps
-     - 99.6 ps
-   * - static IR drop, worse rail (``VDD``)
-     - 0.144%
-     - 0.144%
-     - 0.144%
+     - 125.2 ps (150 ps)
+     - 125.2 ps
+     - 125.2 ps
+   * - static IR drop, worse rail
+     - 0.125% (``VSS``)
+     - 0.129% (``VSS``)
+     - 0.143% (``VSS``)
    * - changed instances (``make eco-count``)
      -
-     - 0 (limit 4%)
-     - 41, 0.081% (limit 4%), 0.107% by sign-off's formula
+     - 3, 0.006% (limit 4%), 0.006% by sign-off's formula
+     - 74, 0.147% (limit 4%), 0.143% by sign-off's formula
    * - routing, DRC, LVS
      - clean
      - clean
      - clean
    * - nets with new wires (``nets_rerouted``)
      -
-     - 0
-     - 120 (120 at the round)
+     - 5 (5 at the round)
+     - 172 (173 at the round)
 
 .. list-table:: Worst slack by mode and corner, setup / hold (ns)
    :header-rows: 1
@@ -843,42 +842,49 @@ ones for hand-off. The ``--release`` runs of ``signoff`` are not part of ``make 
      - 119 MHz
      - 133 MHz grade
    * - functional, slow
-     - +0.540 / +0.106
-     - +0.248 / +0.106
-     - +0.057 / +0.107
+     - +0.590 / +0.067
+     - +0.298 / +0.067
+     - +0.081 / +0.067
    * - functional, typical
-     - +1.916 / +0.060
-     - +1.862 / +0.060
-     - +1.481 / +0.061
+     - +1.877 / +0.053
+     - +1.877 / +0.053
+     - +1.440 / +0.054
    * - functional, fast
-     - +2.257 / +0.049
-     - +2.257 / +0.049
-     - +2.239 / +0.049
+     - +2.234 / +0.033
+     - +2.234 / +0.049
+     - +2.204 / +0.049
    * - shift, slow
-     - +4.607 / +0.106
-     - +4.607 / +0.106
-     - +4.607 / +0.107
+     - +5.030 / +0.067
+     - +5.031 / +0.067
+     - +5.031 / +0.067
    * - shift, typical
-     - +7.243 / +0.060
-     - +7.243 / +0.060
-     - +7.243 / +0.061
+     - +7.594 / +0.053
+     - +7.594 / +0.053
+     - +7.594 / +0.053
    * - shift, fast
-     - +8.778 / +0.049
-     - +8.778 / +0.049
-     - +8.778 / +0.049
+     - +8.982 / +0.033
+     - +8.982 / +0.049
+     - +8.982 / +0.049
 
-What the grade's round changed against the base: 35 cells sized up and like pins swapped on 6 cells, 41 of 50,339
-instances (0.081%). At 7.518 ns the routed base failed 42 endpoints at the round's timer, the worst at -0.637 ns,
-headed by the block exponent's ``block_bits`` and the crossbar's read addresses. The sized cells are 29 gates and
-inverters (18 of them ``sg13g2_nor2_1`` to ``sg13g2_nor2_2``), five placement buffers (one ``sg13g2_buf_4`` to
-``sg13g2_buf_8``, the others one size up) and one flop, ``u_engine.multiplier[1].u_twiddle_mult.product_i[18]``
-(``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``). They lie between x = 670 and 1,720 um, 18 of them in the logic
-column between x = 1,000 and 1,100 um and y = 400 and 580 um. No cell was added or removed, the legalizer shifted 19
-of the sized cells by at most 7.6 um, and no clock tree cell or pin changed. The round routed the 106 nets of the
-changed cells again, and 105 of them got new wires. With 13 held nets beside them, which kept the router's wire after
-the round's wire check, and 2 nets that had lost their wire in global route, the round gave 120 nets new wires. It
-kept the base's wire on every other net, and sign-off counts 120 nets with new wires as well. The grade's timing
-models, written by ``make views-eco133``, give the budgets of the Port budgets section at 7.518 ns.
+What the grade's round changed against the base: 28 cells sized up, like pins swapped on 9 cells, 2 enable buffers
+and 2 hold buffers added and 33 other cells moved, 74 of 50,364 instances (0.147%). At 7.518 ns the routed base
+failed 12 endpoints at the round's timer, the worst at -0.587 ns. They are headed by the block exponent's
+``block_bits`` and the enables of the bank 6, bank 7 and bank 0 clock gates, followed by bank 6's SRAM enable, bank
+addresses and two of the crossbar's write addresses. The sized cells are 23 gates and inverters (7 of them
+``sg13g2_nor2_1`` to ``sg13g2_nor2_2`` and 7 ``sg13g2_a21oi_1`` to ``sg13g2_a21oi_2``), four placement buffers and
+one flop, ``u_engine.multiplier[1].u_twiddle_mult.product_q[18]`` (``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``).
+Thirteen of them lie in one row at y = 1,104 to 1,108 um between x = 1,597 and 1,891 um, and ten in the logic column
+between x = 1,000 and 1,100 um and y = 470 and 670 um. After sizing and pin swaps the enables of the bank 6 and bank 7
+clock gates stood at -0.079 ns and +0.034 ns against the round's 0.1 ns margin, so the round placed an
+``sg13g2_buf_8`` beside the ``sg13g2_or2_2`` that drives each of them. The hold repair then put an
+``sg13g2_dlygate4sd3_1`` behind ``scan_in[2]`` and ``scan_in[3]``, as in the 119 MHz round. The legalizer shifted the
+33 moved cells, the two enable drivers among them, and 7 of the sized cells by at most 4.32 um, and no clock tree cell
+or pin changed. The round routed the 156 nets of the changed cells again, and 155 of them got new wires. With 16 held
+nets beside them, which kept the router's wire after the round's wire check, and 2 nets that had lost their wire in
+global route, the round gave 173 nets new wires. It kept the base's wire on every other net. Sign-off counts 172 nets with new
+wires, and the net between the two counts was not traced. Global route's antenna repair added 5 diodes, which the count leaves out as it does
+every antenna cell. The grade's timing models, written by ``make views-eco133``, give the budgets of the Port budgets
+section at 7.518 ns.
 
 Checks left out
 ---------------
@@ -895,19 +901,17 @@ Checks left out
        end, back end, wells) run and are clean. ``make full-deck`` ran the whole deck on release 1.1's base GDS and
        its signed-off 133 MHz GDS, and every rule finished with 0 markers on both, in 5 hours 45 and 5 hours 30
        minutes (LU.c and LU.c1 alone 5 hours 41 and 5 hours 25 minutes on one core). It has not been run on the
-       GDS of release 1.2.
+       GDS of release 1.3.
      - the extra rules take longer than ``make signoff`` on this 4.4 mm\ :sup:`2` die
-       (runs/2026-12-24-full-deck.rst), and the release bars leave them out above 10,000 cells. The 119 MHz
-       revision holds the base's layout, so a run on the base's GDS covers it
+       (runs/2026-12-24-full-deck.rst), and the release bars leave them out above 10,000 cells
    * - density
      - ``signoff`` checks no density, and the block's GDS holds no fill shapes
      - fill and its density checks are left to the chip, whose fill covers the block
    * - antenna decks
      - the kit's ``antenna.drc`` as installed and in its stricter form (``make antenna-decks``) in every sign-off
-       run. On release 1.1's base GDS and its signed-off 133 MHz GDS both forms reported 0 markers. On release 1.2's
-       base GDS the installed deck reports 12 markers on two delay cells at ``pt_in[63]`` and ``pt_in[79]`` (Ant.b,
-       ratios 203.3 and 201.0 against 200) and the stricter form 48, and on the grade's GDS the same counts. They
-       stand open (README).
+       run. On release 1.1's base GDS and its signed-off 133 MHz GDS both forms reported 0 markers, and on release
+       1.3's base GDS and 133 MHz GDS both forms report 0 markers as well. The decks have not been run on the
+       119 MHz GDS of release 1.3.
      - sign-off's own antenna check is the one that signs off, and ``make signoff`` does not run the decks
    * - four-state reset simulation
      - runs on the RTL only, not on any netlist, so it is the same check for every revision
@@ -946,7 +950,7 @@ Checks left out
      - it runs at the slow and fast corners on the flow's own extraction. Sign-off's clock check covers the clock pin
        slew at the typical corner and the port registers at every corner.
    * - clock slew at clock gates and SRAMs
-     - sign-off's clock slew limit of 150 ps at the typical corner, which it applies to the 5,291 flop clock pins
+     - sign-off's clock slew limit of 150 ps at the typical corner, which it applies to the 5,295 flop clock pins
        only
      - the library's slew limits still apply to those pins in sign-off's electrical check, which passes, and the
        clock tree report gives their largest slew (Insertion delay)

@@ -553,7 +553,8 @@ route's repair still put delay cells there, as in release 1.1: the release 1.3
 base has 155 of them on the 201 input port nets. Such a cell can come out over
 the kit antenna deck's Ant.b ratio, which neither sign-off's antenna check nor
 the flow's reads, so ``make antenna-decks`` is run on each release's GDS. On
-the release 1.3 base it finds 0 markers in both forms. Only the new and resized
+the GDS of the release 1.3 base and 133 MHz grade it finds 0 markers in both
+forms. Only the new and resized
 cells are legalized, every other cell being locked, and only the nets whose
 pins changed or moved are routed again. repair_design is not run there,
 because the timer has no parasitics for the nets that it adds and it built

@@ -277,3 +277,13 @@ worst hold slack of the run's own report. Area is the standard-cell area without
      - not run
      -
      - 2026-12-26-release-1.3.rst
+   * - release 1.3 from a clean checkout, three revisions, ``make signoff``
+     - 18276fb (whole flow from an empty build folder; sign-off in a second ``make signoff`` on that build)
+     - sign-off and ``--release`` of three revisions
+     - +0.590 (base), +0.298 (119 MHz), +0.081 (133 MHz)
+     - 0
+     - +0.033 (base), +0.049 (119 MHz, 133 MHz)
+     - 0
+     - 0 (all three; 173 nets with new wires in the 133 MHz round, 172 by sign-off); kit's antenna deck 0 markers on the base and grade GDS, stricter form 0
+     - 763,376 (base), 763,409 (119 MHz), 763,657 (133 MHz)
+     - 2026-12-26-release-1.3.rst
