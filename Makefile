@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/sarp_slice.toml
 
-.PHONY: all check-model cases bank-schedule ci ci-signoff signoff model
+.PHONY: all check-model cases bank-schedule ci ci-signoff mult2-rtl bench-mult2 signoff model
 
 all: ci
 
@@ -27,7 +27,22 @@ bank-schedule:
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci: check-model bank-schedule ci-signoff eco-lock ci-place
+# the testbench with two twiddle multipliers, on a copy of the RTL whose package
+# sets TWIDDLE_MULTIPLIERS to 2
+MULT2_BENCH = build/mult2-bench
+mult2-rtl:
+	rm -rf $(MULT2_BENCH)
+	mkdir -p $(MULT2_BENCH)/rtl
+	cp rtl/*.sv $(MULT2_BENCH)/rtl/
+	sed -i 's/\(localparam int TWIDDLE_MULTIPLIERS = \)3;/\12;/' $(MULT2_BENCH)/rtl/sarp_pkg.sv
+	grep -q 'TWIDDLE_MULTIPLIERS = 2;' $(MULT2_BENCH)/rtl/sarp_pkg.sv
+	sed 's#"rtl/#"$(MULT2_BENCH)/rtl/#' design.json > $(MULT2_BENCH)/design.json
+	test $$(grep -c '"$(MULT2_BENCH)/rtl/' $(MULT2_BENCH)/design.json) -eq $$(grep -c '"rtl/' design.json)
+
+bench-mult2: mult2-rtl
+	$(SIGNOFF) run signoff/sarp_slice_mult2.toml --only design,bench,faults --out build/signoff/sarp_slice_mult2
+
+ci: check-model bank-schedule ci-signoff bench-mult2 eco-lock ci-place
 
 # full sign-off of every revision from a clean checkout, outside CI
 # Every step runs, and the target fails when any of them failed. The base's
@@ -49,6 +64,7 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory bench-mult2 || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory power-sources-check || status=1; \
 	$(MAKE) --no-print-directory views-base || status=1; \

@@ -22,7 +22,8 @@ concrete failing case. The table gives the fix now in the specification and the 
      - Every bank grants in the order engine write-back, writer, image reader, engine read. Only the engine's
        read issue stalls. The writer buffers at least two words.
      - Bank-schedule check (both multiplier counts). Testbench run with sparse valid followed by the next pulse
-       at 1,300 cycles.
+       at 1,300 cycles, also at two multipliers (``make bench-mult2``), where the image matches and the range
+       check fails on pulses beyond the pulse length limit.
    * - R2
      - With patch framing by pulse count alone, a core reset during pulse 10 makes pulse 11 row 0, and every later
        patch straddles two front-end patches.

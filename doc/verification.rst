@@ -306,9 +306,58 @@ above) and 94. Coverage stayed at 99.6% of lines and 99.1% of branches.
        the later groups of an azimuth column pair, and each column pair starts with a first group that loads it
        again, while no range pass issues during the azimuth pass. By reasoning, not by proof, no output changes.
 
-Only the configured multiplier count is simulated, because the testbench overrides no parameter. The review case of
-sparse ``smp_valid`` with two multipliers, where even unbroken pulses overlap the next one, is covered by the
-bank-schedule check alone.
+Two multipliers
+---------------
+
+The sign-off bench, coverage and mutation checks simulate the configured count of three twiddle multipliers, because
+the testbench overrides no parameter. Code that only two multipliers elaborate, such as the factor indexes that the
+engine's plan stage sets for a pairs group with two multipliers, is then outside every check, and no output at
+three multipliers can show a fault in it.
+
+``make bench-mult2`` therefore writes a copy of the RTL whose package sets ``TWIDDLE_MULTIPLIERS`` to 2, with a design
+file that names the copy (``make mult2-rtl``, under ``build/mult2-bench``), and runs the design, bench and faults
+checks of ``signoff/sarp_slice_mult2.toml`` on it with the unchanged testbench. It is part of ``make ci`` and
+``make signoff``. Coverage and mutants are not run at two multipliers.
+
+With the RTL and testbench of release 1.3 (commit 18276fb), nine of the twelve runs pass at two multipliers. The
+workload run measures 1,036 cycles from a pulse's last sample to ``evt_pulse_done`` (bound 1,200) and 24,909 cycles
+for the azimuth pass and readout (bound 36,000). Three runs fail, and stand in ``tb/pending``. Their inputs lie
+outside the operating limits for two multipliers, or their expected image rests on edge counts found for three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Failure at two multipliers
+   * - ``framing``
+     - 16 errors, all from the range check at the end of the run, and the image matches the model. The 12 printed
+       are pulses done 1,412 to 1,556 cycles after their last sample. Each is the first or second pulse after a
+       pulse of one sample in five, whose 256th sample comes 1,276 cycles after its start, beyond the 600-cycle
+       pulse length for which the range bound is specified.
+   * - ``gap``
+     - The run sends the next patch 16,200 cycles after the last sample, the smallest gap for three multipliers.
+       With two it is 22,100, so ``evt_error`` rises and two of the three images never complete.
+   * - ``switch``
+     - The run writes the switch word 230 edges after the last sample of row 14, an edge count found for three
+       multipliers. The 12 beats printed equal the model's image with the new word used from row 14 on, so with two
+       multipliers the word lands before the reference pass of row 14 starts, which the Interface specification
+       allows. All 4,096 beats differ from the case, which expects the new word from row 15 on. Pulses 15 and 16
+       follow row 14, whose 256th sample comes 1,100 cycles after its start, and are done 1,492 and 1,369 cycles
+       after their last sample.
+
+The model's images with the switch after other rows were computed with a probe script that is not part of the
+project.
+
+The faults check plants ``tests/cases/faults/mult2_pairs_index.patch``, which inverts the test for a pairs group where
+the plan stage sets the factor indexes with two multipliers. Pairs groups then read table index 0, and groups of the
+other kinds without twiddles get the pairs' indexes. With it the workload run fails on beat 1 of the first image
+(``BENCH FAIL image: random beat 1 (row 0, word 1): data fb85038304470042 exponent 16 last 0, expected
+f70a0706088f0087 15 0``). In the bench check of a copy with this change, every run fails but ``ring``. At three
+multipliers the changed line lies in the arm of a constant test that is never taken, so no output changes.
+
+The review case of sparse ``smp_valid`` with two multipliers, where even unbroken pulses overlap the next one, is
+covered by the bank-schedule check and by the ``framing`` run at two multipliers, whose image matches the model.
 
 Scan shift simulation
 ---------------------
