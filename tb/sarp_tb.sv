@@ -32,7 +32,7 @@ module sarp_tb;
   localparam int PULSE_SPACING = 1300;
   localparam int PATCH_SPACING = 80000;
   localparam int PATCH_IDLE = 4096;
-  localparam int GAP = 16200;
+  localparam int GAP = (sarp_pkg::TWIDDLE_MULTIPLIERS == 3) ? 16200 : 22100;
   localparam int IDLE_PENDING = 32;
   localparam int RANGE_BOUND = 2400 / sarp_pkg::TWIDDLE_MULTIPLIERS;
   localparam int AZIMUTH_BOUND = 72000 / sarp_pkg::TWIDDLE_MULTIPLIERS;
@@ -486,8 +486,8 @@ module sarp_tb;
     $display("FIGURE multipliers %0d", sarp_pkg::TWIDDLE_MULTIPLIERS);
   endtask
 
-  // sparse and long pulses at the 1,300-cycle spacing, an incomplete patch, a short pulse,
-  // a start after 4,095 idle edges and a 33rd start
+  // sparse pulses up to the pulse length limit and long pulses at the 1,300-cycle spacing, an incomplete patch,
+  // a short pulse, a start after 4,095 idle edges and a 33rd start
   task automatic run_framing();
     sarp_tb_case first;
     sarp_tb_case second;
@@ -508,10 +508,12 @@ module sarp_tb;
     fork
       begin
         for (int row = 0; row < 32; row++) begin
+          // one sample in two, random gaps, and a start sample with the rest ending at the limit
           case (row % 4)
-            0: samples.pulse(first, row, 256, 3, at + row * PULSE_SPACING, 1'b1);
-            1: samples.pulse(first, row, 256, 5, at + row * PULSE_SPACING, 1'b1);
-            2: samples.pulse(first, row, 256, 0, at + row * PULSE_SPACING, 1'b1);
+            0: samples.pulse(first, row, 256, 2, at + row * PULSE_SPACING, 1'b1);
+            1: samples.pulse(first, row, 256, 0, at + row * PULSE_SPACING, 1'b1);
+            2: samples.split_pulse(first, row, 1, at + row * PULSE_SPACING,
+                                   at + row * PULSE_SPACING + samples.PULSE_LENGTH - 254);
             default: samples.pulse(first, row, 256 + 300, 1, at + row * PULSE_SPACING, 1'b1);
           endcase
         end
@@ -752,43 +754,29 @@ module sarp_tb;
     void'(check_range());
   endtask
 
-  // A REF_DATA word for an address of F4 group 63 of row R, written during that row's F4, must land after the
-  // group's store reads. Row R (even) sends its start sample, and its other samples from SWITCH_RESUME edges
-  // later, so that its range pass overlaps pulse R + 1. That pulse sends samples 0 to 3 at once and holds
-  // samples 4 and 5 until word 2, which shares a bank with word 127 of row R, is written at the first edge that
-  // could issue group 63. The group then stalls for that edge after the two store reads of group 62, with the
-  // word queued. SWITCH_STALL and SWITCH_WRITE count from the last sample of row R. The three counts were found
-  // for three multipliers, and the image shows only that the word landed between the F4 passes of R and R + 1.
-  localparam int SWITCH_RESUME = 846;
-  localparam int SWITCH_STALL = 347;
-  localparam int SWITCH_WRITE = 230;
+  // The REF_DATA word for an address of F4 group 63 of row R reaches the core about 65 edges after its write
+  // starts. SWITCH_WRITE puts it in the middle of the F4 pass of row R, which runs from about 210 to 350 edges after
+  // the row's last sample with three multipliers and from about 395 to 555 with two. The engine leaves the store
+  // unread in some cycles of that pass, where a queue that ignored the pass would write the word.
+  localparam int SWITCH_WRITE = (sarp_pkg::TWIDDLE_MULTIPLIERS == 3) ? 215 : 410;
 
   task automatic run_switch();
     sarp_tb_case source;
     int          row;
     logic [8:0]  address;
     logic [47:0] word;
-    longint      at;
-    longint      last;
     int          waited;
 
     source = new("range_switch");
     source.read_switch(row, address, word);
-    if (row % 2 != 0 || row > 30 || address[8:1] != 8'd63 || source.reference[address] == word)
+    if (row > 30 || address[8:1] != 8'd63 || source.reference[address] == word)
       fail($sformatf("switch after row %0d to word %h at %0d cannot be driven", row, word, address));
     download(source);
     ring.write_register(REF_ADDR, 64'(address));
 
     sink.expect_image(source);
-    at = patch_at();
     fork
-      begin
-        samples.rows(source, at, PULSE_SPACING, 1, 0, row - 1, row);
-        samples.split_pulse(source, row, 1, at + row * PULSE_SPACING, at + row * PULSE_SPACING + SWITCH_RESUME);
-        last = samples.latest;
-        samples.split_pulse(source, row + 1, 4, at + (row + 1) * PULSE_SPACING, last + SWITCH_STALL);
-        samples.rows(source, at + (row + 2) * PULSE_SPACING, PULSE_SPACING, 1, row + 2, 31, 30 - row);
-      end
+      samples.patch(source, patch_at(), PULSE_SPACING, 1);
       begin
         while (samples.last_sample.size() <= row)
           @(posedge clk_core);
@@ -1367,6 +1355,22 @@ module sarp_tb;
   // held to the range bound.
   localparam int HOLD_CYCLES = 40;
 
+  // Rows 0 to READOUT_ROWS - 1 come at the 1,300-cycle spacing, during the readout of the previous image. The
+  // later rows are spread so that the next patch, GAP cycles after the last sample, starts PATCH_SPACING cycles
+  // after this one.
+  localparam int READOUT_ROWS = 8;
+
+  task automatic gap_patch(input sarp_tb_case source, input longint at);
+    longint first;
+    longint span;
+
+    samples.rows(source, at, PULSE_SPACING, 1, 0, READOUT_ROWS - 1, READOUT_ROWS);
+    first = at + (READOUT_ROWS - 1) * PULSE_SPACING;
+    span = at + PATCH_SPACING - GAP - 255 - first;
+    for (int row = READOUT_ROWS; row < 32; row++)
+      samples.pulse(source, row, 256, 1, first + (row - READOUT_ROWS + 1) * span / (32 - READOUT_ROWS), 1'b1);
+  endtask
+
   task automatic run_gap();
     sarp_tb_case cases [3];
     longint      last [3];
@@ -1383,9 +1387,9 @@ module sarp_tb;
     end
     download(cases[0]);
 
-    samples.patch(cases[0], patch_at(), PULSE_SPACING, 1);
+    gap_patch(cases[0], patch_at());
     last[0] = samples.latest;
-    samples.patch(cases[1], last[0] + GAP, PULSE_SPACING, 1);
+    gap_patch(cases[1], last[0] + GAP);
     last[1] = samples.latest;
 
     // img_ready is sampled low at exactly HOLD_CYCLES edges, and the count is final once it is high again
@@ -1400,7 +1404,7 @@ module sarp_tb;
     held = sink.ready_low;
     if (held < 1 || held > HOLD_CYCLES || sink.beat >= 128)
       fail($sformatf("img_valid high with img_ready low in %0d cycles of row 0, beat %0d", held, sink.beat));
-    samples.patch(cases[2], last[1] + GAP + held, PULSE_SPACING, 1);
+    gap_patch(cases[2], last[1] + GAP + held);
     last[2] = samples.latest;
     wait_images(3, AZIMUTH_BOUND + 1000);
     check_status("after the gap run", 4'b0000, 96, 3);

@@ -9,6 +9,9 @@ module sarp_tb_samples (
 
   localparam longint PHASE_PS = 1000;
 
+  // latest edge of the 256th sample, counted from the start sample
+  localparam int PULSE_LENGTH = 600;
+
   function automatic longint core_edge();
     return (longint'($realtime / 1ps) - PHASE_PS) / period_ps;
   endfunction
@@ -68,17 +71,40 @@ module sarp_tb_samples (
     drive_idle();
   endtask
 
-  // one pulse of count valid samples from edge at, one every stride edges (stride 0 gives random
-  // gaps of 0 to 3 edges). Samples past the 256th carry random data. Returns with the last sample driven.
+  // sample edges and the pulse length check
+  function automatic void taken(input int index, input bit count_done);
+    latest = core_edge() + 1;
+    if (index == 0)
+      first_sample.push_back(core_edge() + 1);
+    if (index == 255) begin
+      last_sample.push_back(core_edge() + 1);
+      if (latest - first_sample[$] > PULSE_LENGTH)
+        fail($sformatf("256th sample %0d edges after the start sample", latest - first_sample[$]));
+      if (count_done)
+        counted.push_back(core_edge() + 1);
+    end
+  endfunction
+
+  // one pulse of count valid samples from edge at, one every stride edges. Stride 0 gives random gaps of 0 to 3
+  // edges, shortened where the 256th sample would come later than PULSE_LENGTH edges after the start.
+  // Samples past the 256th carry random data. Returns with the last sample driven.
   task automatic pulse(input sarp_tb_case source, input int row, input int count, input int stride,
                        input longint at, input bit count_done);
     int          gap;
+    int          spare;
     logic [31:0] word;
 
     wait_for(at);
+    spare = PULSE_LENGTH - 255;
     for (int index = 0; index < count; index++) begin
       if (index > 0) begin
-        gap = (stride == 0) ? $urandom_range(3) : stride - 1;
+        gap = stride - 1;
+        if (stride == 0) begin
+          gap = $urandom_range(3);
+          if (gap > spare)
+            gap = spare;
+          spare -= gap;
+        end
         repeat (gap) begin
           drive_idle();
           step();
@@ -89,14 +115,7 @@ module sarp_tb_samples (
       smp_start <= (index == 0);
       smp_i <= word[15:0];
       smp_q <= word[31:16];
-      latest = core_edge() + 1;
-      if (index == 0)
-        first_sample.push_back(core_edge() + 1);
-      if (index == 255) begin
-        last_sample.push_back(core_edge() + 1);
-        if (count_done)
-          counted.push_back(core_edge() + 1);
-      end
+      taken(index, count_done);
       if (index < count - 1)
         step();
     end
@@ -120,13 +139,7 @@ module sarp_tb_samples (
       smp_start <= (index == 0);
       smp_i <= word[15:0];
       smp_q <= word[31:16];
-      latest = core_edge() + 1;
-      if (index == 0)
-        first_sample.push_back(core_edge() + 1);
-      if (index == 255) begin
-        last_sample.push_back(core_edge() + 1);
-        counted.push_back(core_edge() + 1);
-      end
+      taken(index, 1'b1);
       if (index < 255)
         step();
     end
