@@ -14,16 +14,16 @@ concrete failing case. The table gives the fix now in the specification and the 
      - Fix
      - Covered by
    * - R1
-     - A pulse with ``smp_valid`` high one cycle in three ends 765 cycles after its start, so its passes run to
-       about cycle 1,446, while the next pulse starts legally at 1,300. If the writer may take a bank that is due
-       for a write-back, the write-back is lost, because the pipeline cannot stall. With two multipliers the
-       overlap happens with unbroken valid (256 + 1,200 > 1,300).
+     - A pulse whose 256th sample comes 600 cycles after its start, the pulse length limit, may run its passes to
+       cycle 1,400 within the 800-cycle range bound, while the next pulse starts legally at 1,300. If the writer
+       may take a bank that is due for a write-back, the write-back is lost, because the pipeline cannot stall.
+       With two multipliers the overlap happens with unbroken valid (256 + 1,200 > 1,300).
      - serious
      - Every bank grants in the order engine write-back, writer, image reader, engine read. Only the engine's
        read issue stalls. The writer buffers at least two words.
-     - Bank-schedule check (both multiplier counts). Testbench run with sparse valid followed by the next pulse
-       at 1,300 cycles, also at two multipliers (``make bench-mult2``), where the image matches and the range
-       check fails on pulses beyond the pulse length limit.
+     - Bank-schedule check (both multiplier counts). Testbench run with sparse valid up to the pulse length limit
+       followed by the next pulse at 1,300 cycles, at both counts (``make bench-mult2``). Only at two multipliers
+       do the passes reach the next pulse.
    * - R2
      - With patch framing by pulse count alone, a core reset during pulse 10 makes pulse 11 row 0, and every later
        patch straddles two front-end patches.

@@ -26,9 +26,10 @@ The testbench consists of these parts:
    * - ``sarp_tb``
      - clocks, resets, the runs, the event monitor (``evt_pulse_done``, ``evt_error``) and the throughput figures
    * - ``sarp_tb_samples``
-     - sample driver: pulses at a given start edge, unbroken, one sample in three or five, random gaps, short and
-       long pulses, pulses sent in two unbroken parts, single samples without ``smp_start``, random ``smp_start``
-       where ``smp_valid`` is low
+     - sample driver: pulses at a given start edge, unbroken, one sample in two, random gaps, short and long
+       pulses, pulses sent in two unbroken parts, single samples without ``smp_start``, random ``smp_start`` where
+       ``smp_valid`` is low. It fails the run when a pulse's 256th sample comes later than the pulse length limit
+       allows.
    * - ``sarp_tb_sink``
      - image sink and scoreboard: random or held ``img_ready``, bit-exact comparison of ``img_data``,
        ``img_exponent`` and ``img_last``, the valid/ready rules, and the count of cycles with ``img_valid`` high
@@ -67,11 +68,13 @@ Runs
      - azimuth pass and readout within 24,000 cycles with six pass boundaries, radix-2 pass first in the
        inverse azimuth transform
    * - ``+test=framing``
-     - one sample in three and in five, random gaps and long pulses at 1,300-cycle spacing (image checked under
-       random back-pressure); an incomplete patch dropped at its 4,096th idle edge with a patch start right after
+     - one sample in two (256th sample 510 cycles after the start), random gaps of 0 to 3 cycles up to the pulse
+       length limit, a start sample followed by the other 255 samples ending at that limit, and long pulses, at
+       1,300-cycle spacing (image checked under random back-pressure); an incomplete patch dropped at its 4,096th idle edge with a patch start right after
        it; a short pulse; a start after 4,095 idle edges that is discarded; a 33rd start after a kept patch;
        ``evt_error`` three edges after each offending sample, STATUS causes and ERROR_CLEAR
-     - sparse ``smp_valid`` followed by the next pulse at 1,300 cycles, against the write-backs
+     - sparse ``smp_valid`` up to the pulse length limit followed by the next pulse at 1,300 cycles, against the
+       write-backs
    * - ``+test=limit``
      - a patch that starts as soon as row 0 of the previous image has been read (accepted, image checked), a patch
        while fewer than 123 beats are out (dropped), ``img_ready`` held low after row 3 while the next patch
@@ -122,21 +125,21 @@ Runs
        synchronization a start after 799 idle edges is discarded and one after 800 begins a patch
      - pulses 4,500 cycles apart and patches 160,000 apart with a core reset in mid-patch
    * - ``+test=gap``
-     - three patches, the second 16,200 cycles after the last sample of the first with the sink always ready, and
-       the third 16,200 cycles plus the counted cycles with ``img_valid`` high and ``img_ready`` low (40, from a
-       hold in row 0 of the second image) after the last sample of the second; all images checked, and the range
-       compression of the pulses that arrive during a readout held to the range bound
+     - three patches, each with rows 0 to 7 at 1,300-cycle spacing and the later rows spread so that the next
+       patch starts 80,000 cycles after it. The second starts at the smallest gap after the last sample of the
+       first (16,200 cycles with three multipliers, 22,100 with two) with the sink always ready, and the third at
+       that gap plus the counted cycles with ``img_valid`` high and ``img_ready`` low (40, from a hold in row 0 of
+       the second image) after the last sample of the second. All images are checked, and the range compression
+       of the pulses that arrive during a readout is held to the range bound.
      - next patch at the smallest gap, with and without ``img_ready`` held low in row 0
    * - ``+test=switch``
-     - the ``range_switch`` case, in which store word 126 changes after the range pass of row 14. Row 14 sends its
-       start sample and its other samples from 846 edges later, so that its range pass runs while pulse 15
-       starts. Pulse 15 sends samples 0 to 3 at once and samples 4 and 5 from 347 edges after the last sample of
-       row 14, so that its word 2, which is in the bank of word 127 of row 14, is written at the first edge at
-       which F4 group 63 of row 14 could issue. The REF_DATA word for address 126, written 230 edges after that
-       last sample, is queued during that F4 and waits while the group stalls for one edge after the two store
-       reads of group 62. The image is checked bit-exactly against rows 0 to 14 with the old word and rows 15 to
-       31 with the new one, and pending must clear within 1,000 ``clk_ring`` cycles.
-     - reference writes during a reference pass, with the last F4 group of a row stalled on a bank conflict
+     - the ``range_switch`` case, in which store word 126 changes after the range pass of row 14, with unbroken
+       pulses 1,300 cycles apart. The REF_DATA write for address 126 starts 215 edges after the last sample of
+       row 14 with three multipliers and 410 with two, so that the word enters the queue in the middle of row 14's
+       F4 pass, which leaves the store unread in some of its cycles. The image is checked bit-exactly against rows
+       0 to 14 with the old word and rows 15 to 31 with the new one, and pending must clear within 1,000
+       ``clk_ring`` cycles.
+     - reference writes during a reference pass
    * - ``+test=drops``
      - 25 rows of the ``random`` case dropped by a start one edge after the start of row 25, then after 4,096
        idle edges the ``small`` case (samples within -3 to 3, the same references), whose image must match the
@@ -149,9 +152,14 @@ Runs
      - patch state after a dropped patch, the reference queue after a drop in a reference pass, STATUS during a
        core reset
 
-The ``framing`` and ``switch`` runs send pulses whose 256th sample comes later than the 600 cycles of the
-operating limits (Specification, Operating limits). They check framing, images and the reference switch, and hold
-no pulse to the range bound.
+Every run keeps its pulses within the operating limits of the configured multiplier count (Specification,
+Operating limits), apart from the inputs that it sends to provoke an error: short pulses, starts after too few idle
+edges, and patches inside the gap limit. The ``limit`` run times one accepted patch from the readout itself, as
+soon as row 0 of the previous image has been read. That is 16,194 cycles after the last sample with three
+multipliers and 21,980 with two, a little inside the gap limit, which is rounded up to 16,200 and 22,100. Only the
+workload and gap runs keep patches 80,000 cycles apart. The others send a patch as soon as IDLE_LIMIT idle edges
+have passed or the readout allows it, to keep the runs short. Whether the slice accepts a patch depends only on the
+idle edges before it and on the rows of the previous image that have been read.
 
 The pending waits show that the ``references`` run crosses the reference passes: the longest, across the azimuth
 reference pass, was about 880 ``clk_ring`` cycles.
@@ -216,15 +224,18 @@ passes every check that it runs. The eleven runs reach the same 1,222 of 1,227 l
 ten. Their Verilator run time together (``rtl_simulation_s``) was 20.9 s in the bench check of the mutation run and
 17.2 s in that of the coverage run, of which the ``switch`` run took 1.2 s and 0.7 s.
 
-The ``switch`` run is seen to fail on the RTL of mutant 109 below, in which the hold drops while the stalled group
-still waits. All 4,096 image beats then differ from the case (``BENCH FAIL 4096 errors``), because group 63 of row
-14 reads the new word. The edge counts of the run were found for three multipliers with a probe of the sequencer
-and the reference store in a copy of the testbench. Counted from the last sample of row 14, the reference hold
-rose at edge 211, the word entered the queue at edge 295, group 62 issued at edge 348, word 2 of pulse 15 was
-written at edge 350 and group 63 issued at edge 351. The word is thus queued 84 edges after the hold rises and 53
-before group 62 issues, far more than the 4.6 ``clk_core`` edges of one ``clk_ring`` cycle. The image alone shows
-only that the word landed between the F4 passes of rows 14 and 15, so a change of the engine's schedule could
-leave the run passing without the stall. The mutation check is what shows that the run reaches it.
+The ``switch`` run fails at both multiplier counts on a copy of the RTL whose reference queue ignores the reference
+pass (``drain`` without ``~hold`` in ``sarp_ref_store.sv``). The word then lands in an unread cycle of row 14's F4
+pass, and all 4,096 image beats differ from the case (``BENCH FAIL 4096 errors``). The write edges were set with a
+probe of the reference store in a copy of the testbench, which is not part of the project. Counted from the last
+sample of row 14, the hold lasted from edge 211 to edge 351 with three multipliers and the word entered the queue at
+edge 280. With two, the hold lasted from edge 396 to edge 545 and the word entered at edge 477.
+
+No run stalls the last F4 group of a row while a word waits, the case of mutant 109 below, and within the operating
+limits no input can. A row's F4 pass ends at most about 950 cycles after its start with three multipliers and 1,160
+with two, before the next start at 1,300, so no writer grant falls in it. In the same probe of the ``workload`` run,
+the engine's own bank conflicts never stalled the last F4 group of any of the 64 rows at either count. The hold
+for a waiting last group is therefore not tested.
 
 Surviving mutants
 -----------------
@@ -268,9 +279,11 @@ gate latch of bank 4 stuck open, was set aside because it changes only that SRAM
        taken whole, and pending still waits for two copies taken after a word's acknowledge, so every
        Interface specification bound and rule holds.
    * - 109, reference hold without the loaded F4 group (``candidate_pass == 3'd3`` stuck at 0 in the sequencer)
-     - caught by the ``switch`` run. The hold is then dropped while the last F4 group of a row waits to issue
-       with the read position already in I1, so the queued word is written in the one cycle between the store
-       reads of groups 62 and 63, and group 63 of row 14 reads the new word.
+     - caught by the ``switch`` run of that commit, whose row 14 went beyond the pulse length limit so that a writer
+       grant stalled F4 group 63. The hold is then dropped while the last F4 group of a row waits to issue with
+       the read position already in I1, so the queued word is written in the one cycle between the store reads of
+       groups 62 and 63, and group 63 of row 14 reads the new word. The run now keeps to the limits and does not
+       reach this case.
 
 The clock gating of release 1.2 changed the RTL text, and with it the draw. On commit 410b909,
 ``signoff run signoff/sarp_slice.toml --only lock,design,bench,coverage,mutants -j 4`` caught 30 of 30 mutants of
@@ -306,6 +319,26 @@ above) and 94. Coverage stayed at 99.6% of lines and 99.1% of branches.
        the later groups of an azimuth column pair, and each column pair starts with a first group that loads it
        again, while no range pass issues during the azimuth pass. By reasoning, not by proof, no output changes.
 
+The testbench of commit b1698b3 keeps every run within the operating limits, on the same RTL and therefore the same
+draw. ``make ci-signoff`` (``signoff run signoff/sarp_slice.toml --only lock,design,bench,coverage,mutants``) caught
+30 of 30 mutants of the draw over all modules and 16 of 20 of the draw in control logic, with survivors 92, 94 and
+98 (as above) and 107. Coverage fell to 99.4% of lines (1,250 of 1,258) and 98.8% of branches (422 of 427),
+because at three multipliers the sample writer no longer waits (see Two multipliers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - 107, reference hold without the loaded F4 group (``candidate_pass == 3'd3`` stuck at 0 in the sequencer), the
+       same change as mutant 109 of commit d6db4de
+     - not caught, and listed here as a weakness of the testbench. The change shows only while the last F4 group
+       of a row waits to issue with a word queued, which within the operating limits never happens (see the
+       ``switch`` run above). In a probe of the ``workload`` run at both counts, no cycle had that group loaded,
+       the read position past F4 and the store unread. A run that reaches it needs a pulse beyond the pulse
+       length limit, and none was written.
+
 Two multipliers
 ---------------
 
@@ -316,38 +349,34 @@ three multipliers can show a fault in it.
 
 ``make bench-mult2`` therefore writes a copy of the RTL whose package sets ``TWIDDLE_MULTIPLIERS`` to 2, with a design
 file that names the copy (``make mult2-rtl``, under ``build/mult2-bench``), and runs the design, bench and faults
-checks of ``signoff/sarp_slice_mult2.toml`` on it with the unchanged testbench. It is part of ``make ci`` and
-``make signoff``. Coverage and mutants are not run at two multipliers.
+checks of ``signoff/sarp_slice_mult2.toml`` on it with the same testbench. The testbench takes the multiplier count
+from the package and sets its bounds, the smallest gap and its edge counts from it. ``make bench-mult2`` is part of
+``make ci`` and ``make signoff``.
 
-With the RTL and testbench of release 1.3 (commit 18276fb), nine of the twelve runs pass at two multipliers. The
-workload run measures 1,036 cycles from a pulse's last sample to ``evt_pulse_done`` (bound 1,200) and 24,909 cycles
-for the azimuth pass and readout (bound 36,000). Three runs fail, and stand in ``tb/pending``. Their inputs lie
-outside the operating limits for two multipliers, or their expected image rests on edge counts found for three:
+With the testbench of commit b1698b3 all twelve runs pass at both counts, and the faults check passes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
 
-   * - Run
-     - Failure at two multipliers
-   * - ``framing``
-     - 16 errors, all from the range check at the end of the run, and the image matches the model. The 12 printed
-       are pulses done 1,412 to 1,556 cycles after their last sample. Each is the first or second pulse after a
-       pulse of one sample in five, whose 256th sample comes 1,276 cycles after its start, beyond the 600-cycle
-       pulse length for which the range bound is specified.
-   * - ``gap``
-     - The run sends the next patch 16,200 cycles after the last sample, the smallest gap for three multipliers.
-       With two it is 22,100, so ``evt_error`` rises and two of the three images never complete.
-   * - ``switch``
-     - The run writes the switch word 230 edges after the last sample of row 14, an edge count found for three
-       multipliers. The 12 beats printed equal the model's image with the new word used from row 14 on, so with two
-       multipliers the word lands before the reference pass of row 14 starts, which the Interface specification
-       allows. All 4,096 beats differ from the case, which expects the new word from row 15 on. Pulses 15 and 16
-       follow row 14, whose 256th sample comes 1,100 cycles after its start, and are done 1,492 and 1,369 cycles
-       after their last sample.
+   * - Figure
+     - 3 multipliers
+     - 2 multipliers
+   * - last sample of a pulse to its ``evt_pulse_done`` (bound 800 or 1,200 cycles)
+     - 653 cycles
+     - 1,036 cycles
+   * - last ``evt_pulse_done`` of a patch to its last image beat (bound 24,000 or 36,000 cycles)
+     - 19,506 cycles
+     - 24,909 cycles
+   * - last sample of a patch to the first sample of the next, accepted (``gap`` run)
+     - 16,200 and 16,240 cycles
+     - 22,100 and 22,140 cycles
+   * - range compression during a readout (8 pulses, ``gap`` run)
+     - 653 cycles
+     - 1,036 cycles
 
-The model's images with the switch after other rows were computed with a probe script that is not part of the
-project.
+Coverage and mutants are part of the sign-off only at three multipliers. One coverage check at two multipliers
+(``signoff run signoff/sarp_slice_mult2.toml --only design,bench,coverage`` on the testbench of commit b1698b3) reached
+99.6% of lines (1,283 of 1,288) and 99.1% of branches (432 of 436). Mutants were not run at two multipliers.
 
 The faults check plants ``tests/cases/faults/mult2_pairs_index.patch``, which inverts the test for a pairs group where
 the plan stage sets the factor indexes with two multipliers. Pairs groups then read table index 0, and groups of the
@@ -356,8 +385,10 @@ other kinds without twiddles get the pairs' indexes. With it the workload run fa
 f70a0706088f0087 15 0``). In the bench check of a copy with this change, every run fails but ``ring``. At three
 multipliers the changed line lies in the arm of a constant test that is never taken, so no output changes.
 
-The review case of sparse ``smp_valid`` with two multipliers, where even unbroken pulses overlap the next one, is
-covered by the bank-schedule check and by the ``framing`` run at two multipliers, whose image matches the model.
+Within the operating limits a row's range compression overlaps the next pulse only with two multipliers, as in
+the ``framing`` run's sparse rows. The sample writer then waits for write-backs and uses the second word of its
+buffer (``sarp_sample_writer.sv`` lines 209 to 211), which the runs at three multipliers never reach. The check at
+two multipliers above covers those lines.
 
 Scan shift simulation
 ---------------------

@@ -32,16 +32,23 @@ clone rebuilt none of those stages, ran the project's own checks on all three da
 revisions and the three `signoff` runs, and ended with no failed step (runs/2026-12-26-release-1.3.rst). It gave
 SIGNOFF PASS for `sarp_slice` (29 checks), `sarp_slice_eco` (30 checks) and `sarp_slice_eco133` (30 checks).
 `signoff run ... --release` on the same build, each after that revision's record, gave SIGNOFF PASS for all three
-(30, 31 and 31 checks). Every figure below comes from that run unless the source says otherwise. `tb/pending` lists
-only three runs of the testbench at two multipliers (below), and the other open items are not `signoff` checks.
+(30, 31 and 31 checks). Every figure below comes from that run unless the source says otherwise. `tb/pending` holds
+no open item, and the open items below are not `signoff` checks.
+
+Commit b1698b3 changes only the testbench, so that every run stays within the operating limits of the configured
+multiplier count and passes at two and at three multipliers. With it, `make ci-signoff` (lock, design, bench,
+coverage and mutants at three multipliers) and `make bench-mult2` (design, bench and faults at two) passed, and
+one coverage check ran at two multipliers. Release 1.3's sign-off, including the gate-level runs on the
+synthesized and final netlists, ran with the earlier testbench, and no gate-level run was repeated with the new
+one. Rows marked b1698b3 below come from those runs.
 
 | target | specification | base, 115 MHz | ECO, 119 MHz | 133 MHz grade | source |
 |---|---|---|---|---|---|
 | core clock | 8.695, 8.403 and 7.518 ns | setup +0.590 ns, hold +0.033 ns (slow, typical and fast corners, both modes, extracted at maximum and minimum RC, 5% derates) | setup +0.298 ns, hold +0.049 ns | setup +0.081 ns, hold +0.049 ns | `signoff` slack |
 | slew, capacitance, fanout | library and SRAM limits | no pin over | no pin over | no pin over | `signoff` electrical |
-| range compression | 800 cycles from a pulse's last sample, the 256th sample at most 600 cycles after the start | 653 cycles, also with readout overlapping | same RTL | same RTL | `test=workload`, `test=gap` |
+| range compression | 800 cycles from a pulse's last sample, the 256th sample at most 600 cycles after the start | 653 cycles, also with readout overlapping (b1698b3 too) | same RTL | same RTL | `test=workload`, `test=gap` |
 | azimuth pass and readout | 24,000 cycles | 19,506 cycles | same RTL | same RTL | `test=workload` |
-| smallest gap before a patch | 16,200 cycles (three multipliers) plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles | same RTL | same RTL | `test=gap` |
+| smallest gap before a patch | 16,200 cycles (three multipliers) plus stalls in row 0 | accepted at exactly 16,200 and at 16,240 with 40 stalled cycles (b1698b3 too, with patches 80,000 cycles apart) | same RTL | same RTL | `test=gap` |
 | twiddle multipliers | 2 or 3 | 3 | 3 | 3 | runs/2026-12-23-multiplier-count.rst |
 | cells | about 31,000 planned, 62,000 ceiling | 46,138 synthesized (with ABC buffers), 50,636 placed | 3 of 50,364 instances changed (0.006%): 2 hold buffers, 1 moved; 5 nets with new wires | 74 of 50,364 changed (0.147%): 28 resized, 9 pin swaps, 2 enable buffers, 2 hold buffers, 33 moved; 173 nets with new wires | `signoff` size, `make eco-count`, `make eco133-count` |
 | outline | 1.5:1, die 4.43 to 4.47 mm² | 2,583.36 x 1,723.68 um (1.4987:1, 4.453 mm²), 48.5% placed and routed | same | same | `signoff` goals |
@@ -50,10 +57,10 @@ only three runs of the testbench at two multipliers (below), and the other open 
 | DRC, LVS, antenna | clean | clean, clean, 0 nets | clean, clean, 0 | clean, clean, 0 | `signoff` drc, lvs, antenna (kit's main rules), routing |
 | whole DRC deck | clean | not run on release 1.3's GDS (5 h 45 min on release 1.1's, 0 markers) | not run | not run | `make full-deck`, runs/2026-12-24-full-deck.rst |
 | antenna decks | clean | installed deck 0 markers, stricter form 0 | not run | installed deck 0 markers, stricter form 0 | `make antenna-decks`, runs/2026-12-26-release-1.3.rst |
-| testbench | every run passes | 12 of 12 runs on the RTL, on the synthesized and on the final netlist | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
-| testbench, two multipliers | every run passes | 9 of 12 runs on a copy of the RTL with two multipliers; `framing`, `gap` and `switch` fail; a planted fault in code that only two multipliers elaborate is caught | same RTL | same RTL | `make bench-mult2`, doc/verification.rst |
-| coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same RTL | same RTL | `signoff` coverage |
-| mutants | 85% and 70% | 100% (30 of 30), control 85% (17 of 20, survivors 92, 94 and 98) | same RTL | same RTL | `signoff` mutants, doc/verification.rst |
+| testbench | every run passes | 12 of 12 runs on the RTL, on the synthesized and on the final netlist; b1698b3: 12 of 12 on the RTL, netlists not run | final netlist proved equal to the base's | final netlist proved equal to the base's | `signoff` bench, gatesim, equiv |
+| testbench, two multipliers | every run passes | b1698b3: 12 of 12 runs on a copy of the RTL with two multipliers, and a planted fault in code that only two multipliers elaborate is caught | same RTL | same RTL | `make bench-mult2`, doc/verification.rst |
+| coverage | 90% lines and branches | 99.6% lines, 99.1% branches; b1698b3: 99.4%, 98.8% (two multipliers: 99.6%, 99.1%) | same RTL | same RTL | `signoff` coverage |
+| mutants | 85% and 70% | 100% (30 of 30), control 85% (17 of 20, survivors 92, 94 and 98); b1698b3: 100%, control 80% (16 of 20, survivors 92, 94, 98 and 107) | same RTL | same RTL | `signoff` mutants, doc/verification.rst |
 | scan | eight chains by clock | 768 x 5, 763, 290, 402 flops; a shift through every chain passes | passes | passes | `make scan-shift` |
 | four-state reset | no control output unknown after reset | passes | same RTL | same RTL | `make xcheck` |
 | clock tree | fanout 8, every sink on a built tree | passes at slow and fast; `clk_core` skew 1.10 ns, insertion 3.12 ns, SRAM clock 0.79 ns ahead | passes | passes | `make clock-report`, `signoff` clocks |
@@ -104,12 +111,18 @@ testbench, coverage and mutation bars; scan shift, four-state reset, clock tree 
 databases; the kit's antenna deck on the base and grade GDS, which found 0 markers in both forms where release 1.2's
 base had 12 and 48.
 
+Closed after release 1.3, in the testbench only (commits f808bbf and b1698b3, runs/2026-12-27-testbench-limits.rst):
+the testbench runs at two multipliers as well as three, with a planted fault in code that only two multipliers
+elaborate, and every run keeps to the operating limits of the configured count, so all twelve pass at both.
+
 Open or left out:
 - The 133 MHz round counts 173 nets with new wires, and sign-off's `nets_rerouted` is 172. The net between the two
   counts was not traced.
-- Control mutants 92, 94 (the candidate's azimuth flag stuck at 1 where `pair_shift` is loaded) and 98 (execute
-  stage valid stuck at 1) survive. No run was written for them, and the argument, by reasoning and not by proof,
-  that they change no output is in doc/verification.rst.
+- Control mutants 92, 94 (the candidate's azimuth flag stuck at 1 where `pair_shift` is loaded), 98 (execute
+  stage valid stuck at 1) and, with the testbench of b1698b3, 107 (the reference hold without the loaded F4 group)
+  survive. No run was written for them, and the argument, by reasoning and not by proof, that they change no
+  output within the operating limits is in doc/verification.rst. Mutant 107 changes an output only for pulses beyond the pulse length limit,
+  which no run sends.
 - The whole DRC deck (extra rules, about 5 hours 45 minutes) did not run on release 1.3's GDS; release 1.1's GDS
   were clean under it (runs/2026-12-24-full-deck.rst).
 - Sign-off holds only the flops' clock pins to 150 ps of slew at the typical corner. The bank clock gates' `CLK`
@@ -122,10 +135,10 @@ Open or left out:
   release.
 - The two clean runs of commits 0f0c060 and 18276fb, with the same base inputs at 8 threads, gave routed bases that
   differ in some wires (961 lines of the DEF), so the detailed router does not repeat exactly here.
-- At two multipliers (`make bench-mult2`), the `framing`, `gap` and `switch` runs fail and stand in `tb/pending`.
-  Their inputs lie outside the operating limits for two multipliers, or their expected image rests on edge counts
-  found for three (doc/verification.rst, Two multipliers). The testbench is not changed for them. Coverage and
-  mutants are not run at two multipliers.
+- Coverage and mutants are part of the sign-off only at three multipliers, where within the operating limits the
+  sample writer never waits for a write-back (lines 209 to 211 of `sarp_sample_writer.sv`). One coverage check at
+  two multipliers reached those lines (doc/verification.rst, Two multipliers). Mutants were not run at two.
+- The gate-level runs of the testbench (`signoff` gatesim) were not repeated with the testbench of b1698b3.
 - Each `signoff` run of this design holds 7 to 8.5 GB at its peak, so at most four run beside each other.
 - `make views-check-bad`, `make antenna-decks-bad`, `make eco-count-bad` and `make gds-equal-bad` are not part of
   `make signoff` and were not run on this build. Each was run by hand on an earlier build and failed its bad inputs
@@ -135,10 +148,10 @@ Open or left out:
 
 Release 1.3 is commit 18276fb: its `make signoff` runs from a clean checkout (runs/2026-12-26-release-1.3.rst) sign
 off the mended RTL's base at 115 MHz, the ECO revision at 119 MHz and the 133 MHz speed grade, all rebuilt on the
-new base by their round scripts. Later commits change only documents, run records, `runs/signoff.csv` and the testbench
-run at two multipliers (`make bench-mult2` in `make ci` and `make signoff`, its sign-off configuration, a fault patch
-and rows of `tb/pending`), so `make signoff` on the latest commit builds the same three databases, up to the router's
-small differences between runs.
+new base by their round scripts. Later commits change only documents, run records, `runs/signoff.csv`, the testbench
+run at two multipliers (`make bench-mult2` in `make ci` and `make signoff`, its sign-off configuration and a fault
+patch) and the testbench (b1698b3), so `make signoff` on the latest commit builds the same three databases, up to the
+router's small differences between runs.
 The runs before it are in the same record: de353c5 stopped in route repair (RSZ-3009), and 0f0c060 signed off the
 base and the 119 MHz revision while its 133 MHz round stopped (RSZ-0074).
 
